@@ -228,7 +228,10 @@ entry from looking recent, slots that carry no frame sweep the table, one
 entry a slot, and clear ``acc_valid`` of every enabled entry whose skew-max
 has expired (counter ``context_expired``). With at most two frames in every
 15 core cycles, the sweep visits every entry within 150 us, well inside the
-wrap time less the longest skew-max (8.16 ms).
+wrap time less the longest skew-max (8.16 ms). The bound assumes frames of
+at least 60 bytes. With the shortest frames that the header checks accept
+(43 bytes unfragmented, 36 bytes for a fragment) a pass takes at most 0.33
+ms, which is still far inside that margin.
 
 Reassembly
 ----------
@@ -401,7 +404,9 @@ to an unlisted address is acknowledged; it reads 0 and writes nothing.
      - read
      - ``4D52_0001``
 
-The two tables are in SRAM and are not cleared by any reset. After power-up
+The two tables are in SRAM and are not cleared by any reset. An entry that
+was being written when ``core_rst_n`` was asserted is undefined, so the host
+rewrites the tables after a core reset. After power-up
 the host must write every entry that the block will use, and disable the
 others by writing 0 to their bits 63:32.
 
@@ -449,7 +454,8 @@ Link-context entry
      - ``time_us[15:0]`` at the last acceptance
 
 To start a virtual link, the host writes bits 31:0 to zero and then bits
-63:32 with ``enable`` set.
+63:32 with ``enable`` set. Note that ``sn_b`` spans both halves, so a write of
+one half changes only the ``sn_b`` bits that it covers.
 
 Port-table entry
 ~~~~~~~~~~~~~~~~
@@ -482,7 +488,9 @@ Port-table entry
      - state
      - sampling: bits 1:0 ``slot`` (3 when empty); queuing: bits 10:0 ``head``, bits 21:11 ``tail``
 
-The message buffer holds 2048 words. Regions must not overlap. To set up a
+The message buffer holds 2048 words. Regions must not overlap. Because the
+port index is bits 8:0 of the UDP destination port, the destination ports in
+use must differ in those bits. To set up a
 port, the host writes the state (3 for a sampling port, 0 for a queuing one)
 and then the configuration with ``enable`` set. The configuration of an
 enabled port must not be changed; disable the port first.
@@ -606,7 +614,7 @@ Resets
 ------
 
 Each reset is asynchronous in assertion and synchronous in release, and must
-stay low for at least 400 ns. That covers 20 host cycles, 44 core cycles and
+stay low for at least 400 ns, with all three clocks running. That covers 20 host cycles, 44 core cycles and
 50 network cycles, which is longer than every synchronizer, pipeline and
 handshake that a reset must clear. After a reset, every port accepts a
 transfer in the first cycle in which its ready signal is high.
@@ -628,8 +636,11 @@ transfer in the first cycle in which its ready signal is high.
      - every core unit, the counters, ``extent_log2`` and ``age_limit``,
        open reassembly contexts and messages being written; not the tables
      - Both frame FIFOs are emptied. A frame that a stream is delivering is
-       discarded through its ``tlast``. ``rd_req_ready`` is low. A register
-       request waits for the core and is then served.
+       discarded through its ``tlast``. ``rd_req_ready`` and
+       ``rd_rsp_tvalid`` are low, so a reply in progress is cut off without
+       ``rd_rsp_tlast`` and a queuing port's ``head`` does not move. A
+       register request waits for the core and is then served; a request
+       already acknowledged is not served again.
    * - ``host_rst_n``
      - the host side of the register port
      - ``reg_ack`` is low. An access whose request had reached the core may

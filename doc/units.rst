@@ -88,7 +88,8 @@ Register access to the tables
 ``rm_reg_port`` reaches the link-context table through ``context_*`` and the
 port table through ``table_*``. The request (``*_request`` with ``*_write``,
 ``*_address`` and ``*_write_data``) stays high and stable until the unit
-pulses ``*_done`` for one cycle; read data is valid with ``*_done``. The
+pulses ``*_done`` for one cycle, within 16 core cycles; read data is valid
+with ``*_done``. The
 requester lowers the request in the cycle after ``*_done`` and leaves it low
 for at least one cycle. Address bit 0 selects the 32-bit half: 0 for bits
 31:0, 1 for bits 63:32; the upper bits are the entry index. A write changes
