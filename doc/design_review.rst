@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it
+and worked from the requirements and the plan alone. Each finding was shown
+by a concrete failing case, and the plan was fixed before the RTL was
+written. Cases R1 to R9 come from that review. A second review of the plan
+found cases S1 to S4, which the plan still contained and which were fixed in
+the design. Later changes to the architecture are reviewed the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 11 31 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The cell estimate of 1.995 mm2 and the macros' 2.299 mm2 need a core
+       of 6.93 mm2 at 62%. The first die, with its core 10 um inside, gave
+       6.86 mm2, and a 5200 x 1300 um trial die came out 64.8% full.
+     - blocks sign-off
+     - Die of 5290 x 1322 um with the core 5 um inside (6.927 mm2), and a
+       budget for the placed standard cells. Utilization is measured on the
+       placed, scan-inserted design before the clock tree. A miss at the
+       ``RM_CONTEXTS`` nearest 105,000 cells is listed, and the outline
+       stays under 7 mm2.
+     - cell count and placed area of the first synthesis and placement,
+       utilization in the floorplan check in CI
+   * - R2
+     - A register write in slot cycle 1 or 2 to the entry of the frame in
+       flight was undone by the write-back of that frame in cycle 3, after
+       ``reg_ack`` had risen. The planned bypass between consecutive frames
+       could not fire, since the write-back is in the RAM before the next
+       read.
+     - breaks function
+     - Bypass removed. A write in cycle 1 is merged into the captured
+       context and ordered before the frame, and a write in cycle 2 replaces
+       its half in the write-back and is ordered after it. The port table
+       follows the same rule.
+     - slot pipeline model, bench run "registers" (writes to a link-context
+       and a port-table entry at each cycle offset of a frame of that
+       entry)
+   * - R3
+     - A host read of a sampling port during an overwrite of that port
+       overtook the queued writes and returned a header and words of two
+       messages. A stall on ``rd_rsp_tready`` widened the window without
+       limit. A queuing port could publish its tail before the last word of
+       the message was written.
+     - breaks function
+     - Several slots for each sampling port. The entry switches only after
+       the last word and the header word are written, and a read holds its
+       slot from its table access to its last word. A queuing tail is
+       published after the last word. The slot count is settled by S1.
+     - bench run "ports" (reads in each phase of an overwrite with
+       ``tready`` stalls, a queuing read racing an append)
+   * - R4
+     - An FCS rewind moved the Gray-coded write pointer of the frame FIFO by
+       a whole frame (116 to 100 changes two bits), and the core could read
+       past written data. A reset of one domain alone made the synchronized
+       pointer of the other side jump. Stale frames were then read again, or
+       734 words that did not exist were counted.
+     - breaks function
+     - The write pointer of the frame FIFO stays on ``net_clk``. Only the
+       write pointer of the descriptor FIFO crosses to the core, one step
+       per frame, and the read pointer of the frame FIFO crosses back, one
+       step per word. A reset of either domain empties both sides, and
+       ``tready`` stays low until both are out of reset.
+     - bench runs "frame_errors" (FCS errors between good frames) and
+       "resets"
+   * - R5
+     - ``scan_out`` is driven by a functional flop and ``scan_in`` reaches
+       scan-flop data pins, so with delays only in ``shift`` both are
+       unconstrained in ``func`` and the constraint checks fail there.
+     - blocks sign-off
+     - Scan ports carry input and output delays on the clock of their
+       chain in both modes.
+     - early sign-off run, constraint checks clean in both modes
+   * - R6
+     - The core port of each frame FIFO reads 4 bytes per cycle of the whole
+       frame, headers included. The buffered payload alone can therefore not
+       reach 8 bytes per cycle (7.75 at 1518-byte frames).
+     - costs a milestone
+     - The 8 bytes per cycle are the receive rate, one word from each FIFO
+       in each core cycle with no idle cycle between frames, measured at
+       the receive ports once both FIFOs push back. The specification gives
+       the payload share.
+     - bench run "workload", figure ``rx_bytes_per_cycle`` of at least 7.9
+   * - R7
+     - The link context was indexed by VL bits 9:0 alone, so VL ``0x0064``
+       and ``0x0464`` shared an entry. One of them was dropped, or the two
+       overwrote the state of the other.
+     - breaks function
+     - Receive VLs must differ in their low 10 bits. The entry holds VL bits
+       15:10 as a tag, and a frame that misses the tag or finds the entry
+       disabled is dropped and counted in ``vl_miss``.
+     - bench run "frame_errors" (a frame on a VL that aliases a configured
+       one is dropped and counted, the configured VL is unaffected)
+   * - R8
+     - 96 contexts of about 100 flops each with a 64-bit compare need about
+       0.72 mm2, more than the band between the fragment banks holds at 62%,
+       so the key broadcast and the fragment write would run outside it.
+     - costs a milestone
+     - The contexts take the band from x = 1585 to about 3600 um. The key
+       broadcast and the fragment write data each get a register stage.
+     - placement picture and placed worst paths of the key broadcast and
+       fragment write, trial run record
+   * - R9
+     - With the 0.30 ns setup of the scan flop and the worst clock to output of
+       7.58 ns, an SRAM read keeps 0.40 ns, not 0.63. The macros' input hold
+       of up to 1.0 ns at slow and 0.36 ns at fast needs delay at about 1,300
+       pins.
+     - costs a milestone
+     - Budgets corrected. Capture registers stand at the macro pins, and
+       hold delay cells are budgeted next to the macros.
+     - routed timing of every SRAM read and input path at the slow and fast
+       corners, run records
+   * - S1
+     - With two sampling slots, the table names slot 0 with message M0, and
+       a slow read latches slot 0 and stalls on ``tready``. M1 is written
+       into slot 1 and published. M2 then goes into the slot that the table
+       does not name, which is slot 0 under the read, and the reply mixes M0
+       and M2.
+     - breaks function
+     - Three slots. A message is not written into the slot that a read
+       holds, and none is started for a port whose read has not yet named
+       its slot.
+     - bench run "ports" (three-message race with ``tready`` stalls)
+   * - S2
+     - A frame longer than the frame FIFO cannot be committed. The FIFO
+       stays full and ``tready`` low, and the network is blocked until
+       reset.
+     - breaks function
+     - A frame over 1514 bytes is dropped. Its write is rewound and the rest
+       of it is taken and discarded through ``tlast``.
+     - bench run "frame_errors"
+   * - S3
+     - A reset of one domain alone cut a frame while the other side carried
+       on. After a network reset the core side published the cut message,
+       and after a core reset the network side stored the rest of the frame
+       as a new one.
+     - breaks function
+     - After a network reset the message is ended on the payload stream
+       with an abort and discarded. The network side keeps an in-frame flag
+       that a core reset does not clear, and discards the rest of the frame
+       through ``tlast``.
+     - bench run "resets"
+   * - S4
+     - The link context had no room for a full arrival time. Once the 16-bit
+       time had wrapped, an entry accepted one wrap earlier looked recent,
+       and a new frame of that VL was dropped as a twin.
+     - breaks function
+     - The tag holds only VL bits 15:10, which leaves room for a 16-bit
+       ``t_acc``. A background sweep in slots without a frame clears
+       ``acc_valid`` of every expired entry well before the time wraps.
+     - bench run "resets" or "frame_errors", time-wrap case

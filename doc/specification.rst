@@ -1,0 +1,725 @@
+Specification
+=============
+
+MODENA-RM is the receive redundancy manager of a dual-network ARINC 664 end
+system. It takes frames from networks A and B, keeps the first valid copy of
+each frame, reassembles fragmented datagrams and stores each message in a
+sampling or queuing port that the host reads. The block is one flat level,
+``modena_rm``, in IHP SG13G2. It is closed at 112 MHz at the slow corner on
+the release memory list, with ten SRAM macros and about 105,000 synthesized
+cells at ``RM_CONTEXTS`` = 96.
+
+What is seen at the ports and registers is specified in :doc:`interface`,
+and the boundaries and handshakes between units in :doc:`units`. Neither is
+repeated here. The protocol models and what they decided are in
+:doc:`models`.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 20 44
+
+   * - Unit
+     - Instance
+     - Clock
+     - Function
+   * - ``rm_rx_front``
+     - ``u_rx_a``, ``u_rx_b``
+     - ``net_clk``, ``core_clk``
+     - receive register, frame FIFO, descriptor FIFO, header parser, IP
+       checksum, payload staging
+   * - ``rm_redundancy``
+     - ``u_redundancy``
+     - ``core_clk``
+     - link-context read-modify-write, integrity and redundancy decision,
+       context sweep
+   * - ``rm_reassembly``
+     - ``u_reassembly``
+     - ``core_clk``
+     - fragment contexts matched in one cycle, extent allocation, age-out,
+       copy-out of complete datagrams
+   * - ``rm_port_manager``
+     - ``u_ports``
+     - ``core_clk``
+     - sampling and queuing ports, message-buffer writes, port table
+   * - ``rm_host_read``
+     - ``u_host_read``
+     - ``core_clk``
+     - read request, table and message reads, bank select, reply stream
+   * - ``rm_reg_port``
+     - ``u_reg_port``
+     - ``host_clk``, ``core_clk``
+     - request and acknowledge handshake, table access, counters
+
+Every macro, clock gate and synchronizer is instantiated through one of the
+wrappers ``rm_sram_1p_1024x64``, ``rm_sram_1p_512x64``,
+``rm_sram_2p_512x32``, ``rm_clock_gate``, ``rm_sync`` and ``rm_reset_sync``.
+``rm_sync`` and ``rm_reset_sync`` have two stages.
+
+Data flow
+---------
+
+Front end
+~~~~~~~~~
+
+The network side of each front end registers the incoming beat and writes
+the frame into its frame FIFO (512 words of 32 bits). The FIFO works store
+and forward. At the last beat of a good frame the write is committed, and a
+descriptor with the byte length and the sequence number (the last byte of
+the frame) is pushed into a small descriptor FIFO of flip-flops. A frame
+that ends with ``rx*_tuser`` set, or that passes 1514 bytes, is rewound to
+its first word, and only a descriptor of its kind is pushed so that the core
+side counts it. The rest of an oversize frame is taken with ``tready`` high
+and discarded through ``tlast``.
+
+The frame FIFO's write pointer never leaves ``net_clk``, because a rewind
+moves it by a whole frame and a Gray code can carry only one step at a time.
+Two other pointers cross instead, both in Gray code through ``rm_sync``. The
+write pointer of the descriptor FIFO goes to ``core_clk`` one step per frame,
+and the read pointer of the frame FIFO returns to ``net_clk`` one step per
+word for the free-space check. The core side reads only committed frames, by
+their descriptors, and the network side writes only words that the returned
+read pointer has freed. The two ports of the FIFO macro therefore do not meet
+on one address.
+
+The core side reads one 32-bit word per cycle from the FIFO, with the next
+read issued ahead so that no cycle is lost between frames. It parses the MAC,
+IP and UDP headers on the fly, checks the IP header checksum and offers a
+header record to the redundancy manager. In parallel it packs the IP payload
+into 64-bit words and holds them in a staging buffer until the decision on
+the frame returns. Sixteen words are budgeted, which covers the decision
+latency. An accepted payload then streams to the port manager, or to the
+reassembly engine when the frame is a fragment. A dropped payload is
+discarded. The FIFO read stalls only when the staging buffer is full.
+
+Redundancy manager
+~~~~~~~~~~~~~~~~~~
+
+Header records from the two front ends are taken in turn when both wait.
+Each record owns one 4-cycle slot on the link-context RAM, which is indexed
+by VL bits 9:0 and holds VL bits 15:10 as its tag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Slot cycle
+     - Action
+   * - 0
+     - address to the link-context RAM, read
+   * - 1
+     - RAM access, read data registered at the RAM's pins
+   * - 2
+     - enable and tag check, per-network integrity check, expiry, twin and
+       acceptance decision
+   * - 3
+     - write-back of the updated entry, decision to the front end
+
+The write-back at the end of cycle 3 is in the RAM before the read of the
+next slot at the end of cycle 4. Consecutive frames of one virtual link
+therefore need no bypass.
+
+The register port uses the RAM in cycles 1 and 2, which the frame leaves
+free, and can meet the frame in flight on the same entry. Two merge rules
+keep the outcome serial:
+
+- A register write in cycle 1 to the entry in flight is also merged into the
+  captured context. The decision sees it, and the write is ordered before
+  the frame.
+- A register write in cycle 2 to the entry in flight replaces the written
+  32-bit half in the write-back. The write is ordered after the frame.
+
+A register read in either cycle returns the RAM contents and is ordered
+before the frame. An acknowledged write is not lost. The port manager
+applies the same rule to register writes into the port table against its
+publish writes.
+
+A slot that carries no frame advances the sweep by one entry. The entry is
+read in cycle 0 and checked in cycle 2, and it is written back in cycle 3
+only when ``acc_valid`` must be cleared. A register write that meets the
+sweep on its entry follows the same merge rules as for a frame. The sweep
+runs whether or not frames arrive.
+
+Reassembly engine
+~~~~~~~~~~~~~~~~~
+
+The key of a fragment (VL, IP identification, IP source address) is
+registered once and broadcast to all contexts, where it is compared in one
+cycle. The two fragment streams share the one match port. A fragment whose
+key matches no open context opens the first free one and takes the lowest
+free extent. The contexts are arranged in groups of 8 to 16, and each group
+has a copy of the key register and a clock gate, enabled when a context of
+the group is written.
+
+The fragment buffer holds 512 blocks of 64 bytes. Block ``b`` is in bank
+``b mod 4`` at bank address ``(b / 4) * 8`` plus the word in the block. A
+64-bit write stream thus moves across all four banks. The write data passes
+one register stage in the middle of the reassembly region on its way to the
+banks. Writes take priority at each bank, and the copy-out of a complete
+datagram waits. The copy-out reads one word per cycle in order into a
+capture register at the bank pins and feeds the port manager through a
+small skid buffer. A sweep visits one context per cycle for age-out.
+
+Port manager
+~~~~~~~~~~~~
+
+The port manager takes three message streams: unfragmented payload from each
+front end and reassembled datagrams. Each stream has at most one message in
+progress. At the first word of a message the port-table entry is read, and the
+enable, ``vl_low``, busy, size and free-space checks are made. The data words
+are written from the second word of the slot or ring position, the header word
+is written last, and the message is published by a masked write of ``slot`` or
+``tail`` into the port table.
+
+The two message banks are interleaved on word address bit 0. Host reads have
+priority at each bank, and message writes wait in a short write queue for
+each bank. The ready of a stream falls only when the queue of its bank is
+full.
+
+A sampling port has three slots. A new message goes into a slot that is
+neither named by the entry nor held by a host read, and while a read of the
+port has passed its table access but has not yet named its slot, no new
+message to that port starts. Three slots are needed because a read can hold
+one slot while a second message is published into another. A third message
+must then avoid both, and with only two it would overwrite the held one.
+
+Host read
+~~~~~~~~~
+
+A read runs through a fixed pipeline. Cycle 0 ends with the accepting edge,
+and each row names the work of one cycle, whose result is registered at its
+end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Action
+   * - 0
+     - request accepted (``rd_req_valid`` and ``rd_req_ready``) and
+       registered
+   * - 1
+     - port-table address to the RAM, port held (``host_hold_valid``)
+   * - 2
+     - port-table RAM access, entry registered at the RAM pins
+   * - 3
+     - slot or head known and held, header-word address to its bank
+   * - 4
+     - bank access, word registered at the pins of each bank
+   * - 5
+     - bank select into the reply register
+   * - 6
+     - first reply word on ``rd_rsp_tdata`` with ``rd_rsp_tvalid``
+
+The data words follow at one word per cycle while ``rd_rsp_tready`` is high.
+A small prefetch FIFO absorbs ``tready`` stalls, so that no word is lost or
+repeated. The hold on the port is
+released when the last word is taken, and for a queuing port ``head`` is
+moved past the message then.
+
+Register port
+~~~~~~~~~~~~~
+
+The four-phase ``reg_req`` and ``reg_ack`` handshake crosses into
+``core_clk`` through ``rm_sync``. The core side samples ``reg_we``,
+``reg_addr`` and ``reg_wdata`` only after the synchronized request, because
+the host holds them stable while ``reg_req`` is high. The core side performs
+the access, raises its done flag and holds the read data until the request
+falls. The done flag returns to ``host_clk`` through ``rm_sync``, and the
+host side raises ``reg_ack`` with the read data in a ``host_clk`` register.
+The core side completes an access within 16 core cycles of the
+synchronized request. The longest is a link-context access that waits for
+the free RAM cycles of the next slot.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 24 14 14 12
+
+   * - Use
+     - Macro
+     - Instances
+     - Clock
+     - Clock to output, slow (ns)
+     - Area (mm2)
+   * - link context
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - ``u_redundancy/u_ctx_ram``
+     - ``core_clk``
+     - 7.16 to 7.58
+     - 0.2639
+   * - frame FIFO
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - ``u_rx_a/u_fifo_ram``, ``u_rx_b/u_fifo_ram``
+     - write ``net_clk``, read ``core_clk``
+     - 6.45 to 6.86
+     - 0.1507 each
+   * - fragment buffer
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - ``u_reassembly/u_frag_ram[0..3]``
+     - ``core_clk``
+     - 7.16 to 7.58
+     - 0.2639 each
+   * - message buffer
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - ``u_ports/u_msg_ram[0..1]``
+     - ``core_clk``
+     - 7.16 to 7.58
+     - 0.2639 each
+   * - port table and queue pointers
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - ``u_ports/u_port_ram``
+     - ``core_clk``
+     - 6.31 to 6.73
+     - 0.1501
+
+The clock-to-output ranges span the Liberty tables at the slow corner. The
+macros measure 784.48 x 336.46 um (1024x64), 685.49 x 219.77 um (512x32) and
+784.48 x 191.34 um (512x64). Every read data bus goes straight into a register
+placed at the macro pins, with no logic in between. ``A_DLY`` and
+``B_DLY`` are tied high, the byte masks of the FIFO write port are tied
+high, and the BIST inputs are tied off. The fast-corner views of the macros
+are characterized at -55 C and are used with the cells' -40 C corner.
+
+The architecture first assumed RM_IHPSG13_1P_2048x64_c2_bm_bist for the
+fragment and message buffers. The foundry has withdrawn that shape, but the
+installed kit still contains its views, and a stray reference would pass
+unnoticed. The setup step of the build writes the release memory list without
+it into the build folder, synthesis and layout read only that list, and the
+build fails on any instance of the shape in a netlist or DEF. Its clock to
+output at the slow corner (8.88 to 9.29 ns) would not fit the core period in
+any case. Each former 2048x64 is replaced by two 1024x64 banks, which adds the
+bank select of the host read and spreads the fragment write over four banks.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 16 24 22
+
+   * - Clock
+     - ``func`` period
+     - ``shift`` period
+     - Setup uncertainty, ``func``
+     - Drives
+   * - ``core_clk``
+     - 8.928 ns (112 MHz)
+     - 40 ns
+     - 0.268 ns
+     - all units but the two below
+   * - ``net_clk``
+     - 8.000 ns (125 MHz)
+     - 40 ns
+     - 0.240 ns
+     - receive registers, FIFO write side
+   * - ``host_clk``
+     - 20.000 ns (50 MHz)
+     - 40 ns
+     - 0.600 ns
+     - host side of the register port
+
+Setup uncertainty is 3% of each period, which is 1.200 ns in ``shift``. Hold
+uncertainty is 0.050 ns in both modes. The three clocks are asynchronous to
+each other in both modes.
+
+Setup is timed at slow_1p08V_125C. Hold is timed at slow_1p08V_125C and
+fast_1p32V_m40C. Cells and nets carry 5% on-chip variation (0.95 early,
+1.05 late).
+
+In ``func``, ``scan_en`` and ``scan_mode`` are held at 0 by case analysis.
+In ``shift`` both are 1, and the tester drives each clock port at 25 MHz.
+
+Every path between clocks passes a synchronizer or carries data that a
+handshake holds stable. Such a path is bounded by a maximum delay, counted
+without clock latency, and is not checked for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Crossing
+     - Clocks
+     - Bound
+   * - Gray write pointer and entries of the descriptor FIFO
+     - ``net_clk`` to ``core_clk``
+     - 8.0 ns
+   * - Gray read pointer of the frame FIFO
+     - ``core_clk`` to ``net_clk``
+     - 8.0 ns
+   * - ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
+     - ``host_clk`` to ``core_clk``
+     - 20.0 ns
+   * - done flag with the read data
+     - ``core_clk`` to ``host_clk``
+     - 20.0 ns
+   * - each reset port
+     - its own clock
+     - one period
+
+A Gray pointer is bounded by one network period so that only one bit is in
+flight at the receiver. The register port crossings are bounded by one host
+period, because their data is held stable for the whole request and the
+bound must also contain the input delay of the register port.
+
+Resets
+------
+
+Each clock domain can be reset alone. Every reset asserts asynchronously and
+is released through ``rm_reset_sync`` two cycles after the port rises. What
+each reset clears and what the other domains see is given under Resets in
+:doc:`interface`. Inside the block it works as follows.
+
+Each front end combines ``net_rst_n`` and ``core_rst_n`` and releases the
+combination through ``rm_reset_sync`` on each of its two clocks. Either
+reset therefore empties both sides of both FIFOs, clears both pointer
+synchronizers and keeps ``rx*_tready`` low until both domains are out of
+reset.
+
+``net_rst_n`` clears the network side of both front ends. A frame that the
+core side was streaming is ended on the payload stream with
+``payload_abort`` and ``payload_last``, if its first word had gone out, and
+its receiver discards it. The decision for a record already taken still
+arrives and is absorbed.
+
+``core_rst_n`` reaches the core units through ``u_core_reset_sync``, or
+through an ``rm_reset_sync`` in the unit. It clears the counters,
+``extent_log2``, ``age_limit``, the open reassembly contexts and the messages
+being written. The SRAM tables keep their contents. The network side keeps an
+in-frame flag that only ``net_rst_n`` clears, so the rest of a frame cut by a
+core reset is discarded through ``tlast`` instead of being stored as a new
+frame.
+
+``host_rst_n`` clears the host side of the register port. The core side sees
+``reg_req`` fall, finishes the access it has begun and lowers its done flag.
+
+The minimum length of 400 ns follows from what must settle while a reset is
+held. All three clocks must run during a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Must settle
+     - Path
+     - Time
+   * - register handshake after ``host_rst_n``
+     - request low through the core's synchronizer (3 core cycles), the
+       access in progress (16), done low (1)
+     - 179 ns
+   * - register handshake after ``core_rst_n``
+     - done low through the host's synchronizer (3 host cycles)
+     - 60 ns
+   * - decision in flight after ``net_rst_n``
+     - the slot that holds the frame ends (4 core cycles)
+     - 36 ns
+   * - FIFO pointers and their synchronizers
+     - cleared asynchronously on both sides
+     - none
+   * - reset synchronizers
+     - assert asynchronously, release after the reset
+     - none
+
+The longest need is 179 ns. 400 ns gives more than twice that and covers at
+least 20 host cycles, 44 core cycles and 50 network cycles.
+
+Floorplan
+---------
+
+The outline below is the planned one. It becomes the frozen outline at RTL
+freeze, when it is set so that standard cells and macros fill 62% of the core
+on the placed, scan-inserted design before the clock tree. It can shrink
+then, and it does not grow after that.
+
+The die is a 4:1 strip of 5290 x 1322 um (6.993 mm2), whose long edges abut
+the transmit path on the north and the host bridge on the south. The core
+lies 5 um inside the die (5280 x 1312 um, 6.927 mm2). The macros stand in two
+rows along the long edges, in the order of the data flow from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Column, x in the core (um)
+     - North row, R0
+     - South row, MX
+   * - 0 to 700
+     - frame FIFO A
+     - frame FIFO B
+   * - 740 to 1525
+     - link context
+     - register port logic, no macro
+   * - 1585 to 2370
+     - fragment bank 0
+     - fragment bank 2
+   * - 2410 to 3195
+     - fragment bank 1
+     - fragment bank 3
+   * - 3235 to 4020
+     - message bank 0
+     - message bank 1
+   * - 4060 to 4845
+     - port table
+     - standard cells
+   * - 4845 to 5280
+     - host read logic
+     - host read logic
+
+Every macro has its signal pins on the bottom edge, on Metal2. The north row
+is placed R0, flush with the north core edge, with its pins facing south.
+The south row is placed MX, flush with the south core edge, with its pins
+facing north. All pin edges thus face the logic band between the rows. Macros
+stand 40 um apart, and the channel between the link context and fragment
+bank 0 is 60 um wide for the time base. Each macro has a 20 um placement
+halo. Between two 1024x64 macros the band is 1312 - 2 x 336.46 - 2 x 20 =
+599 um high.
+
+The reassembly contexts take the band from x = 1585 to about 3600 um, about
+1.2 mm2 against about 0.75 mm2 of context cells at 96 contexts, which is 62%
+of the region. The key broadcast and the 64-bit fragment write data each
+have their register stage in the middle of that region. The port manager
+takes the band from 3600 to 4845 um, and the host read logic the east end.
+The front ends sit beside their FIFOs and the redundancy manager beside the
+link context.
+
+Pins
+~~~~
+
+Pin positions are given in die coordinates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 32 8
+
+   * - Edge
+     - Ports
+     - Position (um)
+     - Count
+   * - west
+     - ``rxa_*``
+     - y = 680 to 1080
+     - 40
+   * - west
+     - ``net_clk``, ``net_rst_n``
+     - y = 650 to 670
+     - 2
+   * - west
+     - ``rxb_*``
+     - y = 240 to 640
+     - 40
+   * - east
+     - ``rd_req_*``, ``rd_rsp_*``
+     - y = 20 to 1300
+     - 141
+   * - north
+     - ``time_us[31:0]``
+     - x = 1536 to 1584
+     - 32
+   * - south
+     - ``reg_*``
+     - x = 750 to 1525
+     - 83
+   * - south
+     - ``host_clk``, ``host_rst_n``, ``scan_*``
+     - x = 1532 to 1584
+     - 24
+   * - south
+     - ``core_clk``, ``core_rst_n``
+     - x = 2382 to 2408
+     - 2
+
+North and south pins are on Metal4, and east and west pins on Metal3.
+Signals route on Metal1 to Metal5. The macros block Metal1 to Metal4, and
+Metal5 is the only signal layer over them. A north or south pin is therefore
+placed only where no macro is, and a west pin only between the two frame
+FIFOs.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 rails follow the rows. Metal5 horizontal straps cross the Metal4
+supply pins of each SRAM (``VDD!``, ``VDDARRAY!``, ``VSS!``) in a macro
+grid, and take at most a fifth of the Metal5 tracks over a macro (160 of the
+801 tracks over a 1024x64 macro), because Metal5 is the only signal layer
+there. TopMetal1 vertical straps run over the whole block and are its supply
+pins. TopMetal2 belongs to the chip and carries no shape of the block. The
+static IR drop stays within 3% of the supply on each rail, with the TopMetal1
+straps taken as the source.
+
+Clock structure
+---------------
+
+``core_clk`` enters at mid-strip on the south edge, in the gap between
+fragment banks 2 and 3, and feeds a trunk along the logic band. Leaf clusters
+hold at most 8 sinks, because the Liberty of the kit limits the fanout to 8.
+The SRAM clock pins hang on the register tree near their capture registers,
+not on a separate macro tree. That keeps the clock of each macro close to its
+capture register, which the 0.40 ns read margin below needs, and it saves hold
+buffers at the macro inputs.
+
+Clock gates are instantiated through ``rm_clock_gate`` (sg13g2_slgcp_1, with
+``scan_en`` on the test enable). They gate each reassembly context group,
+the counters and the idle state of the port manager. ``net_clk`` enters on the
+west edge and feeds the two receive registers and the FIFO write ports.
+``host_clk`` enters on the south edge beside the register port.
+
+Scan
+----
+
+The design has full scan with mux-D flops in ten chains. A chain does not
+mix clocks, and no lockup latch is needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Ports
+   * - 0 to 7
+     - ``core_clk``
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - 8
+     - ``net_clk``
+     - ``scan_in[8]``, ``scan_out[8]``
+   * - 9
+     - ``host_clk``
+     - ``scan_in[9]``, ``scan_out[9]``
+
+Flops are swapped for their scan versions after the floorplan and stitched
+by location after the first global placement, with the chains of each clock
+balanced. A core chain holds about 2,000 flops. No chain ends on the first
+stage of a synchronizer, since that stage can be metastable and would drive
+``scan_out`` directly. While ``scan_mode`` is 1 the reset synchronizers pass
+the reset port through, and while ``scan_en`` is 1 the clock gates are open.
+The SRAMs are not scanned, and their read data is observed through the
+capture registers. ``scan_en`` has its own buffer tree.
+
+Sizes and margins
+-----------------
+
+Area
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Figure
+   * - core, 5280 x 1312 um
+     - 6.927 mm2
+   * - 62% of the core
+     - 4.295 mm2
+   * - ten macros
+     - 2.299 mm2
+   * - standard cells at placement, at most
+     - 1.996 mm2
+   * - estimate: 16,000 scan flops x 63.5 um2 + 89,000 cells x 11 um2
+     - 1.995 mm2
+
+The estimate leaves no margin, and the flop count is watched from the first
+synthesis. With all flops as sg13g2_sdfrbp_1 (68.9 um2) the same count
+would fill 63.2%. If the placed cells exceed the budget at the
+``RM_CONTEXTS`` nearest 105,000 cells, utilization goes above 62% rather than
+the outline above 7 mm2, and the figure is listed as a miss.
+
+SRAM timing
+~~~~~~~~~~~
+
+A read from a 1024x64 macro into its capture register leaves
+
+   8.928 - 0.268 - 1.05 x 7.58 - 0.30 = 0.40 ns
+
+for wire and clock skew, after the setup uncertainty, the late-derated worst
+clock to output and the setup of the scan flop. The capture register
+therefore stands at the macro pins with no logic before it.
+
+The input hold times of the macros are up to about 1.0 ns at the slow corner
+and 0.36 ns at the fast corner for the expected slews. About 1,300 macro input
+pins (address, data, mask and enables) need hold delay cells, which are placed
+next to the macro.
+
+Decision rate
+~~~~~~~~~~~~~
+
+The redundancy manager decides one frame per 4-cycle slot. The shortest
+ARINC 664 frame is 60 bytes on the stream (64 bytes with the FCS), or 15
+words. Each front end then reads at most one frame in 15 core cycles, and two
+frames use 8 of those 15 cycles (53%). Each port can deliver such a
+frame every 120 ns, which is one frame per 6.7 core cycles for both networks
+together, but the FIFOs pass them on at the rate of the core side. Even the
+shortest frame that the header checks accept, a fragment with an IP total
+length of 21 (36 bytes or 9 words), uses 8 of 9 cycles.
+
+Receive rate
+~~~~~~~~~~~~
+
+The receive rate of 8 bytes per core cycle is one 32-bit word from each
+frame FIFO in each core cycle, with no idle cycle between frames. At 112 MHz
+that is 896 MB/s, against 250 MB/s for two networks at line rate. A frame of
+``L`` bytes takes ``ceil(L/4)`` words, and the rate falls slightly with frames
+whose length is not a multiple of 4. A 1514-byte frame takes 379 words
+(7.99 bytes per cycle for both FIFOs), and a 61-byte frame takes 16 words
+(7.63). The sustained workload must therefore use lengths for which the
+average stays above its goal.
+
+The FIFOs carry whole frames, headers included. The payload share is what
+continues past the front end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame on the stream
+     - IP payload, to ports or reassembly
+     - Message (UDP payload)
+   * - 1514 bytes
+     - 1479 bytes, 7.82 bytes per cycle
+     - 1471 bytes, 7.77 bytes per cycle
+   * - 60 bytes
+     - 25 bytes, 3.33 bytes per cycle
+     - 17 bytes, 2.27 bytes per cycle
+
+Context sweep against the time wrap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``t_acc`` holds 16 bits of microseconds and wraps every 65.536 ms. An entry
+whose last acceptance lies one wrap in the past would look recent again, so
+the sweep must clear ``acc_valid`` within 65.536 - 8.16 = 57.4 ms of expiry,
+where 8.16 ms is the longest skew-max. With 60-byte frames on both networks,
+8 of 15 slots carry a frame and the sweep passes all 1024 entries in
+78 us. With the shortest fragments that the checks accept, one slot in 9 is
+free and a pass takes 329 us. Either is far inside the limit.
+
+Host-read latency
+~~~~~~~~~~~~~~~~~
+
+The first reply word leaves in cycle 6 of the host read pipeline, against
+the goal of 8. The goal was planned on one 2048x64 message RAM. The two
+banks add the bank select in cycle 5, and the table and bank reads each take
+a whole cycle to their capture registers because of the SRAM read margin.
+Host reads have priority at the table and at each bank, and message writes
+add no latency. The 2 spare cycles stay unused.
+
+Frame FIFO depth
+~~~~~~~~~~~~~~~~
+
+The frame FIFO holds 512 words (2048 bytes). Store and forward needs one
+whole frame, and the largest that is kept (1514 bytes) takes 379 words,
+which leaves 133 words. A longer frame is rewound and discarded through
+``tlast``. It cannot fill the FIFO and block its network.
+
+With the stream held valid, the network side writes up to 125 million words
+per second and the core side reads 112 million. While the core reads a
+1514-byte frame (379 core cycles), the next frame is complete after 340 core
+cycles and its descriptor has crossed. The core side thus reads frames back to
+back. The surplus of the network side fills the FIFO and ``rx*_tready`` then
+holds the stream to the rate of the core side. The 133 free words would last
+1146 core cycles at that surplus, far more than a frame. At line rate the core
+side reads 3.6 times as fast as the network writes, and the FIFO holds one
+frame and the start of the next. The pointer synchronizers delay the free
+space by a few cycles, which the 133 words cover.
