@@ -1,0 +1,74 @@
+module rm_reassembly_extents (
+  input  wire       core_clk,
+  input  wire       rst_n,
+  input  wire       write,
+  input  wire [8:0] write_index,
+  input  wire       write_busy,
+  output reg        pick_valid,
+  output reg  [8:0] pick_index,
+  output wire       empty
+);
+
+  reg [511:0] busy;
+  reg [15:0]  chunk_free;
+  reg [79:0]  chunk_low;
+
+  always @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 512'd0;
+    end else if (write) begin
+      busy[write_index] <= write_busy;
+    end
+  end
+
+  assign empty = ~|busy;
+
+  // lowest free extent in each chunk of 32
+  reg [15:0] chunk_free_next;
+  reg [79:0] chunk_low_next;
+  integer    chunk;
+  integer    bit_index;
+
+  always @* begin
+    chunk_free_next = 16'd0;
+    chunk_low_next  = 80'd0;
+    for (chunk = 0; chunk < 16; chunk = chunk + 1) begin
+      for (bit_index = 31; bit_index >= 0; bit_index = bit_index - 1) begin
+        if (!busy[chunk*32 + bit_index]) begin
+          chunk_free_next[chunk]        = 1'b1;
+          chunk_low_next[chunk*5 +: 5] = bit_index[4:0];
+        end
+      end
+    end
+  end
+
+  // lowest chunk with a free extent
+  reg       pick_valid_next;
+  reg [8:0] pick_index_next;
+
+  always @* begin
+    pick_valid_next = 1'b0;
+    pick_index_next = 9'd0;
+    for (chunk = 15; chunk >= 0; chunk = chunk - 1) begin
+      if (chunk_free[chunk]) begin
+        pick_valid_next = 1'b1;
+        pick_index_next = {chunk[3:0], chunk_low[chunk*5 +: 5]};
+      end
+    end
+  end
+
+  always @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chunk_free <= 16'd0;
+      chunk_low  <= 80'd0;
+      pick_valid <= 1'b0;
+      pick_index <= 9'd0;
+    end else begin
+      chunk_free <= chunk_free_next;
+      chunk_low  <= chunk_low_next;
+      pick_valid <= pick_valid_next;
+      pick_index <= pick_index_next;
+    end
+  end
+
+endmodule
