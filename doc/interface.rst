@@ -217,11 +217,14 @@ fields (see `Link-context entry`_):
 
 Skew-max has expired when ``(time_us[15:0] - t_acc) mod 65536`` is greater
 than ``32 * skew_max`` microseconds. ``s`` is ahead of ``a`` when ``s`` is
-not ``a`` and either ``s`` is 0, or the distance ``d`` from ``a`` to ``s``
-lies in 1 to 127, where ``d = s`` when ``a`` is 0 and
-``d = (s - a) mod 255`` otherwise. A sequence number of 0 marks a sender
-reset, so a frame with ``s = 0`` after an accepted ``sn_acc = 0`` within
-skew-max is a twin.
+not 0 and the distance ``d`` from ``a`` to ``s`` lies in 1 to 127, where
+``d = s`` when ``a`` is 0 and ``d = (s - a) mod 255`` otherwise. A sequence
+number of 0 marks a sender reset and is never ahead, so a frame with ``s = 0``
+is accepted only when ``acc_valid`` is 0 or skew-max has expired. A sender
+restart takes longer than skew-max, and a late copy of an earlier 0 is a
+twin. Every frame that a virtual link sends within its network latency plus
+skew-max must lie fewer than 128 numbers ahead of the last accepted one,
+or it is taken for a twin.
 
 ``t_acc`` holds 16 bits of time and wraps every 65.536 ms. To keep an old
 entry from looking recent, slots that carry no frame sweep the table, one
@@ -576,6 +579,9 @@ cannot be written.
    * - ``0C1B``
      - ``context_expired``
      - link contexts cleared by the sweep
+
+The sweep reads entries that may not have been written since power-up, so
+``context_expired`` has no meaning until the whole table has been written.
 
 The sustained workload's figure ``context_rmw_cycles`` is
 ``decider_busy / decided``, which is 4 by design.
