@@ -50,7 +50,6 @@ module modena_rm #(
   localparam EVENTS = 28;
 
   wire        core_reset_n;
-  wire [31:0] time_now;
   wire [EVENTS-1:0] events;
 
   // core reset and time base
@@ -61,17 +60,22 @@ module modena_rm #(
     .rst_n_out (core_reset_n)
   );
 
-  reg [31:0] time_register;
+  // one time register per unit, so that no single register drives the whole strip
+  reg [15:0] time_redundancy;
+  reg [15:0] time_reassembly;
+  reg [31:0] time_ports;
 
   always @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      time_register <= 32'd0;
+      time_redundancy <= 16'd0;
+      time_reassembly <= 16'd0;
+      time_ports <= 32'd0;
     end else begin
-      time_register <= time_us;
+      time_redundancy <= time_us[15:0];
+      time_reassembly <= time_us[15:0];
+      time_ports <= time_us;
     end
   end
-
-  assign time_now = time_register;
 
   // front ends
   wire        a_header_valid;
@@ -219,7 +223,7 @@ module modena_rm #(
   rm_redundancy u_redundancy (
     .core_clk           (core_clk),
     .rst_n              (core_reset_n),
-    .time_us            (time_now),
+    .time_us            ({16'd0, time_redundancy}),
     .a_header_valid     (a_header_valid),
     .a_header_ready     (a_header_ready),
     .a_header_vl        (a_header_vl),
@@ -279,7 +283,7 @@ module modena_rm #(
     .core_clk                  (core_clk),
     .rst_n                     (core_reset_n),
     .scan_en                   (scan_en),
-    .time_us                   (time_now),
+    .time_us                   ({16'd0, time_reassembly}),
     .extent_log2               (extent_log2),
     .age_limit                 (age_limit),
     .a_valid                   (a_to_fragments),
@@ -345,7 +349,7 @@ module modena_rm #(
   rm_port_manager u_ports (
     .core_clk              (core_clk),
     .rst_n                 (core_reset_n),
-    .time_us               (time_now),
+    .time_us               (time_ports),
     .a_valid               (a_to_ports),
     .a_ready               (a_port_ready),
     .a_data                (a_payload_data),
