@@ -1,0 +1,345 @@
+proc port_net {name} {
+    set bterm [[block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [block] $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [block] [$inst getName]_$pin]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc is_scan_flop {inst} {
+    return [expr {[[$inst getMaster] findMTerm SCD] ne "NULL"}]
+}
+
+# A new instance of the scan master takes the name and every connection of the old one, since
+# swapMaster refuses masters with other pins.
+proc swap_scan_flops {pairs enable_port} {
+    set enable [port_net $enable_port]
+    set swapped 0
+    foreach inst [[block] getInsts] {
+        set old_master [[$inst getMaster] getName]
+        if {![dict exists $pairs $old_master]} {
+            continue
+        }
+        set new_master [[ord::get_db] findMaster [dict get $pairs $old_master]]
+        set name [$inst getName]
+        set connections {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+                lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        set inst [odb::dbInst_create [block] $new_master $name]
+        foreach {pin net} $connections {
+            [$inst findITerm $pin] connect $net
+        }
+        [$inst findITerm SCE] connect $enable
+        incr swapped
+    }
+    return $swapped
+}
+
+# Walk a clock pin back through buffers, inverters and clock gates to its port.
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL"} {
+            set inputs {}
+            foreach candidate [$inst getITerms] {
+                if {[$candidate isInputSignal]} {
+                    lappend inputs $candidate
+                }
+            }
+            if {[llength $inputs] != 1} {
+                return ""
+            }
+            set clock_pin [lindex $inputs 0]
+        }
+        set net [$clock_pin getNet]
+    }
+    return ""
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc flops_by_clock {} {
+    set groups {}
+    foreach inst [[block] getInsts] {
+        if {![is_scan_flop $inst]} {
+            continue
+        }
+        set clock [clock_root [$inst findITerm CLK]]
+        if {$clock eq ""} {
+            error "scan flop [$inst getName] has no clock port behind it"
+        }
+        dict lappend groups $clock $inst
+    }
+    return $groups
+}
+
+# Order flops along horizontal bands, alternating direction, with the band height that balances
+# the band passes against the steps inside a band.
+proc snake_order {flops} {
+    set xs {}
+    set ys {}
+    foreach inst $flops {
+        lassign [center $inst] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set area [expr {max(1.0, double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]))
+                    * max(1.0, double([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]))}]
+    set band [expr {max(1.0, sqrt(3.0 * $area / [llength $flops]))}]
+    set bottom [tcl::mathfunc::min {*}$ys]
+    set keyed {}
+    foreach inst $flops x $xs y $ys {
+        set row [expr {int(($y - $bottom) / $band)}]
+        set along [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $along $inst]
+    }
+    set ordered {}
+    foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+        lappend ordered [lindex $entry 2]
+    }
+    return $ordered
+}
+
+proc matches_any {inst patterns} {
+    set q_net [[$inst findITerm Q] getNet]
+    foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+            return 1
+        }
+        if {$q_net ne "NULL" && [string match $pattern [$q_net getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# the flop whose data input a synchronizer's first stage drives, through any placement buffers
+proc second_stage {inst} {
+    set pending [list [[$inst findITerm Q] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "D" && [is_scan_flop $load]} {
+                return $load
+            }
+            if {[$iterm isInputSignal] && [string match *_buf_* [[$load getMaster] getName]]} {
+                lappend pending [[$load findITerm X] getNet]
+            }
+        }
+    }
+    return ""
+}
+
+# Each clock's flops are split into its chains by x, so that every chain covers one slice of the
+# block. A synchronizer's first stage is chained straight into its second stage, which its output
+# feeds anyway, so that it drives no other flop and never ends a chain.
+proc plan_scan_chains {chains first_stages} {
+    set groups [flops_by_clock]
+    foreach clock [dict keys $groups] {
+        if {![dict exists $chains $clock]} {
+            error "scan flops on $clock, which has no chains"
+        }
+    }
+    set plan {}
+    foreach {clock count} $chains {
+        if {![dict exists $groups $clock]} {
+            error "no scan flops on $clock"
+        }
+        set flops [dict get $groups $clock]
+        array unset follower
+        array unset following
+        foreach inst $flops {
+            if {[matches_any $inst $first_stages]} {
+                set next [second_stage $inst]
+                if {$next ne "" && $next in $flops && ![info exists following($next)]} {
+                    set follower($inst) $next
+                    set following($next) $inst
+                }
+            }
+        }
+        set keyed {}
+        foreach inst $flops {
+            if {![info exists following($inst)]} {
+                lappend keyed [list [lindex [center $inst] 0] $inst]
+            }
+        }
+        set total [llength $flops]
+        set slices {}
+        set slice {}
+        set taken 0
+        foreach entry [lsort -real -index 0 $keyed] {
+            set lead [lindex $entry 1]
+            lappend slice $lead
+            incr taken [expr {[info exists follower($lead)] ? 2 : 1}]
+            if {[llength $slices] < $count - 1 && $taken >= ([llength $slices] + 1) * $total / $count} {
+                lappend slices $slice
+                set slice {}
+            }
+        }
+        lappend slices $slice
+        foreach slice $slices {
+            set units {}
+            foreach lead [snake_order $slice] {
+                set unit [list $lead]
+                if {[info exists follower($lead)]} {
+                    lappend unit $follower($lead)
+                }
+                lappend units $unit
+            }
+            for {set end [expr {[llength $units] - 1}]} {$end >= 0} {incr end -1} {
+                if {![matches_any [lindex $units $end end] $first_stages]} {
+                    break
+                }
+            }
+            if {$end < 0} {
+                error "every flop of a $clock chain is a synchronizer's first stage"
+            }
+            set units [concat [lreplace $units $end $end] [list [lindex $units $end]]]
+            lappend plan [list $clock [concat {*}$units]]
+        }
+    }
+    return $plan
+}
+
+proc connect_scan_chain {index flops} {
+    set previous [port_net scan_in\[$index\]]
+    foreach inst $flops {
+        [$inst findITerm SCD] connect $previous
+        set previous [output_net $inst Q]
+    }
+    set port [[block] findBTerm scan_out\[$index\]]
+    set old [$port getNet]
+    if {$old ne "NULL"} {
+        $port disconnect
+        remove_undriven_tie $old
+    }
+    $port connect $previous
+}
+
+# the RTL ties the scan outputs low until the chains are stitched
+proc remove_undriven_tie {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return
+    }
+    set loads 0
+    set ties {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match *tie* [[[$iterm getInst] getMaster] getName]]} {
+            lappend ties [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads == 0} {
+        foreach inst $ties {
+            odb::dbInst_destroy $inst
+        }
+        odb::dbNet_destroy $net
+    }
+}
+
+proc write_scan_chains {path plan} {
+    set channel [open $path w]
+    set index 0
+    foreach chain $plan {
+        lassign $chain clock flops
+        puts $channel "scan_in\[$index\] $clock [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]"
+        incr index
+    }
+    close $channel
+}
+
+# Buffer a high-fanout net as a balanced tree: loads are grouped by place, a buffer drives each
+# group from its centre, and the buffers are grouped again until the root drives few enough.
+proc build_fanout_tree {net buffer_name max_fanout prefix} {
+    set master [[ord::get_db] findMaster $buffer_name]
+    set created 0
+    while 1 {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] <= $max_fanout} {
+            return $created
+        }
+        set keyed {}
+        foreach iterm $loads {
+            lassign [center [$iterm getInst]] x y
+            lappend keyed [list $x $y $iterm]
+        }
+        set groups [expr {([llength $loads] + $max_fanout - 1) / $max_fanout}]
+        set strips [expr {int(ceil(sqrt($groups)))}]
+        set per_strip [expr {int(ceil(double([llength $loads]) / $strips))}]
+        set per_strip [expr {(($per_strip + $max_fanout - 1) / $max_fanout) * $max_fanout}]
+        set by_x [lsort -real -index 0 $keyed]
+        for {set start 0} {$start < [llength $by_x]} {incr start $per_strip} {
+            set strip [lsort -real -index 1 [lrange $by_x $start [expr {$start + $per_strip - 1}]]]
+            for {set first 0} {$first < [llength $strip]} {incr first $max_fanout} {
+                set group [lrange $strip $first [expr {$first + $max_fanout - 1}]]
+                set name ${prefix}_$created
+                set buffer [odb::dbInst_create [block] $master $name]
+                set output [odb::dbNet_create [block] $name]
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm X] connect $output
+                set sum_x 0
+                set sum_y 0
+                foreach entry $group {
+                    lassign $entry x y iterm
+                    $iterm disconnect
+                    $iterm connect $output
+                    set sum_x [expr {$sum_x + $x}]
+                    set sum_y [expr {$sum_y + $y}]
+                }
+                $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+                $buffer setPlacementStatus PLACED
+                incr created
+            }
+        }
+    }
+}
+
