@@ -1,0 +1,130 @@
+DESIGN := modena_rm
+BUILD := build
+SIGNOFF := signoff
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+.DEFAULT_GOAL := all
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# memory release without the withdrawn shape
+WITHDRAWN_MACROS := RM_IHPSG13_1P_2048x64_c2_bm_bist
+SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SETUP_DIR := $(BUILD)/setup
+CHECK_WITHDRAWN = python3 scripts/check_withdrawn.py $(addprefix --macro ,$(WITHDRAWN_MACROS))
+
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+SYNTH_SDC := $(SYNTH_DIR)/$(DESIGN).sdc
+FUNC_SDC := constraints/func.sdc
+
+# synthesis shares the machine with layout runs, which flow.mk pins to other cores
+SYNTH_CPUS ?= 0-6
+
+# trial sizes only (RM_CONTEXTS=64, say), since sign-off reads the RTL default
+RM_CONTEXTS ?=
+SYNTH_PARAMETERS := $(if $(RM_CONTEXTS),RM_CONTEXTS=$(RM_CONTEXTS))
+
+PLACED_DEF ?= $(BUILD)/place/$(DESIGN).def
+
+include tools/tools.mk
+
+.PHONY: all setup synth check-withdrawn test-checks validate signoff-design early ci tool-versions clean FORCE
+
+all: synth
+
+# stamp files hold a hash of a stage's inputs and are rewritten only when that hash changes, so a stage
+# reruns on a change of content and never on a change of date alone
+define update_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# setup
+setup: $(SETUP_DIR)/sram_lef.list
+
+$(SETUP_DIR)/inputs.hash: FORCE
+	$(call update_stamp,Makefile,$(WITHDRAWN_MACROS) $(shell ls $(SRAM_KIT)/*))
+
+DROP_WITHDRAWN = grep -v $(foreach macro,$(WITHDRAWN_MACROS),-e '/$(macro)[._]')
+
+$(SETUP_DIR)/sram_lef.list: $(SETUP_DIR)/inputs.hash
+	ls $(SRAM_KIT)/lib/*_slow_1p08V_125C.lib | $(DROP_WITHDRAWN) > $(SETUP_DIR)/sram_lib_slow.list
+	ls $(SRAM_KIT)/lib/*_typ_1p20V_25C.lib | $(DROP_WITHDRAWN) > $(SETUP_DIR)/sram_lib_typ.list
+	ls $(SRAM_KIT)/lib/*_fast_1p32V_m55C.lib | $(DROP_WITHDRAWN) > $(SETUP_DIR)/sram_lib_fast.list
+	ls $(SRAM_KIT)/verilog/*.v | $(DROP_WITHDRAWN) > $(SETUP_DIR)/sram_verilog.list
+	ls $(SRAM_KIT)/gds/*.gds | $(DROP_WITHDRAWN) > $(SETUP_DIR)/sram_gds.list
+	ls $(SRAM_KIT)/cdl/*.cdl | $(DROP_WITHDRAWN) > $(SETUP_DIR)/sram_cdl.list
+	ls $(SRAM_KIT)/lef/*.lef | $(DROP_WITHDRAWN) > $@.new
+	! grep $(addprefix -e ,$(WITHDRAWN_MACROS)) $(SETUP_DIR)/*.list $@.new
+	mv $@.new $@
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.hash: FORCE
+	$(call update_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk design.json,$(SYNTH_PARAMETERS))
+
+UNLISTED_RTL = $(filter-out $(RTL_FILES),$(wildcard rtl/*.v))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.hash $(SETUP_DIR)/sram_lef.list
+	$(if $(UNLISTED_RTL),$(error design.json does not list $(UNLISTED_RTL)))
+	rm -rf $(SYNTH_DIR)/stages
+	DESIGN=$(DESIGN) OUT_DIR=$(SYNTH_DIR) SETUP_DIR=$(SETUP_DIR) SDC_FILE=$(FUNC_SDC) \
+	  RTL_FILES="$(RTL_FILES)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	  taskset -c $(SYNTH_CPUS) $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	cp $(FUNC_SDC) $(SYNTH_SDC)
+	$(CHECK_WITHDRAWN) $@
+	cat $(SYNTH_DIR)/$(DESIGN).cells.txt
+
+# withdrawn shape in every netlist and DEF built so far
+check-withdrawn:
+	$(CHECK_WITHDRAWN) $(wildcard $(SYNTH_NETLIST) $(BUILD)/*/*.def)
+
+# the project's own checks must fail on the bad inputs kept for them
+test-checks:
+	mkdir -p $(BUILD)
+	for case in tests/cases/withdrawn_macro.v tests/cases/withdrawn_macro.def; do \
+	  if $(CHECK_WITHDRAWN) $$case > $(BUILD)/test-checks.log 2>&1; then \
+	    echo "check_withdrawn passed $$case"; exit 1; fi; \
+	  grep -q $(firstword $(WITHDRAWN_MACROS)) $(BUILD)/test-checks.log || exit 1; \
+	  echo "check_withdrawn fails on $$case as expected"; \
+	done
+
+# sign-off
+validate:
+	$(SIGNOFF) validate $(SIGNOFF_CONFIG)
+	$(SIGNOFF) validate signoff/$(DESIGN).limits.toml
+
+signoff-design:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design --out $(BUILD)/signoff-design
+
+early: $(PLACED_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+
+ci:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci
+	$(MAKE) setup synth equiv-synth
+	$(MAKE) floorplan place
+	$(MAKE) check-withdrawn
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) test-checks test-check-floorplan
+
+tool-versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(BUILD)/setup $(BUILD)/synth $(BUILD)/equiv-synth $(BUILD)/signoff-*
+
+FORCE:
+
+ifneq ($(wildcard flow/flow.mk),)
+include flow/flow.mk
+endif
+
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+endif
