@@ -1,5 +1,5 @@
 module modena_rm #(
-  parameter RM_CONTEXTS = 96
+  parameter RM_CONTEXTS = 128
 ) (
   input  wire        net_clk,
   input  wire        net_rst_n,
