@@ -14,10 +14,28 @@ if {[info exists ::env(DAMAGE)]} {
     source $::env(DAMAGE)
 }
 
+# misses listed in the pending file, by key floorplan.NAME
+set listed {}
+if {[file exists signoff/pending]} {
+    set pending [open signoff/pending]
+    foreach line [split [read $pending] "\n"] {
+        if {[regexp {^floorplan\.(\S+)} $line -> item]} {
+            lappend listed $item
+        }
+    }
+    close $pending
+}
+
 set failures 0
 proc result {ok name detail} {
-    if {$ok} {
+    set is_listed [expr {[lsearch -exact $::listed $name] >= 0}]
+    if {$ok && $is_listed} {
+        puts "FAIL $name: $detail (listed in signoff/pending but met: remove the row)"
+        incr ::failures
+    } elseif {$ok} {
         puts "PASS $name: $detail"
+    } elseif {$is_listed} {
+        puts "OPEN $name: $detail (listed in signoff/pending)"
     } else {
         puts "FAIL $name: $detail"
         incr ::failures
