@@ -28,16 +28,63 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.928, "target_ns": 8.928},
-    {"port": "net_clk", "period_ns": 8.0, "target_ns": 8.0},
-    {"port": "host_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.928,
+      "target_ns": 8.928
+    },
+    {
+      "port": "net_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    },
+    {
+      "port": "host_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "net_rst_n", "active": "low", "sync": false},
-    {"port": "host_rst_n", "active": "low", "sync": false}
+    {
+      "port": "net_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "host_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
-  "bench": null,
+  "bench": {
+    "top": "modena_rm_tb",
+    "files": [
+      "tb/rm_reference_model.sv",
+      "tb/rm_frames.sv",
+      "tb/modena_rm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 30,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=errors",
+      "+test=fragments",
+      "+test=ports",
+      "+test=registers",
+      "+test=reset_net",
+      "+test=reset_core",
+      "+test=reset_host",
+      "+test=reset_min",
+      "+test=timewrap"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "tb/rm_reference_model.sv",
   "macros": [
@@ -46,7 +93,15 @@
     "RM_IHPSG13_2P_512x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -241,7 +241,7 @@ Reassembly
 
 A fragment belongs to the datagram named by its key: VL, IP identification
 and IP source address. The reassembly engine holds ``RM_CONTEXTS`` contexts
-(96 in this build). A fragment whose key matches no open context opens one
+(128 in this build). A fragment whose key matches no open context opens one
 and takes an extent of the fragment buffer: ``2^extent_log2`` blocks of 64
 bytes, so at most ``512 >> extent_log2`` datagrams can be open at once. The
 fragment's payload is written at byte ``8 * fragment offset`` of the

@@ -6,8 +6,9 @@ system. It takes frames from networks A and B, keeps the first valid copy of
 each frame, reassembles fragmented datagrams and stores each message in a
 sampling or queuing port that the host reads. The block is one flat level,
 ``modena_rm``, in IHP SG13G2. It is closed at 112 MHz at the slow corner on
-the release memory list, with ten SRAM macros and about 105,000 synthesized
-cells at ``RM_CONTEXTS`` = 96.
+the release memory list, with ten SRAM macros. The plan sized it at about
+105,000 synthesized cells with 96 reassembly contexts. ``RM_CONTEXTS`` is set
+to 128, the accepted value nearest that count (see `Size`_).
 
 What is seen at the ports and registers is specified in :doc:`interface`,
 and the boundaries and handshakes between units in :doc:`units`. Neither is
@@ -480,8 +481,8 @@ halo. Between two 1024x64 macros the band is 1312 - 2 x 336.46 - 2 x 20 =
 599 um high.
 
 The reassembly contexts take the band from x = 1585 to about 3600 um, about
-1.2 mm2 against about 0.75 mm2 of context cells at 96 contexts, which is 62%
-of the region. The key broadcast and the 64-bit fragment write data each
+1.2 mm2 against about 0.75 mm2 of context cells at 96 contexts (about 1.0
+mm2 at 128). The key broadcast and the 64-bit fragment write data each
 have their register stage in the middle of that region. The port manager
 takes the band from 3600 to 4845 um, and the host read logic the east end.
 The front ends sit beside their FIFOs and the redundancy manager beside the
@@ -627,6 +628,44 @@ synthesis. With all flops as sg13g2_sdfrbp_1 (68.9 um2) the same count
 would fill 63.2%. If the placed cells exceed the budget at the
 ``RM_CONTEXTS`` nearest 105,000 cells, utilization goes above 62% rather than
 the outline above 7 mm2, and the figure is listed as a miss.
+
+Size
+~~~~
+
+The first synthesis of the whole RTL gave fewer cells than planned, mainly
+because the context registers are clock-gated in small groups instead of
+holding their value through a multiplexer. Each context adds about 300 cells,
+123 flops and 8,100 um2, so 105,000 cells would need about 215 contexts.
+``RM_CONTEXTS`` is therefore set to 128, the top of the accepted range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``RM_CONTEXTS``
+     - Cells
+     - Flops
+     - Cell area
+   * - 32
+     - 49,872
+     - 12,509
+     - 0.963 mm2
+   * - 64
+     - 59,274
+     - 16,451
+     - 1.221 mm2
+   * - 96
+     - 68,983
+     - 20,393
+     - 1.480 mm2
+   * - 128
+     - 78,785
+     - 24,335
+     - 1.739 mm2
+
+These are synthesis figures before scan insertion. At 128 contexts the
+placed, scan-inserted design holds 2.233 mm2 of standard cells, above the
+1.99 mm2 budget, and fills 65.4% of the core before the clock tree. The
+utilization is listed as a miss, and the outline stays at the plan's.
 
 SRAM timing
 ~~~~~~~~~~~

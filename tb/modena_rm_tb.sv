@@ -1,0 +1,2222 @@
+`timescale 1ns/1ps
+
+module modena_rm_tb;
+  import rm_reference_model::*;
+  import rm_frames::*;
+
+  // clocks and resets
+  logic net_clk = 1'b0;
+  logic core_clk = 1'b0;
+  logic host_clk = 1'b0;
+  logic net_rst_n = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic host_rst_n = 1'b0;
+  real core_period = 8.928;
+  real net_period = 8.0;
+  real host_period = 20.0;
+
+  // receive streams, index 0 is network A
+  logic [31:0] rx_tdata[2];
+  logic [3:0] rx_tkeep[2];
+  logic rx_tlast[2];
+  logic rx_tuser[2];
+  logic rx_tvalid[2];
+  wire rxa_tready;
+  wire rxb_tready;
+
+  // host read
+  logic rd_req_valid = 1'b0;
+  logic [63:0] rd_req_data = 64'd0;
+  wire rd_req_ready;
+  wire [63:0] rd_rsp_tdata;
+  wire [7:0] rd_rsp_tkeep;
+  wire rd_rsp_tlast;
+  wire rd_rsp_tvalid;
+  logic rd_rsp_tready = 1'b1;
+
+  // time base and register port
+  logic [31:0] time_us = 32'd0;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [15:0] reg_addr = 16'd0;
+  logic [31:0] reg_wdata = 32'd0;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  wire [9:0] scan_out;
+
+  modena_rm dut (
+    .net_clk       (net_clk),
+    .net_rst_n     (net_rst_n),
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .host_clk      (host_clk),
+    .host_rst_n    (host_rst_n),
+    .rxa_tdata     (rx_tdata[0]),
+    .rxa_tkeep     (rx_tkeep[0]),
+    .rxa_tlast     (rx_tlast[0]),
+    .rxa_tuser     (rx_tuser[0]),
+    .rxa_tvalid    (rx_tvalid[0]),
+    .rxa_tready    (rxa_tready),
+    .rxb_tdata     (rx_tdata[1]),
+    .rxb_tkeep     (rx_tkeep[1]),
+    .rxb_tlast     (rx_tlast[1]),
+    .rxb_tuser     (rx_tuser[1]),
+    .rxb_tvalid    (rx_tvalid[1]),
+    .rxb_tready    (rxb_tready),
+    .rd_req_valid  (rd_req_valid),
+    .rd_req_ready  (rd_req_ready),
+    .rd_req_data   (rd_req_data),
+    .rd_rsp_tdata  (rd_rsp_tdata),
+    .rd_rsp_tkeep  (rd_rsp_tkeep),
+    .rd_rsp_tlast  (rd_rsp_tlast),
+    .rd_rsp_tvalid (rd_rsp_tvalid),
+    .rd_rsp_tready (rd_rsp_tready),
+    .time_us       (time_us),
+    .reg_req       (reg_req),
+    .reg_we        (reg_we),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .scan_en       (1'b0),
+    .scan_mode     (1'b0),
+    .scan_in       (10'd0),
+    .scan_out      (scan_out)
+  );
+
+  // bench state
+  rm_model model;
+  rm_model shadow[$];
+  string test_name;
+  string phase;
+  int errors;
+  longint core_cycle;
+  int serial_counter;
+  bit [7:0] sequence_state[int];
+
+  // receive drivers
+  rm_frame rx_queue[2][$];
+  bit rx_busy[2];
+  bit rx_abort[2];
+  bit rx_discard[2];
+  int rx_beats_taken[2];
+  longint rx_bytes[2];
+  longint rx_last_cycle[2];
+  bit rx_pushback[2];
+
+  // time base
+  int time_mode;
+  int time_step;
+  realtime next_microsecond;
+
+  // host read state
+  bit read_active;
+  bit read_hold;
+  int read_latency_max;
+  int read_count;
+
+  bit reg_abort;
+  bit core_in_reset;
+  bit workload_stop;
+  int core_reset_cycles;
+  int net_reset_cycles;
+  int host_reset_cycles;
+  bit ack_seen;
+  int core_reset_events;
+  bit resets_applied;
+  int net_reset_events;
+
+  function automatic int keep_bytes(bit [3:0] keep);
+    return int'(keep[0]) + int'(keep[1]) + int'(keep[2]) + int'(keep[3]);
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR %0t [%s] %s", $realtime, phase, message);
+    if (errors >= 25) begin
+      $display("BENCH FAIL: %0d mismatches, stopped", errors);
+      $error("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  // clocks, with unrelated phases
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    #(0.37 + 0.001 * $urandom_range(0, 900));
+    forever begin
+      core_clk = 1'b1;
+      #(core_period / 2.0);
+      core_clk = 1'b0;
+      #(core_period / 2.0);
+    end
+  end
+
+  initial begin
+    #(1.91 + 0.001 * $urandom_range(0, 900));
+    forever begin
+      net_clk = 1'b1;
+      #(net_period / 2.0);
+      net_clk = 1'b0;
+      #(net_period / 2.0);
+    end
+  end
+
+  initial begin
+    #(3.13 + 0.001 * $urandom_range(0, 900));
+    forever begin
+      host_clk = 1'b1;
+      #(host_period / 2.0);
+      host_clk = 1'b0;
+      #(host_period / 2.0);
+    end
+  end
+
+  always @(posedge core_clk) begin
+    core_cycle = core_cycle + 1;
+  end
+
+  // time base, updated just after the core edge
+  always @(posedge core_clk) begin
+    #1;
+    if (time_mode == 1 && $realtime >= next_microsecond) begin
+      time_us = time_us + 1;
+      next_microsecond = next_microsecond + 1000.0;
+    end else if (time_mode == 2) begin
+      time_us = time_us + time_step;
+    end
+  end
+
+  task automatic set_time(bit [31:0] value);
+    @(posedge core_clk);
+    #1;
+    time_us = value;
+  endtask
+
+  // hold the new time until the sweep and the age scan have visited every entry, then let the model follow
+  task automatic advance_time(int delta);
+    set_time(time_us + delta);
+    repeat (6000) @(posedge core_clk);
+    model.sweep(time_us);
+    model.age(time_us);
+    reg_check(16'h0c00 + AGE_OUT);
+    reg_check(16'h0c00 + CONTEXT_EXPIRED);
+  endtask
+
+  // receive stream driver
+  task automatic rx_driver(int n);
+    rm_frame frame;
+    int beats;
+    int beat;
+    bit taken;
+    bit [31:0] word;
+    bit [3:0] keep;
+    int remaining;
+    int generation;
+    @(posedge net_clk);
+    #1;
+    forever begin
+      if (rx_queue[n].size() == 0) begin
+        rx_tvalid[n] = 1'b0;
+        rx_tlast[n] = 1'b0;
+        @(posedge net_clk);
+        #1;
+      end else begin
+        frame = rx_queue[n].pop_front();
+        rx_busy[n] = 1'b1;
+        rx_abort[n] = 1'b0;
+        rx_discard[n] = 1'b0;
+        rx_beats_taken[n] = 0;
+        beats = (frame.data.size() + 3) / 4;
+        beat = 0;
+        while (beat < beats && !rx_abort[n]) begin
+          word = 0;
+          remaining = frame.data.size() - 4 * beat;
+          for (int b = 0; b < 4; b++) begin
+            if (b < remaining) begin
+              word[8 * b +: 8] = frame.data[4 * beat + b];
+            end
+          end
+          keep = remaining >= 4 ? 4'b1111 : 4'((1 << remaining) - 1);
+          rx_tdata[n] = word;
+          rx_tkeep[n] = beat == beats - 1 ? keep : 4'b1111;
+          rx_tlast[n] = beat == beats - 1;
+          rx_tuser[n] = beat == beats - 1 ? frame.fcs_error : 1'b0;
+          rx_tvalid[n] = 1'b1;
+          @(negedge net_clk);
+          taken = (n == 0 ? rxa_tready : rxb_tready) === 1'b1;
+          generation = core_reset_events + net_reset_events;
+          if (!taken && rx_tvalid[n]) begin
+            rx_pushback[n] = 1'b1;
+          end
+
+          // a reset before the edge takes ready away
+          @(posedge net_clk);
+          if (taken && !rx_abort[n] && generation == core_reset_events + net_reset_events) begin
+            rx_bytes[n] += (beat == beats - 1) ? keep_bytes(keep) : 4;
+            beat++;
+            rx_beats_taken[n] = beat;
+            if (beat == beats && !rx_discard[n]) begin
+              rx_last_cycle[n] = core_cycle;
+              frame_sent(n, frame);
+            end
+          end
+          #1;
+        end
+        rx_tvalid[n] = 1'b0;
+        rx_tlast[n] = 1'b0;
+        rx_busy[n] = 1'b0;
+        rx_abort[n] = 1'b0;
+        rx_discard[n] = 1'b0;
+        repeat (frame.gap) begin
+          @(posedge net_clk);
+          #1;
+        end
+      end
+    end
+  endtask
+
+  function automatic void frame_sent(int n, rm_frame frame);
+    outcome_t outcome;
+    outcome = model.frame(n, frame.data, frame.fcs_error, time_us, core_cycle);
+    foreach (shadow[i]) begin
+      void'(shadow[i].frame(n, frame.data, frame.fcs_error, time_us, core_cycle));
+    end
+    if (outcome == OUTCOME_UNKNOWN_ENTRY) begin
+      fail({"bench: ", model.last_note});
+    end
+  endfunction
+
+  // frames
+
+  function automatic bit [7:0] next_sn(bit [15:0] vl);
+    if (!sequence_state.exists(vl)) begin
+      sequence_state[vl] = 8'd0;
+    end
+    sequence_state[vl] = next_sequence(sequence_state[vl]);
+    return sequence_state[vl];
+  endfunction
+
+  function automatic rm_frame message_frame(bit [15:0] vl, int port, int length, bit [7:0] sn);
+    byte_queue_t message;
+    serial_counter++;
+    message = make_message(serial_counter, length);
+    return make_frame(vl, sn, 16'(serial_counter), 32'h0a00_0000 | vl, 13'd0, 1'b0,
+                      udp_datagram(port, message));
+  endfunction
+
+  task automatic send(int n, rm_frame frame);
+    rx_queue[n].push_back(frame);
+  endtask
+
+  task automatic wait_rx_idle();
+    while (rx_queue[0].size() != 0 || rx_queue[1].size() != 0 || rx_busy[0] || rx_busy[1]) begin
+      @(posedge net_clk);
+    end
+  endtask
+
+  // one frame at a time, so that decisions follow the order sent
+  task automatic send_serial(int n, rm_frame frame, int pause = 100);
+    send(n, frame);
+    wait_rx_idle();
+    repeat (pause) @(posedge core_clk);
+  endtask
+
+  task automatic send_message(int n, bit [15:0] vl, int port, int length);
+    send_serial(n, message_frame(vl, port, length, next_sn(vl)));
+  endtask
+
+  task automatic drain(int cycles = 600);
+    wait_rx_idle();
+    repeat (cycles) @(posedge core_clk);
+    model.settle_ports(core_cycle);
+    foreach (shadow[i]) begin
+      shadow[i].settle_ports(core_cycle);
+    end
+  endtask
+
+  // register port
+
+  task automatic reg_access(bit write, bit [15:0] address, bit [31:0] data, output bit [31:0] read_data,
+                            output bit done);
+    int guard;
+    read_data = 0;
+    done = 0;
+    @(posedge host_clk);
+    #1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    guard = 0;
+    forever begin
+      @(negedge host_clk);
+      if (reg_abort) begin
+        reg_req = 1'b0;
+        return;
+      end
+      if (reg_ack === 1'b1) begin
+        break;
+      end
+      guard++;
+      if (guard > 5000) begin
+        fail($sformatf("no reg_ack for address %04h", address));
+        reg_req = 1'b0;
+        return;
+      end
+    end
+    read_data = reg_rdata;
+    @(posedge host_clk);
+    #1;
+    if (!write && reg_rdata !== read_data && !reg_abort) begin
+      fail($sformatf("reg_rdata of %04h changed while reg_req was high", address));
+    end
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = $urandom;
+    reg_wdata = $urandom;
+    guard = 0;
+    forever begin
+      @(negedge host_clk);
+      if (reg_abort) begin
+        return;
+      end
+      if (reg_ack === 1'b0) begin
+        break;
+      end
+      guard++;
+      if (guard > 5000) begin
+        fail($sformatf("reg_ack stays high after address %04h", address));
+        return;
+      end
+    end
+    done = 1;
+  endtask
+
+  task automatic reg_write(bit [15:0] address, bit [31:0] data);
+    bit [31:0] unused;
+    bit done;
+    reg_access(1'b1, address, data, unused, done);
+    model.register_write(address, data);
+    foreach (shadow[i]) begin
+      shadow[i].register_write(address, data);
+    end
+  endtask
+
+  task automatic reg_read(bit [15:0] address, output bit [31:0] data);
+    bit done;
+    reg_access(1'b0, address, 32'd0, data, done);
+  endtask
+
+  task automatic reg_check(bit [15:0] address);
+    bit [31:0] data;
+    string why;
+    reg_read(address, data);
+    if (!model.check_register(address, data, why)) begin
+      fail(why);
+    end
+  endtask
+
+  task automatic check_counters();
+    bit [31:0] value;
+    string why;
+    for (int i = 0; i < COUNTERS; i++) begin
+      reg_read(16'h0c00 + i, value);
+      if (!model.check_counter(i, value, why)) begin
+        fail(why);
+      end
+    end
+  endtask
+
+  // After a reset of uncertain effect each counter must lie between the two models, and the model
+  // then takes it over.
+  task automatic resync_counters(rm_model earlier, int aborted_max);
+    bit [31:0] value;
+    string why;
+    for (int i = 0; i < COUNTERS; i++) begin
+      reg_read(16'h0c00 + i, value);
+      if (i == DECIDER_BUSY || i == CONTEXT_EXPIRED) begin
+        continue;
+      end
+      if (i == ABORTED) begin
+        model.slack[i] = aborted_max;
+      end else if (model.counter[i] >= earlier.counter[i]) begin
+        model.slack[i] = model.counter[i] - earlier.counter[i];
+        model.counter[i] = earlier.counter[i];
+      end
+      if (!model.adopt_counter(i, value, why)) begin
+        fail(why);
+      end
+    end
+  endtask
+
+  task automatic configure_link(bit [15:0] vl, int skew_max);
+    bit [15:0] address;
+    address = {5'd0, vl[9:0], 1'b0};
+    reg_write(address, 32'd0);
+    reg_write(address + 1, {1'b1, vl[15:10], 8'(skew_max), 17'd0});
+  endtask
+
+  task automatic check_link(bit [15:0] vl);
+    reg_check({5'd0, vl[9:0], 1'b0});
+    reg_check({5'd0, vl[9:0], 1'b1});
+  endtask
+
+  task automatic configure_port(int port, bit queuing, bit [7:0] vl_low, int base, int size);
+    reg_write(16'h0800 + 2 * port, queuing ? 32'd0 : 32'd3);
+    reg_write(16'h0800 + 2 * port + 1, {1'b1, queuing, vl_low, 8'(base), 8'(size), 6'd0});
+  endtask
+
+  task automatic check_port_entry(int port);
+    reg_check(16'h0800 + 2 * port);
+    reg_check(16'h0800 + 2 * port + 1);
+  endtask
+
+  // every link context disabled, so that the sweep and its counter are known
+  task automatic clear_link_table();
+    bit [31:0] value;
+    string why;
+    for (int e = 0; e < 1024; e++) begin
+      reg_write({5'd0, 10'(e), 1'b1}, 32'd0);
+    end
+    model.link_table_complete = 1'b1;
+    repeat (6000) @(posedge core_clk);
+    reg_read(16'h0c00 + CONTEXT_EXPIRED, value);
+    void'(model.adopt_counter(CONTEXT_EXPIRED, value, why));
+  endtask
+
+  // host read
+
+  task automatic host_read(int port, int stall_percent = 0, output int latency, output bit aborted);
+    bit [63:0] words[$];
+    bit [7:0] keeps[$];
+    bit lasts[$];
+    longint accept_cycle;
+    bit accepted;
+    bit last;
+    int guard;
+    int generation;
+    string why;
+
+    latency = -1;
+    aborted = 0;
+    @(posedge core_clk);
+    #1;
+    rd_req_valid = 1'b1;
+    rd_req_data = {55'd0, 9'(port)};
+    guard = 0;
+    do begin
+      @(negedge core_clk);
+      accepted = rd_req_ready === 1'b1 && core_rst_n === 1'b1;
+      generation = core_reset_events;
+      @(posedge core_clk);
+      accepted = accepted && generation == core_reset_events;
+      if (accepted) begin
+        model.counter[HOST_READS]++;
+        foreach (shadow[i]) begin
+          shadow[i].counter[HOST_READS]++;
+        end
+      end
+      #1;
+      guard++;
+      if (guard > 20000) begin
+        fail($sformatf("read of port %03h never accepted", port));
+        rd_req_valid = 1'b0;
+        aborted = 1;
+        return;
+      end
+    end while (!accepted);
+    accept_cycle = core_cycle;
+    rd_req_valid = 1'b0;
+    rd_req_data = {$urandom, $urandom};
+    read_active = 1'b1;
+
+    last = 0;
+    guard = 0;
+    while (!last) begin
+      rd_rsp_tready = !(read_hold && words.size() > 0) && $urandom_range(0, 99) >= stall_percent;
+      @(negedge core_clk);
+      if (core_rst_n !== 1'b1) begin
+        aborted = 1;
+        break;
+      end
+      if (rd_rsp_tvalid === 1'b1 && rd_rsp_tready) begin
+        if (words.size() == 0) begin
+          latency = int'(core_cycle + 1 - accept_cycle);
+        end
+        words.push_back(rd_rsp_tdata);
+        keeps.push_back(rd_rsp_tkeep);
+        lasts.push_back(rd_rsp_tlast === 1'b1);
+        last = rd_rsp_tlast === 1'b1;
+      end
+      @(posedge core_clk);
+      #1;
+      guard++;
+      if (guard > 50000) begin
+        fail($sformatf("reply of port %03h never ends", port));
+        aborted = 1;
+        break;
+      end
+    end
+    rd_rsp_tready = 1'b1;
+    read_active = 1'b0;
+    if (aborted) begin
+      return;
+    end
+    read_count++;
+    if (latency > read_latency_max) begin
+      read_latency_max = latency;
+    end
+    if (!model.check_reply(port, words, keeps, lasts, accept_cycle, time_us, why)) begin
+      fail($sformatf("read of port %03h: %s", port, why));
+    end
+  endtask
+
+  task automatic read_port(int port, int stall_percent = 0);
+    int latency;
+    bit aborted;
+    host_read(port, stall_percent, latency, aborted);
+  endtask
+
+  // a reply with no read outstanding, and unknown outputs once out of reset
+  always @(negedge core_clk) begin
+    if (core_rst_n === 1'b1 && !core_in_reset && core_cycle > 80) begin
+      if (rd_rsp_tvalid === 1'b1 && !read_active) begin
+        fail("rd_rsp_tvalid with no read in progress");
+      end
+      if ($isunknown({rd_req_ready, rd_rsp_tvalid})) begin
+        fail("host read outputs unknown");
+      end
+    end
+  end
+
+  // ready must be low while its domain is in reset
+  always @(negedge core_clk) begin
+    core_reset_cycles = core_rst_n === 1'b0 ? core_reset_cycles + 1 : 0;
+    if (core_reset_cycles > 2 && (rd_req_ready !== 1'b0 || rd_rsp_tvalid !== 1'b0)) begin
+      fail("rd_req_ready or rd_rsp_tvalid high during core reset");
+    end
+  end
+
+  always @(negedge net_clk) begin
+    net_reset_cycles = (net_rst_n === 1'b0 || core_rst_n === 1'b0) ? net_reset_cycles + 1 : 0;
+    if (net_reset_cycles > 2 && (rxa_tready !== 1'b0 || rxb_tready !== 1'b0)) begin
+      fail("receive ready high during a reset");
+    end
+  end
+
+  // ack rises only on a request, and one read at a time
+  always @(negedge host_clk) begin
+    if (resets_applied && host_rst_n === 1'b1 && reg_ack === 1'b1 && !ack_seen && reg_req !== 1'b1) begin
+      fail("reg_ack rose with no request");
+    end
+    ack_seen = reg_ack === 1'b1;
+  end
+
+  always @(negedge core_clk) begin
+    if (read_active && rd_req_ready === 1'b1
+        && !(rd_rsp_tvalid === 1'b1 && rd_rsp_tready && rd_rsp_tlast === 1'b1)) begin
+      fail("rd_req_ready high while a read is in progress");
+    end
+  end
+
+  always @(negedge host_clk) begin
+    host_reset_cycles = host_rst_n === 1'b0 ? host_reset_cycles + 1 : 0;
+    if (host_reset_cycles > 2 && reg_ack !== 1'b0) begin
+      fail("reg_ack high during host reset");
+    end
+  end
+
+  // resets
+
+  // resets never land on a clock edge, where they would race the flops
+  task automatic assert_net_reset();
+    #0.31;
+    net_reset_events++;
+    for (int n = 0; n < 2; n++) begin
+      if (rx_busy[n]) begin
+        rx_abort[n] = 1'b1;
+      end
+    end
+    net_rst_n = 1'b0;
+  endtask
+
+  task automatic assert_core_reset();
+    #0.29;
+    core_reset_events++;
+    core_in_reset = 1'b1;
+    core_rst_n = 1'b0;
+    for (int n = 0; n < 2; n++) begin
+      if (rx_busy[n] && rx_beats_taken[n] > 0) begin
+        rx_discard[n] = 1'b1;
+      end
+    end
+    model.core_reset();
+    foreach (shadow[i]) begin
+      shadow[i].core_reset();
+    end
+
+    // a frame that ended just before may still be counted after the reset
+    for (int n = 0; n < 2; n++) begin
+      if (core_cycle - rx_last_cycle[n] < 40) begin
+        model.slack[FRAME_GOOD_A + n]++;
+        model.slack[FCS_ERROR_A + n]++;
+        model.slack[OVERSIZE_A + n]++;
+      end
+    end
+  endtask
+
+  task automatic release_core_reset();
+    core_rst_n = 1'b1;
+    repeat (8) @(posedge core_clk);
+    core_in_reset = 1'b0;
+  endtask
+
+  task automatic pulse_net_reset(real length);
+    assert_net_reset();
+    #(length);
+    net_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_core_reset(real length);
+    assert_core_reset();
+    #(length);
+    release_core_reset();
+  endtask
+
+  task automatic pulse_host_reset(real length);
+    #0.23;
+    reg_abort = 1'b1;
+    host_rst_n = 1'b0;
+    #(length);
+    host_rst_n = 1'b1;
+    reg_abort = 1'b0;
+  endtask
+
+  // first reset, random order and times
+  task automatic start_block();
+    real release_at[3];
+    if (test_name == "reset_min") begin
+      #(20.0 + 0.1 * $urandom_range(0, 1000));
+      min_reset(1, 1, 1);
+      repeat (20) @(posedge core_clk);
+      resets_applied = 1'b1;
+      return;
+    end
+    net_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    host_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      release_at[i] = 450.0 + 0.1 * $urandom_range(0, 1500);
+    end
+    fork
+      begin
+        #(release_at[0]);
+        net_rst_n = 1'b1;
+      end
+      begin
+        #(release_at[1]);
+        core_rst_n = 1'b1;
+        repeat (8) @(posedge core_clk);
+        core_in_reset = 1'b0;
+      end
+      begin
+        #(release_at[2]);
+        host_rst_n = 1'b1;
+      end
+    join
+    repeat (20) @(posedge core_clk);
+    resets_applied = 1'b1;
+  endtask
+
+  task automatic finish_run();
+    phase = "final counters";
+    drain(1000);
+    check_counters();
+    reg_check(16'h0c42);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d mismatches", errors);
+      $error("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // workload
+
+  task automatic test_workload();
+    bit [15:0] vls[2][3];
+    int ports[2][3];
+    longint window_start;
+    longint bytes_start;
+    longint bytes_end;
+    bit [31:0] busy;
+    bit [31:0] decided;
+    real rate;
+    real window_start_ns;
+    real window_end_ns;
+
+    vls[0] = '{16'h0101, 16'h0102, 16'h0103};
+    vls[1] = '{16'h0205, 16'h0206, 16'h0207};
+    ports[0] = '{'h041, 'h042, 'h043};
+    ports[1] = '{'h045, 'h046, 'h047};
+
+    phase = "workload setup";
+    for (int n = 0; n < 2; n++) begin
+      for (int i = 0; i < 3; i++) begin
+        configure_link(vls[n][i], 255);
+      end
+    end
+    configure_port('h041, 1'b0, 8'h01, 0, 24);
+    configure_port('h045, 1'b0, 8'h05, 72, 24);
+    configure_port('h042, 1'b1, 8'h02, 144, 32);
+    configure_port('h046, 1'b1, 8'h06, 176, 32);
+    reg_write(16'h0800 + 2 * 'h043, 32'd3);
+    reg_write(16'h0800 + 2 * 'h043 + 1, 32'd0);
+    configure_port('h047, 1'b0, 8'h99, 208, 2);
+    model.publish_margin = 4000;
+    next_microsecond = $realtime + 1000.0;
+    time_mode = 1;
+
+    phase = "workload traffic";
+    workload_stop = 1'b0;
+    rx_pushback[0] = 1'b0;
+    rx_pushback[1] = 1'b0;
+    fork
+      for (int n = 0; n < 2; n++) begin
+        fork
+          automatic int network = n;
+          automatic int index = 0;
+          begin
+            while (!workload_stop) begin
+              if (rx_queue[network].size() < 2) begin
+                int length;
+                int kind;
+                kind = index % 3;
+                length = kind == 1 ? 41 + 4 * $urandom_range(0, 40) : 901 + 4 * $urandom_range(0, 142);
+                send(network, message_frame(vls[network][kind], ports[network][kind], length,
+                                            next_sn(vls[network][kind])));
+                index++;
+              end
+              @(posedge net_clk);
+            end
+          end
+        join_none
+      end
+      begin
+        int order[4];
+        int index;
+        order = '{'h041, 'h045, 'h042, 'h046};
+        index = 0;
+        while (!workload_stop) begin
+          read_port(order[index % 4]);
+          index++;
+        end
+      end
+      begin
+        while (!(rx_pushback[0] && rx_pushback[1])) begin
+          @(posedge core_clk);
+        end
+        #1;
+        window_start = core_cycle;
+        window_start_ns = $realtime;
+        bytes_start = rx_bytes[0] + rx_bytes[1];
+        repeat (20000) @(posedge core_clk);
+        #1;
+        bytes_end = rx_bytes[0] + rx_bytes[1];
+        rate = real'(bytes_end - bytes_start) / real'(core_cycle - window_start);
+        window_end_ns = $realtime;
+        workload_stop = 1'b1;
+      end
+    join
+    wait fork;
+
+    phase = "workload drain";
+    drain(4000);
+    time_mode = 0;
+    for (int i = 0; i < 4; i++) begin
+      read_port('h041);
+      read_port('h045);
+      read_port('h042);
+      read_port('h046);
+    end
+    read_port('h043);
+    read_port('h047);
+    reg_read(16'h0c00 + DECIDER_BUSY, busy);
+    reg_read(16'h0c00 + DECIDED, decided);
+    $display("FIGURE rx_bytes_per_cycle %0.3f", rate);
+    $display("FIGURE port_read_cycles %0d", read_latency_max);
+    $display("FIGURE context_rmw_cycles %0.3f", decided == 0 ? 0.0 : real'(busy) / real'(decided));
+    $display("FIGURE window_start_ns %0.0f", window_start_ns);
+    $display("FIGURE window_end_ns %0.0f", window_end_ns);
+    $display("workload: %0d frames decided, %0d host reads", decided, read_count);
+  endtask
+
+  // frame errors and the redundancy rules
+
+  task automatic send_sequence(int n, bit [15:0] vl, int port, bit [7:0] sns[$]);
+    foreach (sns[i]) begin
+      send_serial(n, message_frame(vl, port, 16, sns[i]));
+    end
+  endtask
+
+  task automatic test_errors();
+    rm_frame frame;
+    rm_frame bad;
+    byte_queue_t payload;
+    corruption_t kinds[$];
+    bit [15:0] ahead_cases[$];
+
+    phase = "errors setup";
+    ahead_cases = '{{8'd10, 8'd137}, {8'd10, 8'd138}, {8'd200, 8'd72}, {8'd200, 8'd73}, {8'd0, 8'd127},
+                    {8'd0, 8'd128}, {8'd255, 8'd0}, {8'd1, 8'd0}, {8'd5, 8'd4}, {8'd254, 8'd126}};
+    clear_link_table();
+    configure_link(16'h0011, 2);
+    configure_link(16'h0012, 1);
+    configure_link(16'h0064, 4);
+    configure_port('h011, 1'b0, 8'h11, 0, 24);
+    configure_port('h012, 1'b0, 8'h12, 72, 2);
+    configure_port('h064, 1'b0, 8'h64, 78, 2);
+    reg_write(16'h0800 + 2 * 'h033, 32'd3);
+    reg_write(16'h0800 + 2 * 'h033 + 1, 32'd0);
+
+    phase = "twin from the other network";
+    frame = message_frame(16'h0011, 'h011, 100, 8'd1);
+    send_serial(0, frame);
+    send_serial(1, frame);
+    drain();
+    read_port('h011);
+
+    phase = "fcs errors between good frames";
+    frame = message_frame(16'h0011, 'h011, 61, 8'd2);
+    send(0, copy_frame(frame, 1'b1, 0));
+    send(0, copy_frame(frame, 1'b0, 0));
+    wait_rx_idle();
+    repeat (100) @(posedge core_clk);
+    send(1, copy_frame(message_frame(16'h0011, 'h011, 30, 8'd9), 1'b1, 0));
+    send(1, copy_frame(frame, 1'b1, 0));
+    send(1, copy_frame(frame, 1'b0, 0));
+    wait_rx_idle();
+    drain();
+    read_port('h011);
+
+    phase = "oversize frames";
+    bad = make_long_frame(16'h0011, 1515);
+    send(0, bad);
+    frame = message_frame(16'h0011, 'h011, 200, 8'd3);
+    send(0, frame);
+    bad = make_long_frame(16'h0011, 2100);
+    send(1, bad);
+    wait_rx_idle();
+    repeat (100) @(posedge core_clk);
+    send_serial(1, frame);
+    send_serial(0, message_frame(16'h0011, 'h011, 1471, 8'd4));
+    send_serial(0, make_long_frame(16'h0011, 4000));
+    send_serial(0, message_frame(16'h0011, 'h011, 77, 8'd5));
+    drain(1200);
+    read_port('h011);
+
+    phase = "header errors";
+    kinds = '{CORRUPT_DESTINATION, CORRUPT_ETHERTYPE, CORRUPT_VERSION, CORRUPT_PROTOCOL,
+              CORRUPT_CHECKSUM, CORRUPT_LENGTH_LONG, CORRUPT_LENGTH_SHORT};
+    foreach (kinds[i]) begin
+      payload = udp_datagram('h011, make_message(9000 + i, 20 + i));
+      send_serial(i % 2, make_frame(16'h0011, 8'd6, 16'h4000 + i, 32'h0a000011, 13'd0, 1'b0, payload,
+                                    kinds[i]));
+    end
+    payload = {8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07};
+    send_serial(0, make_frame(16'h0011, 8'd6, 16'h4100, 32'h0a000011, 13'd0, 1'b0, payload));
+    payload = {};
+    send_serial(1, make_frame(16'h0011, 8'd6, 16'h4101, 32'h0a000011, 13'd0, 1'b1, payload));
+    frame = message_frame(16'h0011, 'h011, 40, 8'd6);
+    bad = new();
+    for (int i = 0; i < 30; i++) begin
+      bad.data.push_back(frame.data[i]);
+    end
+    send_serial(0, bad);
+    payload = udp_datagram('h033, make_message(0, 0));
+    send_serial(0, make_frame(16'h0011, 8'd6, 16'h4102, 32'h0a000011, 13'd0, 1'b0, payload));
+    payload = {8'h5a};
+    send_serial(1, make_frame(16'h0011, 8'd7, 16'h4103, 32'h0a000011, 13'd0, 1'b1, payload));
+    send_serial(0, message_frame(16'h0011, 'h011, 33, 8'd8));
+    drain();
+    read_port('h011);
+    check_link(16'h0011);
+
+    phase = "integrity window";
+    send_sequence(0, 16'h0012, 'h012, '{8'd250, 8'd252, 8'd254, 8'd255, 8'd2, 8'd0, 8'd2, 8'd9, 8'd10});
+    send_sequence(1, 16'h0012, 'h012, '{8'd10, 8'd8, 8'd9, 8'd11});
+    send_sequence(0, 16'h0012, 'h012, '{8'd11});
+    check_link(16'h0012);
+
+    phase = "sender reset";
+    send_sequence(1, 16'h0012, 'h012, '{8'd0});
+    send_sequence(0, 16'h0012, 'h012, '{8'd0});
+    drain();
+    read_port('h012);
+    check_link(16'h0012);
+
+    phase = "skew-max";
+    advance_time(32);
+    send_sequence(1, 16'h0012, 'h012, '{8'd0});
+    check_link(16'h0012);
+    set_time(time_us + 1);
+    model.slack[CONTEXT_EXPIRED]++;
+    send_sequence(0, 16'h0012, 'h012, '{8'd0});
+    drain();
+    read_port('h012);
+    advance_time(40);
+    check_link(16'h0011);
+    check_link(16'h0012);
+    check_link(16'h0064);
+    send_sequence(1, 16'h0012, 'h012, '{8'd1});
+
+    phase = "ahead boundaries";
+    configure_port('h013, 1'b0, 8'h13, 84, 2);
+    foreach (ahead_cases[i]) begin
+      configure_link(16'h0013, 255);
+      send_serial(0, message_frame(16'h0013, 'h013, 12, ahead_cases[i][15:8]));
+      send_serial(1, message_frame(16'h0013, 'h013, 12, ahead_cases[i][7:0]));
+      check_link(16'h0013);
+    end
+    drain();
+    read_port('h013);
+
+    phase = "vl miss";
+    send_serial(0, message_frame(16'h0411, 'h011, 20, 8'd1));
+    send_serial(1, message_frame(16'h0033, 'h033, 20, 8'd1));
+
+    phase = "vl aliasing";
+    send_sequence(0, 16'h0064, 'h064, '{8'd1});
+    send_serial(0, message_frame(16'h0464, 'h064, 20, 8'd50));
+    send_sequence(0, 16'h0064, 'h064, '{8'd2});
+    send_serial(1, message_frame(16'h0464, 'h064, 20, 8'd1));
+    send_sequence(1, 16'h0064, 'h064, '{8'd2});
+    drain();
+    read_port('h064);
+    check_link(16'h0064);
+    check_link(16'h0011);
+    check_link(16'h0012);
+    reg_check({5'd0, 10'h033, 1'b1});
+  endtask
+
+  // reassembly
+
+  task automatic send_fragments(int n, bit [15:0] vl, bit [15:0] ip_id, rm_fragment pieces[$],
+                                int order[$], int pause = 100);
+    foreach (order[i]) begin
+      send_serial(n < 0 ? i % 2 : n,
+                  make_frame(vl, next_sn(vl), ip_id, 32'h0a00_0000 | vl, pieces[order[i]].offset,
+                             pieces[order[i]].more, pieces[order[i]].data), pause);
+    end
+  endtask
+
+  function automatic void datagram_pieces(int port, int length, int piece, ref rm_fragment pieces[$]);
+    serial_counter++;
+    split_datagram(udp_datagram(port, make_message(serial_counter, length)), piece, pieces);
+  endfunction
+
+  task automatic open_datagrams(bit [15:0] vl, int count, int first_id, ref rm_frame frames[$]);
+    byte_queue_t payload;
+    frames = {};
+    for (int i = 0; i < count; i++) begin
+      payload = {8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08};
+      frames.push_back(make_frame(vl, next_sn(vl), 16'(first_id + i), 32'h0a00_0000 | vl, 13'd0, 1'b1,
+                                  payload));
+      send(0, frames[i]);
+    end
+    wait_rx_idle();
+    drain(300);
+  endtask
+
+  // The context count is a parameter of the block, so it is taken from the first fragment that finds
+  // no free context, and the frames are then replayed into a model of that size.
+  task automatic find_contexts(bit [15:0] vl, int count, int first_id);
+    rm_model earlier;
+    rm_frame frames[$];
+    bit [31:0] value;
+    int found;
+    earlier = model.copy();
+    open_datagrams(vl, count, first_id, frames);
+    reg_read(16'h0c00 + CONTEXT_FULL, value);
+    found = count - int'(value - earlier.counter[CONTEXT_FULL]);
+    $display("reassembly contexts: %0d found", found);
+    if (found < 32 || found > 128) begin
+      fail($sformatf("%0d reassembly contexts found, outside 32 to 128", found));
+    end
+    earlier.contexts = found;
+    foreach (frames[i]) begin
+      void'(earlier.frame(0, frames[i].data, 1'b0, time_us, core_cycle));
+    end
+    model = earlier;
+  endtask
+
+  task automatic test_fragments();
+    rm_fragment pieces[$];
+    rm_fragment other[$];
+    rm_frame frames[$];
+
+    phase = "fragments setup";
+    configure_link(16'h0021, 255);
+    configure_link(16'h0022, 255);
+    configure_link(16'h0023, 255);
+    configure_link(16'h0024, 255);
+    configure_port('h021, 1'b0, 8'h21, 0, 24);
+    configure_port('h022, 1'b1, 8'h22, 72, 32);
+    configure_port('h023, 1'b0, 8'h23, 104, 24);
+
+    phase = "fragments in order";
+    datagram_pieces('h021, 300, 104, pieces);
+    send_fragments(0, 16'h0021, 16'h0100, pieces, '{0, 1, 2});
+    drain();
+    read_port('h021);
+
+    phase = "fragments out of order";
+    datagram_pieces('h021, 500, 136, pieces);
+    send_fragments(-1, 16'h0021, 16'h0101, pieces, '{3, 2, 1, 0});
+    drain();
+    read_port('h021);
+
+    phase = "fragments with twins";
+    datagram_pieces('h021, 230, 80, pieces);
+    foreach (pieces[i]) begin
+      rm_frame frame;
+      frame = make_frame(16'h0021, next_sn(16'h0021), 16'h0102, 32'h0a000021, pieces[i].offset,
+                         pieces[i].more, pieces[i].data);
+      send_serial(i % 2, frame);
+      send_serial(1 - i % 2, frame);
+    end
+    drain();
+    read_port('h021);
+
+    phase = "interleaved datagrams on both networks";
+    datagram_pieces('h022, 700, 96, pieces);
+    datagram_pieces('h023, 900, 120, other);
+    for (int i = 0; i < 8; i++) begin
+      if (i < pieces.size()) begin
+        send(0, make_frame(16'h0022, next_sn(16'h0022), 16'h0200, 32'h0a000022, pieces[i].offset,
+                           pieces[i].more, pieces[i].data));
+      end
+      if (i < other.size()) begin
+        send(1, make_frame(16'h0023, next_sn(16'h0023), 16'h0201, 32'h0a000023, other[7 - i].offset,
+                           other[7 - i].more, other[7 - i].data));
+      end
+    end
+    wait_rx_idle();
+    datagram_pieces('h022, 150, 48, pieces);
+    datagram_pieces('h022, 170, 64, other);
+    for (int i = 0; i < 4; i++) begin
+      send_serial(0, make_frame(16'h0022, next_sn(16'h0022), 16'h0202, 32'h0a000022, pieces[i].offset,
+                                pieces[i].more, pieces[i].data), 20);
+      if (i < other.size()) begin
+        send_serial(0, make_frame(16'h0022, next_sn(16'h0022), 16'h0203, 32'h0a000022, other[i].offset,
+                                  other[i].more, other[i].data), 20);
+      end
+    end
+    drain(1200);
+    read_port('h022);
+    read_port('h022);
+    read_port('h022);
+    read_port('h022);
+    read_port('h023);
+
+    phase = "fragment beyond the extent";
+    datagram_pieces('h021, 1100, 600, pieces);
+    send_fragments(0, 16'h0021, 16'h0300, pieces, '{0, 1});
+    datagram_pieces('h021, 1017, 512, pieces);
+    send_fragments(1, 16'h0021, 16'h0302, pieces, '{0, 1});
+    reg_check(16'h0c00 + FRAGMENT_TOO_LONG);
+    datagram_pieces('h021, 1016, 512, pieces);
+    send_fragments(0, 16'h0021, 16'h0301, pieces, '{1, 0});
+    drain();
+    read_port('h021);
+
+    phase = "age-out";
+    reg_write(16'h0c41, 32'd100);
+    datagram_pieces('h021, 200, 104, pieces);
+    datagram_pieces('h021, 180, 96, other);
+    send_fragments(0, 16'h0021, 16'h0400, pieces, '{0});
+    send_fragments(1, 16'h0021, 16'h0401, other, '{1});
+    advance_time(100);
+    send_fragments(0, 16'h0021, 16'h0401, other, '{0});
+    drain();
+    read_port('h021);
+    advance_time(1);
+    send_fragments(0, 16'h0021, 16'h0400, pieces, '{1});
+    drain();
+    read_port('h021);
+    advance_time(101);
+
+    phase = "age-out of a datagram opened by its last fragment";
+    datagram_pieces('h021, 150, 80, pieces);
+    send_fragments(1, 16'h0021, 16'h0402, pieces, '{1});
+    advance_time(101);
+    send_fragments(0, 16'h0021, 16'h0402, pieces, '{0});
+    drain();
+    read_port('h021);
+    advance_time(101);
+
+    phase = "all contexts busy";
+    reg_write(16'h0c41, 32'd50);
+    reg_write(16'h0c40, 32'd0);
+    reg_check(16'h0c40);
+    find_contexts(16'h0024, 131, 16'h1000);
+    reg_check(16'h0c00 + CONTEXT_FULL);
+    advance_time(51);
+
+    phase = "extents exhausted";
+    reg_write(16'h0c40, 32'd5);
+    open_datagrams(16'h0024, 17, 16'h2000, frames);
+    reg_check(16'h0c00 + BLOCKS_FULL);
+    reg_check(16'h0c00 + CONTEXT_FULL);
+    advance_time(51);
+    reg_write(16'h0c40, 32'd4);
+    reg_write(16'h0c41, 32'd10000);
+
+    phase = "fragments after the limits";
+    datagram_pieces('h021, 420, 200, pieces);
+    send_fragments(1, 16'h0021, 16'h0500, pieces, '{2, 0, 1});
+    drain();
+    read_port('h021);
+    reg_check(16'h0c40);
+    reg_check(16'h0c41);
+  endtask
+
+  // ports
+
+  task automatic test_ports();
+    bit [31:0] value;
+    bit [31:0] published;
+    bit [31:0] busy;
+    bit held;
+    int latency;
+    bit aborted;
+
+    phase = "ports setup";
+    for (int v = 1; v <= 7; v++) begin
+      configure_link(16'h0100 + v, 255);
+    end
+    configure_link(16'h0207, 255);
+    configure_port('h101, 1'b0, 8'h01, 0, 24);
+    configure_port('h102, 1'b1, 8'h02, 72, 1);
+    configure_port('h103, 1'b1, 8'h03, 73, 16);
+    configure_port('h104, 1'b0, 8'h04, 89, 1);
+    reg_write(16'h0800 + 2 * 'h105, 32'd3);
+    reg_write(16'h0800 + 2 * 'h105 + 1, 32'd0);
+    configure_port('h106, 1'b0, 8'h77, 92, 1);
+    configure_port('h107, 1'b0, 8'h07, 95, 24);
+    reg_write(16'h0800 + 2 * 'h108, 32'd0);
+    reg_write(16'h0800 + 2 * 'h108 + 1, {2'b01, 30'd0});
+
+    phase = "empty ports";
+    read_port('h101);
+    read_port('h103);
+    read_port('h105);
+    read_port('h108);
+
+    phase = "sampling overwrite and freshness";
+    send_message(0, 16'h0101, 'h101, 100);
+    drain();
+    read_port('h101);
+    read_port('h101);
+    check_port_entry('h101);
+    set_time(time_us + 77);
+    send_message(1, 16'h0101, 'h101, 203);
+    drain();
+    read_port('h101, 40);
+    check_port_entry('h101);
+
+    phase = "last word keep";
+    for (int length = 49; length <= 57; length++) begin
+      send_message(length % 2, 16'h0104, 'h104, length);
+      drain(200);
+      read_port('h104);
+    end
+    for (int length = 1; length <= 9; length++) begin
+      send_message(0, 16'h0104, 'h104, length);
+      drain(200);
+      read_port('h104, 30);
+    end
+
+    phase = "queuing append and pop";
+    send_message(0, 16'h0103, 'h103, 20);
+    send_message(1, 16'h0103, 'h103, 33);
+    send_message(0, 16'h0103, 'h103, 64);
+    drain();
+    check_port_entry('h103);
+    read_port('h103);
+    read_port('h103, 50);
+    read_port('h103);
+    read_port('h103);
+    check_port_entry('h103);
+    for (int i = 0; i < 30; i++) begin
+      send_message(i % 2, 16'h0103, 'h103, 40 + i);
+      if (i % 3 != 0) begin
+        drain(200);
+        read_port('h103);
+      end
+    end
+    drain();
+    while (model.ports['h103].queue.size() > 0) begin
+      read_port('h103);
+    end
+    read_port('h103);
+    check_port_entry('h103);
+
+    phase = "queue overflow";
+    send_message(0, 16'h0102, 'h102, 24);
+    send_message(0, 16'h0102, 'h102, 16);
+    send_message(0, 16'h0102, 'h102, 1);
+    drain();
+    check_port_entry('h102);
+    read_port('h102);
+    read_port('h102);
+    read_port('h102);
+    send_message(1, 16'h0102, 'h102, 48);
+    send_message(1, 16'h0102, 'h102, 1);
+    drain();
+    read_port('h102);
+    read_port('h102);
+    check_port_entry('h102);
+    send_message(0, 16'h0102, 'h102, 56);
+    send_message(0, 16'h0102, 'h102, 24);
+    send_message(0, 16'h0102, 'h102, 32);
+    send_message(0, 16'h0102, 'h102, 17);
+    drain();
+    reg_check(16'h0c00 + QUEUE_OVERFLOW);
+    read_port('h102);
+    read_port('h102);
+    read_port('h102);
+    check_port_entry('h102);
+
+    phase = "port miss and message too long";
+    send_message(0, 16'h0105, 'h105, 30);
+    send_message(0, 16'h0106, 'h106, 30);
+    send_message(0, 16'h0101, 'h105, 30);
+    drain();
+    read_port('h105);
+    read_port('h106);
+    read_port('h101);
+
+    phase = "reads during a sampling overwrite";
+    for (int k = 0; k < 28; k++) begin
+      send(k % 2, message_frame(16'h0101, 'h101, 900 + 13 * k, next_sn(16'h0101)));
+      wait_rx_idle();
+      repeat (k * 17) @(posedge core_clk);
+      read_port('h101, k % 4 == 0 ? 0 : 35);
+    end
+    for (int k = 0; k < 8; k++) begin
+      send(0, message_frame(16'h0101, 'h101, 1200 - 40 * k, next_sn(16'h0101)));
+      while (!rx_busy[0]) begin
+        @(posedge core_clk);
+      end
+      repeat (k * 40) @(posedge core_clk);
+      read_port('h101, 60);
+      wait_rx_idle();
+    end
+    drain();
+    read_port('h101);
+
+    phase = "three messages during a stalled read";
+    held = 0;
+    read_hold = 1'b1;
+    fork
+      begin
+        host_read('h101, 0, latency, aborted);
+        held = 1;
+      end
+      begin
+        while (!read_active) begin
+          @(posedge core_clk);
+        end
+        repeat (30) @(posedge core_clk);
+        send_message(0, 16'h0101, 'h101, 400);
+        drain(1000);
+        send_message(1, 16'h0101, 'h101, 500);
+        drain(1000);
+        read_hold = 1'b0;
+      end
+    join
+    read_port('h101);
+    check_port_entry('h101);
+
+    phase = "queuing read racing an append";
+    for (int k = 0; k < 20; k++) begin
+      send(k % 2, message_frame(16'h0103, 'h103, 60 + 8 * k, next_sn(16'h0103)));
+      wait_rx_idle();
+      repeat (k * 9) @(posedge core_clk);
+      read_port('h103, 25);
+    end
+    drain();
+    while (model.ports['h103].queue.size() > 0) begin
+      read_port('h103);
+    end
+    check_port_entry('h103);
+
+    phase = "two messages to one port at once";
+    for (int k = 0; k < 3; k++) begin
+      send(0, message_frame(16'h0107, 'h107, 1000 + k, next_sn(16'h0107)));
+      send(1, message_frame(16'h0207, 'h107, 1100 + k, next_sn(16'h0207)));
+      drain(1500);
+      reg_read(16'h0c00 + PUBLISHED, published);
+      reg_read(16'h0c00 + PORT_BUSY, busy);
+      if (published == model.counter[PUBLISHED] - 1 && busy == model.counter[PORT_BUSY] + 1) begin
+        model.counter[PUBLISHED]--;
+        model.counter[PORT_BUSY]++;
+        model.unsettle_port('h107);
+      end
+      check_counters();
+      read_port('h107);
+    end
+    send_message(0, 16'h0107, 'h107, 64);
+    drain();
+    read_port('h107);
+  endtask
+
+  // registers and the races of table writes against frames
+
+  task automatic race_link_once(real delay, bit upper, ref int orders[2]);
+    bit [15:0] vl;
+    bit [15:0] address;
+    bit [7:0] sn;
+    bit [31:0] value;
+    bit [31:0] unused;
+    bit done;
+    bit [31:0] read_low;
+    bit [31:0] read_high;
+    bit [31:0] read_counter[3];
+    int indexes[3];
+    rm_model candidates[2];
+    rm_frame frame;
+    string why;
+    int chosen;
+
+    vl = 16'h0031;
+    configure_link(vl, 255);
+    sn = next_sn(vl);
+    frame = message_frame(vl, 'h031, 24, sn);
+    address = {5'd0, vl[9:0], upper};
+    if (upper) begin
+      value = {1'b1, 6'd0, 8'd255, 1'b1, sn + 8'd10, 1'b1, 7'h3f};
+    end else begin
+      value = {1'b0, 1'b1, sn, 6'h2a, time_us[15:0] - 16'd5};
+    end
+
+    candidates[0] = model.copy();
+    candidates[0].register_write(address, value);
+    candidates[1] = model.copy();
+    shadow = '{candidates[0], candidates[1]};
+    fork
+      begin
+        send(0, frame);
+        wait_rx_idle();
+      end
+      begin
+        #(delay);
+        reg_access(1'b1, address, value, unused, done);
+      end
+    join
+    candidates[1].register_write(address, value);
+    drain(300);
+    shadow = {};
+
+    reg_read(address & 16'hfffe, read_low);
+    reg_read(address | 16'h0001, read_high);
+    indexes = '{ACCEPTED, TWIN, INTEGRITY_ERROR_A};
+    for (int i = 0; i < 3; i++) begin
+      reg_read(16'h0c00 + indexes[i], read_counter[i]);
+    end
+    chosen = -1;
+    for (int c = 1; c >= 0; c--) begin
+      bit ok;
+      ok = candidates[c].check_register(address & 16'hfffe, read_low, why)
+           && candidates[c].check_register(address | 16'h0001, read_high, why);
+      for (int i = 0; i < 3; i++) begin
+        ok = ok && candidates[c].check_counter(indexes[i], read_counter[i], why);
+      end
+      if (ok) begin
+        chosen = c;
+      end
+    end
+    if (chosen < 0) begin
+      fail($sformatf("link write %04h = %08h at %0.1f ns against a frame: entry %08h_%08h, accepted %0d, twin %0d, integrity %0d fit neither order",
+                     address, value, delay, read_high, read_low, read_counter[0], read_counter[1], read_counter[2]));
+      chosen = 1;
+    end
+    orders[chosen]++;
+    model = candidates[chosen];
+    read_port('h031);
+  endtask
+
+  task automatic race_port_once(real delay, bit queuing, int iteration, ref int orders[2]);
+    bit [15:0] vl;
+    int port;
+    bit [15:0] address;
+    bit [31:0] value;
+    bit [31:0] unused;
+    bit [31:0] read_value;
+    bit done;
+    rm_model candidates[2];
+    string why;
+    int chosen;
+
+    vl = queuing ? 16'h0033 : 16'h0032;
+    port = vl;
+    if (queuing) begin
+      address = 16'h0800 + 2 * port;
+      value = {10'd0, model.ports[port].tail, model.ports[port].tail};
+    end else begin
+      address = 16'h0800 + 2 * port + 1;
+      value = {1'b1, 1'b0, 8'h32, 8'd6, 8'd24, 6'(iteration)};
+    end
+    candidates[0] = model.copy();
+    candidates[0].register_write(address, value);
+    candidates[1] = model.copy();
+    shadow = '{candidates[0], candidates[1]};
+    fork
+      begin
+        send(0, message_frame(vl, port, 32, next_sn(vl)));
+        wait_rx_idle();
+      end
+      begin
+        #(delay);
+        reg_access(1'b1, address, value, unused, done);
+      end
+    join
+    candidates[1].register_write(address, value);
+    drain(300);
+    shadow = {};
+
+    reg_read(address, read_value);
+    chosen = -1;
+    for (int c = 1; c >= 0; c--) begin
+      if (candidates[c].check_register(address, read_value, why)) begin
+        chosen = c;
+      end
+    end
+    if (chosen < 0) begin
+      fail($sformatf("port table write %04h = %08h at %0.1f ns against a publish: read %08h fits neither order",
+                     address, value, delay, read_value));
+      chosen = 1;
+    end
+    orders[chosen]++;
+    model = candidates[chosen];
+    check_port_entry(port);
+    read_port(port);
+  endtask
+
+  task automatic test_registers();
+    bit [31:0] value;
+    bit [15:0] unmapped[$];
+    int orders[2];
+    int flip;
+
+    phase = "register reset values";
+    reg_check(16'h0c40);
+    reg_check(16'h0c41);
+    reg_check(16'h0c42);
+    unmapped = '{16'h0c1c, 16'h0c3f, 16'h0c43, 16'h0c7f, 16'h0d00, 16'h1000, 16'h8000, 16'hffff};
+    foreach (unmapped[i]) begin
+      reg_check(unmapped[i]);
+    end
+
+    phase = "table loads";
+    for (int i = 0; i < 24; i++) begin
+      int entry;
+      entry = $urandom_range(0, 1023);
+      reg_write({5'd0, 10'(entry), 1'b1}, {1'b0, 31'($urandom)});
+      reg_write({5'd0, 10'(entry), 1'b0}, $urandom);
+      reg_check({5'd0, 10'(entry), 1'b0});
+      reg_check({5'd0, 10'(entry), 1'b1});
+      entry = $urandom_range(0, 511);
+      reg_write(16'h0800 + 2 * entry + 1, {1'b0, 31'($urandom)});
+      reg_write(16'h0800 + 2 * entry, $urandom);
+      reg_check(16'h0800 + 2 * entry);
+      reg_check(16'h0800 + 2 * entry + 1);
+    end
+    for (int e = 0; e < 1024; e += 73) begin
+      reg_write({5'd0, 10'(e), 1'b0}, {1'b1, 1'b0, 30'($urandom)});
+      reg_write({5'd0, 10'(e), 1'b1}, {1'b1, 31'($urandom)});
+    end
+    for (int e = 0; e < 1024; e += 73) begin
+      reg_check({5'd0, 10'(e), 1'b0});
+      reg_check({5'd0, 10'(e), 1'b1});
+    end
+
+    phase = "configuration registers";
+    reg_write(16'h0c40, 32'hffff_fffe);
+    reg_check(16'h0c40);
+    reg_write(16'h0c41, 32'hffff_1234);
+    reg_check(16'h0c41);
+    reg_write(16'h0c40, 32'd4);
+    reg_write(16'h0c41, 32'd10000);
+    reg_check(16'h0c40);
+    reg_check(16'h0c41);
+
+    phase = "writes that change nothing";
+    reg_write(16'h0c42, 32'h0);
+    reg_write(16'h0c00 + ACCEPTED, 32'h1234);
+    reg_write(16'h0c00 + HOST_READS, 32'hffff_ffff);
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hdead_beef);
+    end
+    reg_check(16'h0c42);
+    check_counters();
+    foreach (unmapped[i]) begin
+      reg_check(unmapped[i]);
+    end
+
+    phase = "race setup";
+    configure_link(16'h0031, 255);
+    configure_link(16'h0032, 255);
+    configure_link(16'h0033, 255);
+    configure_port('h031, 1'b0, 8'h31, 0, 2);
+    configure_port('h032, 1'b0, 8'h32, 0 + 6, 24);
+    configure_port('h033, 1'b1, 8'h33, 6 + 72, 4);
+    send_message(0, 16'h0031, 'h031, 10);
+    drain();
+    check_counters();
+
+    phase = "link context write against a frame, coarse";
+    orders = '{0, 0};
+    flip = -1;
+    for (int k = 0; k < 32; k++) begin
+      int before_count;
+      before_count = orders[1];
+      race_link_once(25.0 * k, k % 2, orders);
+      if (flip < 0 && orders[1] > 0 && before_count == 0 && orders[0] > 0) begin
+        flip = k;
+      end
+    end
+    $display("link context race, coarse: %0d ordered before the frame, %0d after", orders[0], orders[1]);
+    if (flip < 0) begin
+      flip = 12;
+    end
+
+    phase = "link context write against a frame, fine";
+    orders = '{0, 0};
+    for (int k = 0; k < 36; k++) begin
+      race_link_once(25.0 * flip - 45.0 + 2.7 * k, k % 2, orders);
+    end
+    $display("link context race, fine: %0d ordered before the frame, %0d after", orders[0], orders[1]);
+
+    phase = "port table write against a publish";
+    orders = '{0, 0};
+    for (int k = 0; k < 24; k++) begin
+      race_port_once(20.0 * k + 0.7 * (k % 5), 1'b0, k, orders);
+    end
+    $display("port configuration race: write kept in all %0d", orders[0] + orders[1]);
+    orders = '{0, 0};
+    for (int k = 0; k < 24; k++) begin
+      race_port_once(20.0 * k + 1.3 * (k % 7), 1'b1, k, orders);
+    end
+    $display("queue state race: %0d before, %0d after", orders[0], orders[1]);
+  endtask
+
+  // resets
+
+  task automatic fresh_traffic(bit [15:0] vl, int port);
+    rm_frame frame;
+    frame = message_frame(vl, port, 24 + $urandom_range(0, 40), next_sn(vl));
+    send_serial(0, frame);
+    send_serial(1, frame);
+    drain(400);
+    read_port(port);
+  endtask
+
+  // the scratch links and ports may hold anything whole after a reset
+  task automatic forget_scratch(bit [15:0] vls[$]);
+    foreach (vls[i]) begin
+      configure_link(vls[i], 255);
+      model.unsettle_port(vls[i][8:0]);
+    end
+  endtask
+
+  // an entry being written at a core reset is undefined, so every entry in use is written again
+  task automatic rewrite_entries(bit [15:0] vls[$]);
+    foreach (vls[i]) begin
+      configure_link(vls[i], 255);
+      configure_port(vls[i][8:0], 1'b0, vls[i][7:0], 72 * i, 24);
+    end
+  endtask
+
+  task automatic reset_setup(bit [15:0] vls[$]);
+    foreach (vls[i]) begin
+      configure_link(vls[i], 255);
+      configure_port(vls[i][8:0], 1'b0, vls[i][7:0], 72 * i, 24);
+    end
+  endtask
+
+  task automatic wait_last_beat(int n);
+    longint seen;
+    seen = rx_last_cycle[n];
+    while (rx_last_cycle[n] == seen) begin
+      @(posedge net_clk);
+    end
+  endtask
+
+  task automatic test_reset_net();
+    bit [15:0] vls[$];
+    rm_model earlier;
+    real offset;
+
+    vls = '{16'h0041, 16'h0042, 16'h0043};
+    phase = "net reset setup";
+    reset_setup(vls);
+    fresh_traffic(16'h0043, 'h043);
+
+    // across the descriptor crossing of a short frame
+    for (int k = 0; k < 24; k++) begin
+      phase = $sformatf("net reset at the frame crossing, step %0d", k);
+      earlier = model.copy();
+      send(0, message_frame(16'h0041, 'h041, 40, next_sn(16'h0041)));
+      send(1, message_frame(16'h0042, 'h042, 44, next_sn(16'h0042)));
+      wait_last_beat(0);
+      #(1.0 + 1.3 * k);
+      pulse_net_reset(400.0);
+      rx_queue[0] = {};
+      rx_queue[1] = {};
+      repeat (60) @(posedge core_clk);
+      resync_counters(earlier, 2);
+      forget_scratch(vls[0:1]);
+      read_port('h041);
+      read_port('h042);
+      if (k % 4 == 0) begin
+        fresh_traffic(16'h0043, 'h043);
+      end
+    end
+
+    // while the core reads a long frame
+    for (int k = 0; k < 10; k++) begin
+      phase = $sformatf("net reset in the middle of a frame, step %0d", k);
+      earlier = model.copy();
+      send(0, message_frame(16'h0041, 'h041, 1300, next_sn(16'h0041)));
+      send(0, message_frame(16'h0041, 'h041, 1300, next_sn(16'h0041)));
+      send(1, message_frame(16'h0042, 'h042, 1250, next_sn(16'h0042)));
+      wait_last_beat(0);
+      #(40.0 + 330.0 * k);
+      pulse_net_reset(400.0 + $urandom_range(0, 200));
+      rx_queue[0] = {};
+      rx_queue[1] = {};
+      repeat (60) @(posedge core_clk);
+      resync_counters(earlier, 3);
+      forget_scratch(vls[0:1]);
+      read_port('h041, 20);
+      read_port('h042);
+      send_message(0, 16'h0041, 'h041, 90);
+      drain();
+      read_port('h041);
+      fresh_traffic(16'h0043, 'h043);
+    end
+
+    // A fragment cut off by the reset is either lost or was reassembled before it. The reassembled
+    // counter tells which, and the last fragment sent again must then complete the datagram.
+    for (int k = 0; k < 8; k++) begin
+      rm_fragment pieces[$];
+      rm_frame last_piece;
+      int n;
+      phase = $sformatf("net reset while the core reads a fragment, step %0d", k);
+      n = k % 2;
+      serial_counter++;
+      split_datagram(udp_datagram('h041 + n, make_message(serial_counter, 900)), 456, pieces);
+      send_serial(n, make_frame(16'h0041 + n, next_sn(16'h0041 + n), 16'(16'h0800 + k),
+                                32'h0a000041 + n, pieces[0].offset, pieces[0].more, pieces[0].data));
+      earlier = model.copy();
+      last_piece = make_frame(16'h0041 + n, next_sn(16'h0041 + n), 16'(16'h0800 + k), 32'h0a000041 + n,
+                              pieces[1].offset, pieces[1].more, pieces[1].data);
+      send(n, last_piece);
+      wait_last_beat(n);
+      #(20.0 + 230.0 * k);
+      pulse_net_reset(400.0);
+      repeat (60) @(posedge core_clk);
+      resync_counters(earlier, 1);
+      if (model.counter[REASSEMBLED] == earlier.counter[REASSEMBLED]) begin
+        model.open = earlier.copy().open;
+        model.ports['h041 + n] = earlier.ports['h041 + n].copy();
+      end
+      forget_scratch(vls[0:1]);
+      send_serial(n, make_frame(16'h0041 + n, next_sn(16'h0041 + n), 16'(16'h0800 + k), 32'h0a000041 + n,
+                                pieces[1].offset, pieces[1].more, pieces[1].data));
+      drain();
+      read_port('h041 + n);
+      if (k % 3 == 2) begin
+        check_counters();
+      end
+    end
+    advance_time(10001);
+
+    phase = "net reset during traffic on other links";
+    for (int k = 0; k < 4; k++) begin
+      earlier = model.copy();
+      fork
+        begin
+          for (int i = 0; i < 6; i++) begin
+            send(i % 2, message_frame(16'h0041 + i % 2, 'h041 + i % 2, 200 + 100 * i,
+                                      next_sn(16'h0041 + i % 2)));
+          end
+        end
+        begin
+          #(300.0 + 700.0 * k);
+          pulse_net_reset(400.0);
+          rx_queue[0] = {};
+          rx_queue[1] = {};
+        end
+      join
+      wait_rx_idle();
+      repeat (100) @(posedge core_clk);
+      resync_counters(earlier, 2);
+      forget_scratch(vls[0:1]);
+      fresh_traffic(16'h0043, 'h043);
+      read_port('h041);
+      read_port('h042);
+    end
+    check_counters();
+  endtask
+
+  task automatic test_reset_core();
+    bit [15:0] vls[$];
+    rm_fragment pieces[$];
+    bit [31:0] value;
+    bit [31:0] unused;
+    bit done;
+    int latency;
+    bit aborted;
+
+    vls = '{16'h0051, 16'h0052, 16'h0053};
+    phase = "core reset setup";
+    reset_setup(vls);
+    fresh_traffic(16'h0053, 'h053);
+
+    for (int k = 0; k < 24; k++) begin
+      phase = $sformatf("core reset at the frame crossing, step %0d", k);
+      send(0, message_frame(16'h0051, 'h051, 40, next_sn(16'h0051)));
+      send(1, message_frame(16'h0052, 'h052, 44, next_sn(16'h0052)));
+      wait_last_beat(0);
+      #(1.0 + 1.3 * k);
+      pulse_core_reset(400.0);
+      rx_queue[0] = {};
+      rx_queue[1] = {};
+      wait_rx_idle();
+      rewrite_entries(vls);
+      read_port('h051);
+      if (k % 6 == 5) begin
+        fresh_traffic(16'h0053, 'h053);
+        check_counters();
+      end
+    end
+
+    phase = "core reset in the middle of a received frame";
+    for (int k = 0; k < 6; k++) begin
+      send(k % 2, message_frame(16'h0051, 'h051, 1300, next_sn(16'h0051)));
+      while (rx_beats_taken[k % 2] < 20 + 50 * k) begin
+        @(posedge net_clk);
+      end
+      pulse_core_reset(400.0 + 7.0 * k);
+      wait_rx_idle();
+      drain(600);
+      read_port('h051);
+      rewrite_entries(vls);
+      check_counters();
+      fresh_traffic(16'h0053, 'h053);
+      read_port('h051);
+    end
+
+    phase = "core reset while the core reads a frame";
+    for (int k = 0; k < 6; k++) begin
+      send(0, message_frame(16'h0051, 'h051, 1300, next_sn(16'h0051)));
+      send(1, message_frame(16'h0052, 'h052, 800, next_sn(16'h0052)));
+      wait_last_beat(0);
+      #(100.0 + 500.0 * k);
+      pulse_core_reset(400.0);
+      rx_queue[0] = {};
+      rx_queue[1] = {};
+      wait_rx_idle();
+      rewrite_entries(vls);
+      read_port('h051);
+      read_port('h052);
+      fresh_traffic(16'h0053, 'h053);
+    end
+    check_counters();
+
+    phase = "core reset during a reply";
+    send_message(0, 16'h0051, 'h051, 1000);
+    drain();
+    for (int k = 0; k < 4; k++) begin
+      fork
+        host_read('h051, 50, latency, aborted);
+        begin
+          repeat (12 + 25 * k) @(posedge core_clk);
+          #2.1;
+          pulse_core_reset(400.0);
+        end
+      join
+      if (!aborted) begin
+        fail("reply finished although the core was reset in its middle");
+      end
+      read_port('h051, 10);
+    end
+
+    phase = "core reset during a queuing reply";
+    configure_port('h054, 1'b1, 8'h54, 216, 32);
+    configure_link(16'h0054, 255);
+    send_message(0, 16'h0054, 'h054, 700);
+    send_message(1, 16'h0054, 'h054, 300);
+    drain();
+    for (int k = 0; k < 3; k++) begin
+      fork
+        host_read('h054, 60, latency, aborted);
+        begin
+          repeat (20 + 30 * k) @(posedge core_clk);
+          #3.3;
+          pulse_core_reset(400.0);
+        end
+      join
+      if (!aborted) begin
+        fail("queuing reply finished although the core was reset in its middle");
+      end
+      check_port_entry('h054);
+    end
+    read_port('h054);
+    read_port('h054, 30);
+    read_port('h054);
+    check_port_entry('h054);
+
+    phase = "first accesses after a core reset";
+    fork
+      begin
+        assert_core_reset();
+        #400.0;
+        release_core_reset();
+      end
+      begin
+        #50.0;
+        read_port('h053);
+      end
+      begin
+        #80.0;
+        reg_read(16'h0c42, value);
+        if (value !== IDENTIFICATION) begin
+          fail($sformatf("register read held over a core reset gave %08h", value));
+        end
+      end
+      begin
+        #120.0;
+        fresh_traffic(16'h0053, 'h053);
+      end
+    join
+    check_counters();
+
+    phase = "core reset clears the reassembly settings";
+    reg_write(16'h0c40, 32'd2);
+    reg_write(16'h0c41, 32'd777);
+    serial_counter++;
+    split_datagram(udp_datagram('h053, make_message(serial_counter, 300)), 104, pieces);
+    send_serial(0, make_frame(16'h0053, next_sn(16'h0053), 16'h0600, 32'h0a000053, pieces[0].offset,
+                              pieces[0].more, pieces[0].data));
+    pulse_core_reset(400.0);
+    reg_check(16'h0c40);
+    reg_check(16'h0c41);
+    rewrite_entries(vls);
+    for (int i = 1; i < pieces.size(); i++) begin
+      send_serial(1, make_frame(16'h0053, next_sn(16'h0053), 16'h0600, 32'h0a000053, pieces[i].offset,
+                                pieces[i].more, pieces[i].data));
+    end
+    drain();
+    read_port('h053);
+    advance_time(10001);
+    check_counters();
+    fresh_traffic(16'h0053, 'h053);
+  endtask
+
+  task automatic test_reset_host();
+    bit [15:0] vls[$];
+    bit [15:0] address;
+    bit [31:0] value;
+    bit [31:0] old_value;
+    bit [31:0] read_value;
+    bit [31:0] unused;
+    bit done;
+
+    vls = '{16'h0061, 16'h0062};
+    phase = "host reset setup";
+    reset_setup(vls);
+    fresh_traffic(16'h0061, 'h061);
+    address = {5'd0, 10'h0e0, 1'b0};
+    reg_write(address, 32'd0);
+    reg_write(address + 1, 32'd0);
+
+    for (int k = 0; k < 40; k++) begin
+      phase = $sformatf("host reset during a write, step %0d", k);
+      old_value = model.link_table[10'h0e0][31:0];
+      value = $urandom;
+      fork
+        reg_access(1'b1, address, value, unused, done);
+        begin
+          #(3.0 + 6.1 * k);
+          pulse_host_reset(400.0);
+        end
+      join
+      reg_read(address, read_value);
+      if (read_value === value) begin
+        model.register_write(address, value);
+      end else if (read_value !== old_value) begin
+        fail($sformatf("entry read %08h after a write cut by a host reset, expected %08h or %08h",
+                       read_value, old_value, value));
+      end
+      if (k % 8 == 0) begin
+        fresh_traffic(16'h0061, 'h061);
+      end
+    end
+
+    phase = "host reset during a read";
+    for (int k = 0; k < 10; k++) begin
+      fork
+        reg_access(1'b0, 16'h0c42, 32'd0, read_value, done);
+        begin
+          #(5.0 + 17.0 * k);
+          pulse_host_reset(400.0);
+        end
+      join
+      reg_check(16'h0c42);
+    end
+
+    phase = "host reset during traffic";
+    fork
+      begin
+        for (int i = 0; i < 6; i++) begin
+          send_message(i % 2, 16'h0062, 'h062, 300 + 50 * i);
+        end
+      end
+      begin
+        for (int i = 0; i < 3; i++) begin
+          #(1500.0);
+          pulse_host_reset(400.0 + 100.0 * i);
+          reg_check(16'h0c42);
+        end
+      end
+    join
+    drain();
+    read_port('h062);
+    check_counters();
+  endtask
+
+  // minimum-length resets, alone and together, from the start state
+  task automatic min_reset(bit net, bit core, bit host);
+    real start[3];
+    for (int i = 0; i < 3; i++) begin
+      start[i] = 0.1 * $urandom_range(0, 600);
+    end
+    fork
+      if (net) begin
+        #(start[0]);
+        pulse_net_reset(400.0);
+      end
+      if (core) begin
+        #(start[1]);
+        pulse_core_reset(400.0);
+      end
+      if (host) begin
+        #(start[2]);
+        pulse_host_reset(400.0);
+      end
+    join
+  endtask
+
+  task automatic first_accesses(bit net, bit core, bit host, bit [15:0] vl, int port);
+    rm_frame frame;
+    bit [31:0] value;
+    frame = message_frame(vl, port, 20 + $urandom_range(0, 30), next_sn(vl));
+    fork
+      min_reset(net, core, host);
+      begin
+        #30.0;
+        send(0, frame);
+        if (core) begin
+          read_port(port);
+        end
+      end
+      begin
+        #30.0;
+        if (host) begin
+          wait (host_rst_n === 1'b0);
+          wait (host_rst_n === 1'b1);
+        end
+        reg_read(16'h0c42, value);
+        if (value !== IDENTIFICATION) begin
+          fail($sformatf("first register read after the reset gave %08h", value));
+        end
+      end
+    join
+    drain(400);
+    read_port(port);
+    send_serial(1, frame);
+    fresh_traffic(vl, port);
+  endtask
+
+  task automatic test_reset_min();
+    bit [15:0] vls[$];
+    vls = '{16'h0071, 16'h0072};
+    phase = "minimum resets setup";
+    reset_setup(vls);
+    fresh_traffic(16'h0071, 'h071);
+
+    phase = "net reset alone";
+    first_accesses(1, 0, 0, 16'h0071, 'h071);
+    phase = "core reset alone";
+    first_accesses(0, 1, 0, 16'h0071, 'h071);
+    phase = "host reset alone";
+    first_accesses(0, 0, 1, 16'h0071, 'h071);
+    for (int k = 0; k < 6; k++) begin
+      phase = $sformatf("resets together, round %0d", k);
+      first_accesses(1, 1, 1, 16'h0072, 'h072);
+    end
+    phase = "net and core resets";
+    first_accesses(1, 1, 0, 16'h0071, 'h071);
+    phase = "core and host resets";
+    first_accesses(0, 1, 1, 16'h0072, 'h072);
+    check_counters();
+  endtask
+
+  // sender restarts a whole number of time-base wraps later
+  task automatic test_timewrap();
+    rm_frame frame;
+    bit [31:0] start;
+    rm_fragment pieces[$];
+
+    phase = "time wrap setup";
+    configure_link(16'h0081, 1);
+    configure_link(16'h0082, 255);
+    configure_port('h081, 1'b0, 8'h81, 0, 4);
+    configure_port('h082, 1'b0, 8'h82, 12, 8);
+
+    for (int wraps = 1; wraps <= 2; wraps++) begin
+      phase = $sformatf("time wrap %0d", wraps);
+      start = time_us;
+      frame = message_frame(16'h0081, 'h081, 50, 8'd0);
+      send_serial(0, frame);
+      send_serial(1, frame);
+      serial_counter++;
+      split_datagram(udp_datagram('h082, make_message(serial_counter, 200)), 104, pieces);
+      send_serial(0, make_frame(16'h0082, next_sn(16'h0082), 16'(16'h0700 + wraps), 32'h0a000082,
+                                pieces[0].offset, pieces[0].more, pieces[0].data));
+      drain();
+      read_port('h081);
+      check_link(16'h0081);
+
+      time_step = 4 * wraps;
+      time_mode = 2;
+      while (time_us - start < 32'd65536 * wraps - 32'd200) begin
+        @(posedge core_clk);
+      end
+      time_mode = 0;
+      set_time(start + 32'd65536 * wraps);
+      model.sweep(start + 32'd30000);
+      model.age(start + 32'd30000);
+      repeat (50) @(posedge core_clk);
+
+      frame = message_frame(16'h0081, 'h081, 60, 8'd0);
+      send_serial(1, frame);
+      send_serial(0, frame);
+      send_serial(0, make_frame(16'h0082, next_sn(16'h0082), 16'(16'h0700 + wraps), 32'h0a000082,
+                                pieces[1].offset, pieces[1].more, pieces[1].data));
+      drain();
+      read_port('h081);
+      read_port('h082);
+      check_link(16'h0081);
+      check_link(16'h0082);
+      check_counters();
+    end
+    advance_time(10001);
+  endtask
+
+  task automatic run_test();
+    start_block();
+    case (test_name)
+      "workload": test_workload();
+      "errors": test_errors();
+      "fragments": test_fragments();
+      "ports": test_ports();
+      "registers": test_registers();
+      "reset_net": test_reset_net();
+      "reset_core": test_reset_core();
+      "reset_host": test_reset_host();
+      "reset_min": test_reset_min();
+      "timewrap": test_timewrap();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  endtask
+
+  initial begin
+    real watchdog_us;
+    $timeformat(-9, 1, " ns", 12);
+    errors = 0;
+    core_cycle = 0;
+    serial_counter = 0;
+    time_mode = 0;
+    time_step = 0;
+    next_microsecond = 0.0;
+    read_active = 1'b0;
+    read_hold = 1'b0;
+    read_latency_max = 0;
+    read_count = 0;
+    reg_abort = 1'b0;
+    core_in_reset = 1'b1;
+    core_reset_cycles = 0;
+    net_reset_cycles = 0;
+    host_reset_cycles = 0;
+    ack_seen = 1'b0;
+    core_reset_events = 0;
+    resets_applied = 1'b0;
+    net_reset_events = 0;
+    for (int n = 0; n < 2; n++) begin
+      rx_tdata[n] = 32'd0;
+      rx_tkeep[n] = 4'd0;
+      rx_tlast[n] = 1'b0;
+      rx_tuser[n] = 1'b0;
+      rx_tvalid[n] = 1'b0;
+      rx_busy[n] = 1'b0;
+      rx_abort[n] = 1'b0;
+      rx_discard[n] = 1'b0;
+      rx_beats_taken[n] = 0;
+      rx_bytes[n] = 0;
+      rx_last_cycle[n] = 0;
+      rx_pushback[n] = 1'b0;
+      rx_queue[n] = {};
+    end
+    model = new(128);
+    shadow = {};
+    time_us = 32'h0010_0000 + $urandom_range(0, 4095);
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+
+    // the minimum-reset run starts from whatever state the block powers up in
+    if (test_name == "reset_min") begin
+      net_rst_n = 1'b1;
+      core_rst_n = 1'b1;
+      host_rst_n = 1'b1;
+    end
+    phase = test_name;
+    watchdog_us = 3000.0;
+    if (test_name == "timewrap") begin
+      watchdog_us = 6000.0;
+    end
+
+    fork
+      rx_driver(0);
+      rx_driver(1);
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog expired after %0.0f us", watchdog_us));
+        $display("BENCH FAIL: watchdog");
+        $error("BENCH FAIL");
+        $finish;
+      end
+      run_test();
+    join_none
+  end
+
+endmodule
