@@ -68,8 +68,8 @@ the design. Later changes to the architecture are reviewed the same way.
        per frame, and the read pointer of the frame FIFO crosses back, one
        step per word. A reset of either domain empties both sides, and
        ``tready`` stays low until both are out of reset.
-     - bench runs "frame_errors" (FCS errors between good frames) and
-       "resets"
+     - bench runs "errors" (FCS errors between good frames), "reset_net",
+       "reset_core" and "reset_min"
    * - R5
      - ``scan_out`` is driven by a functional flop and ``scan_in`` reaches
        scan-flop data pins, so with delays only in ``shift`` both are
@@ -96,7 +96,7 @@ the design. Later changes to the architecture are reviewed the same way.
      - Receive VLs must differ in their low 10 bits. The entry holds VL bits
        15:10 as a tag, and a frame that misses the tag or finds the entry
        disabled is dropped and counted in ``vl_miss``.
-     - bench run "frame_errors" (a frame on a VL that aliases a configured
+     - bench run "errors" (a frame on a VL that aliases a configured
        one is dropped and counted, the configured VL is unaffected)
    * - R8
      - 96 contexts of about 100 flops each with a 64-bit compare need about
@@ -135,7 +135,7 @@ the design. Later changes to the architecture are reviewed the same way.
      - breaks function
      - A frame over 1514 bytes is dropped. Its write is rewound and the rest
        of it is taken and discarded through ``tlast``.
-     - bench run "frame_errors"
+     - bench run "errors"
    * - S3
      - A reset of one domain alone cut a frame while the other side carried
        on. After a network reset the core side published the cut message,
@@ -146,7 +146,9 @@ the design. Later changes to the architecture are reviewed the same way.
        with an abort and discarded. The network side keeps an in-frame flag
        that a core reset does not clear, and discards the rest of the frame
        through ``tlast``.
-     - bench run "resets"
+     - bench runs "reset_net" (a network reset while the core reads a
+       frame) and "reset_core" (a core reset in the middle of a received
+       frame)
    * - S4
      - The link context had no room for a full arrival time. Once the 16-bit
        time had wrapped, an entry accepted one wrap earlier looked recent,
@@ -155,4 +157,16 @@ the design. Later changes to the architecture are reviewed the same way.
      - The tag holds only VL bits 15:10, which leaves room for a 16-bit
        ``t_acc``. A background sweep in slots without a frame clears
        ``acc_valid`` of every expired entry well before the time wraps.
-     - bench run "resets" or "frame_errors", time-wrap case
+     - bench run "timewrap" (a sender restart with number 0 one and two
+       wraps later), and "errors" for the sweep
+   * - M1
+     - Found by the message model. With a frame numbered 0 always ahead,
+       network B delivers 0 and 1, then network A's late copies of 0 and 1
+       arrive within skew-max. The late 0 is accepted as a sender reset and
+       the late 1 is then ahead of it, so both messages are delivered twice.
+     - breaks function
+     - A frame numbered 0 is never ahead. It is accepted only when no
+       accepted number is held or skew-max has expired, which a sender
+       restart always satisfies.
+     - message model with ``ZERO_FIRST`` off; bench run "errors", phase
+       "late reset copy"

@@ -973,6 +973,15 @@ module modena_rm_tb;
     check_link(16'h0064);
     send_sequence(1, 16'h0012, 'h012, '{8'd1});
 
+    // protocol model counterexample: a late copy of a restart must not be taken again
+    phase = "late reset copy";
+    advance_time(40);
+    send_sequence(1, 16'h0012, 'h012, '{8'd0, 8'd1});
+    send_sequence(0, 16'h0012, 'h012, '{8'd0, 8'd1});
+    drain();
+    read_port('h012);
+    check_link(16'h0012);
+
     phase = "ahead boundaries";
     configure_port('h013, 1'b0, 8'h13, 84, 2);
     foreach (ahead_cases[i]) begin
