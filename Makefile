@@ -105,7 +105,7 @@ early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
 ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff-ci
 	$(MAKE) setup synth equiv-synth
 	$(MAKE) floorplan place
 	$(MAKE) check-withdrawn
