@@ -30,7 +30,7 @@ PLACED_DEF ?= $(BUILD)/place/$(DESIGN).def
 
 include tools/tools.mk
 
-.PHONY: all setup synth check-withdrawn test-checks validate signoff-design early ci tool-versions clean FORCE
+.PHONY: all setup synth check-withdrawn test-checks validate signoff-design early test signoff ci tool-versions clean FORCE
 
 all: synth
 
@@ -103,6 +103,14 @@ signoff-design:
 
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+
+# the testbench alone, on the RTL
+test:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-test
+
+# every check, on a layout rebuilt from this checkout
+signoff: gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN)
 
 ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff-ci
