@@ -6,6 +6,10 @@ PNR_THREADS ?= 8
 SYNTH = gatesyn tools/synth.tcl
 PNR = laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
 SIM = poppy sim
+# the project's own checks: $(call SIM_RUN,FILE LIST,TOP), then plusargs
+SIM_RUN = $(SIM) --threads 4 -f $(1) --top $(2)
+# cell and macro models without their delays and timing checks
+SIM_ZERO_DELAY = -nospecify
 EQUIV = eqcheck --config
 
 TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
