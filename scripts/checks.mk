@@ -1,0 +1,126 @@
+# cores apart from the layout runs
+CHECK_CPUS ?= 0-6
+CHECK_THREADS ?= 4
+export CHECK_THREADS
+
+# final layout
+FINAL_DIR ?= $(BUILD)/final
+PLACE_DIR ?= $(BUILD)/place
+FINAL_NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
+FINAL_ODB ?= $(FINAL_DIR)/$(DESIGN).odb
+FINAL_SPEF ?= $(FINAL_DIR)/$(DESIGN).spef
+FINAL_GDS ?= $(FINAL_DIR)/$(DESIGN).gds
+SCAN_CHAINS ?= $(PLACE_DIR)/scan_chains.txt
+KIT_LAYER_MAP ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+PYTHON_EXE ?= python3
+
+# written beside the final database and the stitched placement, so the checks build the layout first
+$(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).spef: $(FINAL_DIR)/9_final.odb
+$(PLACE_DIR)/scan_chains.txt: $(PLACE_DIR)/4_stitch.odb
+
+CHECKS_DIR := $(BUILD)/own-checks
+CHECK_CASES_DIR := $(BUILD)/test-own-checks
+
+# simulation models: the kit's cells and the behavioural SRAMs of the macros in use
+KIT_CELL_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
+MACRO_NAMES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+SRAM_MODELS := $(foreach macro,$(MACRO_NAMES),$(SRAM_KIT)/verilog/$(macro).v) \
+  $(wildcard $(SRAM_KIT)/verilog/*_core_behavioral_bm_bist*.v)
+RESET_BENCH := tb/rm_reference_model.sv tb/rm_frames.sv scripts/reset_x_tb.sv
+
+.PHONY: own-checks check-scan-shift check-reset-x check-clock-skew check-topmetal2
+.PHONY: test-own-checks test-scan-shift test-reset-x test-clock-skew test-topmetal2
+
+# every check runs, and the target fails at the end if any did
+OWN_CHECKS := scan-shift reset-x clock-skew topmetal2
+SUB_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+own-checks:
+	@status=0; for check in $(OWN_CHECKS); do \
+	  echo "== check-$$check"; $(SUB_MAKE) check-$$check || { status=1; echo "check-$$check FAILED"; }; \
+	done; exit $$status
+
+test-own-checks:
+	@status=0; for check in $(OWN_CHECKS); do \
+	  echo "== test-$$check"; $(SUB_MAKE) test-$$check || { status=1; echo "test-$$check FAILED"; }; \
+	done; exit $$status
+
+# a simulation, with its file list kept beside the log: $(call simulate,LOG,TOP,FILES,PLUSARGS)
+simulate = mkdir -p $(dir $(1)) && printf '%s\n' $(3) > $(1).f && \
+  taskset -c $(CHECK_CPUS) $(call SIM_RUN,$(1).f,$(2)) $(SIM_ZERO_DELAY) $(4) > $(1) 2>&1
+
+# after a check's run on a bad input: fails unless that run failed with the expected line in its log
+expect_failure = status=$$?; grep -m 1 -E '$(2)' $(1) || { echo "no failure found in $(1)"; exit 1; }; \
+  if [ $$status -eq 0 ]; then echo "$(3) passed a bad input"; exit 1; fi; \
+  echo "$(3) fails on its bad input as expected"
+
+# scan shift through every chain, each chain on its own clock
+scan_plusargs = $$(awk '{ sub(/^scan_in\[/, "", $$1); sub(/\]$$/, "", $$1); \
+  printf "+length%s=%s +clock%s=%s ", $$1, $$3, $$1, $$2 }' $(SCAN_CHAINS))
+SCAN_FILES = $(KIT_CELL_MODELS) $(SRAM_MODELS) $(1) scripts/scan_shift_tb.sv
+
+check-scan-shift: $(FINAL_NETLIST) $(SCAN_CHAINS)
+	@flops=$$(grep -c '\.SCD(' $(FINAL_NETLIST)); chained=$$(awk '{ n += $$3 } END { print n }' $(SCAN_CHAINS)); \
+	  echo "$$flops scan flops in the netlist, $$chained in the chains"; test $$flops -eq $$chained
+	$(call simulate,$(CHECKS_DIR)/scan_shift.log,scan_shift_tb,$(call SCAN_FILES,$(FINAL_NETLIST)),$(scan_plusargs)) \
+	  || { grep -v warning $(CHECKS_DIR)/scan_shift.log | tail -n 20; exit 1; }
+	grep -E '^(PASS|FAIL) chain' $(CHECKS_DIR)/scan_shift.log
+	grep '^scan shift passed' $(CHECKS_DIR)/scan_shift.log
+
+test-scan-shift: $(FINAL_NETLIST) $(SCAN_CHAINS)
+	mkdir -p $(CHECK_CASES_DIR)
+	python3 tests/cases/scan_break.py $(FINAL_NETLIST) $(CHECK_CASES_DIR)/scan_break.v
+	$(call simulate,$(CHECK_CASES_DIR)/scan_shift.log,scan_shift_tb,$(call SCAN_FILES,$(CHECK_CASES_DIR)/scan_break.v),$(scan_plusargs)); \
+	$(call expect_failure,$(CHECK_CASES_DIR)/scan_shift.log,^FAIL chain,scan shift)
+
+# no one-bit output unknown after any reset, on the RTL and on the final netlist
+check-reset-x: $(FINAL_NETLIST)
+	$(call simulate,$(CHECKS_DIR)/reset_x_rtl.log,reset_x_tb,$(KIT_CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) $(RESET_BENCH)) \
+	  || { tail -n 20 $(CHECKS_DIR)/reset_x_rtl.log; exit 1; }
+	grep '^every one-bit output known' $(CHECKS_DIR)/reset_x_rtl.log
+	$(call simulate,$(CHECKS_DIR)/reset_x_netlist.log,reset_x_tb,$(KIT_CELL_MODELS) $(SRAM_MODELS) $(FINAL_NETLIST) $(RESET_BENCH)) \
+	  || { grep -v warning $(CHECKS_DIR)/reset_x_netlist.log | tail -n 20; exit 1; }
+	grep '^every one-bit output known' $(CHECKS_DIR)/reset_x_netlist.log
+
+RESET_CASE_DIR := $(CHECK_CASES_DIR)/reset_removed
+
+test-reset-x:
+	rm -rf $(RESET_CASE_DIR)
+	mkdir -p $(RESET_CASE_DIR)
+	cp -r rtl $(RESET_CASE_DIR)/
+	patch -s -p1 -d $(RESET_CASE_DIR) < tests/cases/reset_removed.patch
+	$(call simulate,$(CHECK_CASES_DIR)/reset_x.log,reset_x_tb,$(KIT_CELL_MODELS) $(SRAM_MODELS) \
+	  $(addprefix $(RESET_CASE_DIR)/,$(RTL_FILES)) $(RESET_BENCH)); \
+	$(call expect_failure,$(CHECK_CASES_DIR)/reset_x.log,^FAIL .* is [xz],reset check)
+
+# insertion delay and skew of every clock at both corners
+CLOCK_SKEW = $(LAYOUT_ENV) SDC_FILE=$(FUNC_SDC) taskset -c $(CHECK_CPUS) $(PNR) scripts/clock_skew.tcl
+
+check-clock-skew: $(FINAL_ODB) $(FINAL_SPEF)
+	mkdir -p $(CHECKS_DIR)
+	status=0; for corner in slow fast; do \
+	  log=$(CHECKS_DIR)/clock_skew_$$corner.log; \
+	  CORNER=$$corner ODB_FILE=$(FINAL_ODB) SPEF_FILE=$(FINAL_SPEF) $(CLOCK_SKEW) > $$log 2>&1 || status=1; \
+	  sed -n '/^clock /,$$p' $$log | grep -v '^\[INFO'; \
+	  grep -q '^clock ' $$log || tail -n 20 $$log; \
+	done; exit $$status
+
+test-clock-skew: $(FINAL_ODB) $(FINAL_SPEF)
+	mkdir -p $(CHECK_CASES_DIR)
+	ODB_FILE=$(FINAL_ODB) OUT_FILE=$(CHECK_CASES_DIR)/clock_buffer_weak.odb taskset -c $(CHECK_CPUS) \
+	  $(PNR) tests/cases/clock_buffer_weak.tcl > $(CHECK_CASES_DIR)/clock_buffer_weak.log 2>&1
+	grep -- '->' $(CHECK_CASES_DIR)/clock_buffer_weak.log
+	CORNER=slow ODB_FILE=$(CHECK_CASES_DIR)/clock_buffer_weak.odb SPEF_FILE=$(FINAL_SPEF) $(CLOCK_SKEW) \
+	  > $(CHECK_CASES_DIR)/clock_skew.log 2>&1; \
+	$(call expect_failure,$(CHECK_CASES_DIR)/clock_skew.log,^FAIL core_clk,clock skew check)
+
+# no TopMetal2 in the GDS, and the kit's TM2.bR spacing on whatever is there
+check-topmetal2: $(FINAL_GDS)
+	$(PYTHON_EXE) scripts/check_topmetal2.py --map $(KIT_LAYER_MAP) $(FINAL_GDS)
+
+test-topmetal2: $(FINAL_GDS)
+	mkdir -p $(CHECK_CASES_DIR)
+	$(PYTHON_EXE) tests/cases/topmetal2_box.py $(FINAL_GDS) $(CHECK_CASES_DIR)/topmetal2_box.gds
+	$(PYTHON_EXE) scripts/check_topmetal2.py --map $(KIT_LAYER_MAP) $(CHECK_CASES_DIR)/topmetal2_box.gds \
+	  > $(CHECK_CASES_DIR)/topmetal2.log 2>&1; \
+	$(call expect_failure,$(CHECK_CASES_DIR)/topmetal2.log,^FAIL .*TopMetal2,TopMetal2 check)
