@@ -5,6 +5,8 @@ PNR_THREADS ?= 8
 
 SYNTH = gatesyn tools/synth.tcl
 PNR = laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
+# options of the layout tool's own, sourced by the clock stage
+LAYOUT_HOOKS = tools/layout_hooks.tcl
 SIM = poppy sim
 # the project's own checks: $(call SIM_RUN,FILE LIST,TOP), then plusargs
 SIM_RUN = $(SIM) --threads 4 -f $(1) --top $(2)
