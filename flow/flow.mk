@@ -6,16 +6,29 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl)
 # from the tools' include, so that a run repeats exactly.
 PNR_CPUS ?= 7-14
 
+CTS_DIR := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
+FINAL_DIR := $(BUILD)/final
+
+# options of the layout tool's own, which the tools' include may name
+LAYOUT_HOOKS ?=
+
 LAYOUT_ENV = DESIGN=$(DESIGN) FLOW_DIR=$(FLOW_DIR) PLACE_DIR=$(PLACE_DIR) SETUP_DIR=$(SETUP_DIR) \
+  CTS_DIR=$(CTS_DIR) ROUTE_DIR=$(ROUTE_DIR) FINAL_DIR=$(FINAL_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
   NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SYNTH_SDC) PNR_THREADS=$(PNR_THREADS)
 
 define run_layout
 	$(LAYOUT_ENV) taskset -c $(PNR_CPUS) $(PNR) $(1) > $(PLACE_DIR)/$(2).log 2>&1 || { tail -n 30 $(PLACE_DIR)/$(2).log; exit 1; }
 endef
 
+# the same for the stages after placement, which log into their own folder
+define run_stage
+	$(LAYOUT_ENV) taskset -c $(PNR_CPUS) $(PNR) $(1) > $(3)/$(2).log 2>&1 || { tail -n 30 $(3)/$(2).log; exit 1; }
+endef
+
 STAGE_SETTINGS := $(FLOW_LIB) $(FLOW_DIR)/setup.tcl tools/tools.mk
 
-.PHONY: floorplan place picture check-floorplan test-check-floorplan
+.PHONY: floorplan place cts groute route final gds picture check-floorplan test-check-floorplan
 
 floorplan: $(PLACE_DIR)/1_floorplan.odb
 place: $(PLACE_DIR)/5_detail.odb
@@ -57,6 +70,58 @@ $(PLACE_DIR)/5_detail.odb: $(PLACE_DIR)/5_detail.hash
 	$(call run_layout,$(FLOW_DIR)/detail.tcl,5_detail)
 
 $(PLACED_DEF): $(PLACE_DIR)/5_detail.odb
+
+cts: $(CTS_DIR)/6_cts.odb
+
+# clock trees, propagated clocks and repair at both corners
+$(CTS_DIR)/6_cts.hash: $(PLACE_DIR)/5_detail.odb FORCE
+	$(call update_stamp,$< $(STAGE_SETTINGS) $(LAYOUT_HOOKS) $(FLOW_DIR)/clock.tcl,$(PNR_THREADS))
+
+$(CTS_DIR)/6_cts.odb: $(CTS_DIR)/6_cts.hash
+	$(call run_stage,$(FLOW_DIR)/clock.tcl,6_cts,$(CTS_DIR))
+
+groute: $(ROUTE_DIR)/7_groute.odb
+route: $(ROUTE_DIR)/8_droute.odb
+
+# global route, repair on its parasitics and antenna repair
+$(ROUTE_DIR)/7_groute.hash: $(CTS_DIR)/6_cts.odb FORCE
+	$(call update_stamp,$< $(STAGE_SETTINGS) $(FLOW_DIR)/groute.tcl,$(PNR_THREADS))
+
+$(ROUTE_DIR)/7_groute.odb: $(ROUTE_DIR)/7_groute.hash
+	$(call run_stage,$(FLOW_DIR)/groute.tcl,7_groute,$(ROUTE_DIR))
+
+# detailed route
+$(ROUTE_DIR)/8_droute.hash: $(ROUTE_DIR)/7_groute.odb FORCE
+	$(call update_stamp,$< $(STAGE_SETTINGS) $(FLOW_DIR)/route.tcl,$(PNR_THREADS))
+
+$(ROUTE_DIR)/8_droute.odb: $(ROUTE_DIR)/8_droute.hash
+	$(call run_stage,$(FLOW_DIR)/route.tcl,8_droute,$(ROUTE_DIR))
+
+final: $(FINAL_DIR)/9_final.odb
+gds: $(FINAL_DIR)/$(DESIGN).gds
+
+# fill, final database, netlist and extracted timing
+$(FINAL_DIR)/9_final.hash: $(ROUTE_DIR)/8_droute.odb FORCE
+	$(call update_stamp,$< $(STAGE_SETTINGS) $(FLOW_DIR)/finish.tcl,$(PNR_THREADS))
+
+$(FINAL_DIR)/9_final.odb: $(FINAL_DIR)/9_final.hash
+	$(call run_stage,$(FLOW_DIR)/finish.tcl,9_final,$(FINAL_DIR))
+
+$(FINAL_DIR)/$(DESIGN).def: $(FINAL_DIR)/9_final.odb
+
+# GDS from the kit's cell and macro layouts
+KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+KIT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+KIT_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef
+PYTHON_EXE ?= python3
+
+$(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/9_final.odb flow/gds.py $(SETUP_DIR)/sram_lef.list
+	$(PYTHON_EXE) flow/gds.py --def $(FINAL_DIR)/$(DESIGN).def --top $(DESIGN) --map $(KIT_LAYER_MAP) \
+	  --lef $(KIT_LEF)/sg13g2_tech.lef --lef $(KIT_LEF)/sg13g2_stdcell.lef --lef-list $(SETUP_DIR)/sram_lef.list \
+	  --gds $(KIT_GDS) --gds-list $(SETUP_DIR)/sram_gds.list --out $@.new > $(FINAL_DIR)/gds.log 2>&1 \
+	  || { tail -n 20 $(FINAL_DIR)/gds.log; exit 1; }
+	mv $@.new $@
+	cat $(FINAL_DIR)/gds.log
 
 # layout picture
 # save_image draws headless with the offscreen platform. Under -gui it wrote no file here.

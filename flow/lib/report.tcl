@@ -97,3 +97,49 @@ proc buffer_tree {port} {
     }
     return [list $buffers $depth $widest $leaves]
 }
+
+# worst slack, total of the misses and their count, for one path group at one corner
+proc group_slack {group corner delay} {
+    set worst [find_timing_paths -path_group $group -corner $corner -path_delay $delay -group_path_count 1]
+    if {![llength $worst]} {
+        return [list - - 0]
+    }
+    set failing [find_timing_paths -path_group $group -corner $corner -path_delay $delay \
+                     -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0]
+    set total 0.0
+    foreach path $failing {
+        set total [expr {$total + [get_property $path slack]}]
+    }
+    return [list [format %.3f [get_property [lindex $worst 0] slack]] [format %.3f $total] [llength $failing]]
+}
+
+proc write_stage_reports {folder} {
+    set reports $folder/reports
+    file mkdir $reports
+    set summary [open $reports/summary.txt w]
+
+    lassign [area_summary] cells cell_area macro_area core_area utilization
+    puts $summary [format "cells %d" $cells]
+    puts $summary [format "cell_area_um2 %.0f" $cell_area]
+    puts $summary [format "utilization_pct %.2f" $utilization]
+
+    foreach group [concat [lmap clock [get_clocks *] {get_name $clock}] asynchronous] {
+        foreach corner {slow fast} {
+            lassign [group_slack $group $corner max] wns tns failing
+            puts $summary "setup $group $corner wns $wns tns $tns failing $failing"
+        }
+        foreach corner {slow fast} {
+            lassign [group_slack $group $corner min] wns tns failing
+            puts $summary "hold $group $corner wns $wns tns $tns failing $failing"
+        }
+    }
+    close $summary
+
+    report_clock_skew -digits 3 > $reports/clock_skew.txt
+    report_clock_skew -hold -digits 3 >> $reports/clock_skew.txt
+    report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+        > $reports/setup_slow.txt
+    report_checks -corner fast -path_delay min -group_path_count 5 -digits 3 > $reports/hold_fast.txt
+    report_checks -corner slow -path_delay min -group_path_count 5 -digits 3 > $reports/hold_slow.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+}

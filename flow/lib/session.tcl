@@ -20,17 +20,25 @@ proc read_constraints {} {
     set_routing_layers -signal $::signal_layers
 }
 
-proc open_stage {stage} {
+# stages after placement keep their databases in folders of their own
+proc open_stage {stage {folder ""}} {
+    if {$folder eq ""} {
+        set folder $::place_dir
+    }
     read_corners
-    read_db $::place_dir/$stage.odb
+    read_db $folder/$stage.odb
     read_constraints
 }
 
-proc save_stage {stage} {
-    write_db $::place_dir/$stage.odb
-    write_def $::place_dir/$stage.def
-    file copy -force $::place_dir/$stage.odb $::place_dir/$::design.odb
-    file copy -force $::place_dir/$stage.def $::place_dir/$::design.def
+proc save_stage {stage {folder ""}} {
+    if {$folder eq ""} {
+        set folder $::place_dir
+    }
+    file mkdir $folder
+    write_db $folder/$stage.odb
+    write_def $folder/$stage.def
+    file copy -force $folder/$stage.odb $folder/$::design.odb
+    file copy -force $folder/$stage.def $folder/$::design.def
 }
 
 proc block {} {

@@ -1,0 +1,80 @@
+source flow/lib/session.tcl
+source flow/lib/macros.tcl
+source flow/lib/report.tcl
+source flow/lib/scan.tcl
+source flow/lib/netlist.tcl
+source flow/lib/clock.tcl
+source flow/lib/constants.tcl
+source $::env(FLOW_DIR)/setup.tcl
+set_thread_count $::env(PNR_THREADS)
+
+set cts_dir $::env(CTS_DIR)
+open_stage 5_detail
+
+# port buffers
+# Every port that switches gets a buffer of its own. buffer_ports leaves out inputs under case
+# analysis, so scan_mode gets its buffer by hand. scan_en already drives its own tree.
+buffer_ports -inputs -outputs
+insert_buffer -net scan_mode -buffer_cell sg13g2_buf_2 -buffer_name scan_mode_buffer -net_name scan_mode_buffered
+
+# tie cells
+# repair_design merges the ties that stand close together again.
+puts "buffers and inverters removed from constant nets: [collapse_constant_trees]"
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# macro clock pins
+# Left on the ports, the macros would get a tree of their own and be clocked apart from the
+# registers that read them. They are taken off for the tree and hung on the register tree after it.
+set macro_clocks [macro_clock_pins]
+foreach pair $macro_clocks {
+    [lindex $pair 0] disconnect
+}
+
+# trees
+# Leaf clusters keep to the kit's fanout limit of 8. The skew is bounded because an SRAM read keeps
+# only 0.4 ns for wire and skew, and because a builder that spends skew on setup doubled the hold
+# buffers (6,652 against 2,696). The bound is an option of the layout tool's own, which its hook
+# adds to the options below.
+set max_fanout 8
+set clock_max_skew 0.15
+set clock_tree_options {}
+if {$::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+}
+clock_tree_synthesis -sink_clustering_size $max_fanout {*}$clock_tree_options
+
+# macro clocks
+# Each macro is hung two levels above the leaf of its nearest capture register, which clocks it
+# about 0.15 ns ahead of the registers that read it. The read path, the tightest in the design,
+# gains that time, and so does the macro's input hold. Input setup pays it and keeps over 1 ns.
+set macro_clock_levels 2
+foreach pair $macro_clocks {
+    lassign $pair iterm root
+    lassign [hang_macro_clock $iterm $root $macro_clock_levels $max_fanout sg13g2_buf_4] net register
+    puts "macro clock [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from $net"
+}
+puts "clocks given a root buffer: [buffer_bare_clocks sg13g2_buf_8]"
+
+# propagated clocks
+# The constraints are read again once the tree stands, so that the port budgets count from the
+# tree's mean arrival.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_skew -digits 3
+
+# repair at both corners
+# Hold is repaired with a 0.1 ns margin, because the macros' input hold time (up to 1.0 ns at
+# slow) leaves nothing to the router's detours.
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+write_stage_reports $cts_dir
+save_stage 6_cts $cts_dir
