@@ -116,16 +116,20 @@ ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff-ci
 	$(MAKE) setup synth equiv-synth
 	$(MAKE) floorplan place
-	$(MAKE) check-withdrawn
 	$(MAKE) early
 	$(MAKE) check-floorplan
-	$(MAKE) test-checks test-check-floorplan
+	$(MAKE) gds
+	$(MAKE) check-withdrawn
+	$(MAKE) equiv-final
+	$(MAKE) own-checks
+	$(MAKE) test-checks test-check-floorplan test-own-checks
 
 tool-versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(BUILD)/setup $(BUILD)/synth $(BUILD)/equiv-synth $(BUILD)/signoff-*
+	rm -rf $(BUILD)/setup $(BUILD)/synth $(BUILD)/equiv-synth $(BUILD)/equiv-final $(BUILD)/place \
+	  $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/signoff-* $(BUILD)/signoff
 
 FORCE:
 
@@ -136,3 +140,5 @@ endif
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk
 endif
+
+include scripts/checks.mk
