@@ -125,9 +125,16 @@ module rm_rx_net_side (
     end
   end
 
+  // write each slot by constant range, because the flattened netlist turns a
+  // variable part-select here into a negative shift that Verilator gets wrong
   always @(posedge net_clk) begin
     if (push) begin
-      descriptors[descriptor_write[1:0]*21 +: 21] <= descriptor;
+      case (descriptor_write[1:0])
+        2'd0: descriptors[20:0]  <= descriptor;
+        2'd1: descriptors[41:21] <= descriptor;
+        2'd2: descriptors[62:42] <= descriptor;
+        2'd3: descriptors[83:63] <= descriptor;
+      endcase
     end
   end
 
