@@ -1065,6 +1065,8 @@ module modena_rm_tb;
   task automatic test_fragments();
     rm_fragment pieces[$];
     rm_fragment other[$];
+    rm_fragment open_pieces[6][$];
+    rm_fragment many_pieces[128][$];
     rm_frame frames[$];
 
     phase = "fragments setup";
@@ -1130,6 +1132,45 @@ module modena_rm_tb;
     read_port('h022);
     read_port('h022);
     read_port('h023);
+
+    // every datagram holds its own extent while all six are open
+    phase = "six datagrams open at once";
+    for (int d = 0; d < 6; d++) begin
+      datagram_pieces('h022, 120 + 16 * d, 48, open_pieces[d]);
+    end
+    for (int i = 0; i < 5; i++) begin
+      for (int d = 0; d < 6; d++) begin
+        if (i < open_pieces[d].size()) begin
+          send_serial(d % 2, make_frame(16'h0022, next_sn(16'h0022), 16'h0210 + 16'(d), 32'h0a000022,
+                                        open_pieces[d][i].offset, open_pieces[d][i].more,
+                                        open_pieces[d][i].data), 20);
+        end
+      end
+    end
+    drain(1200);
+    for (int d = 0; d < 6; d++) begin
+      read_port('h022);
+    end
+
+    // 128 datagrams open at once, one per context, each in its own extent
+    phase = "every context completes";
+    reg_write(16'h0c40, 32'd2);
+    configure_port('h024, 1'b1, 8'h24, 176, 64);
+    for (int d = 0; d < 128; d++) begin
+      datagram_pieces('h024, 16, 16, many_pieces[d]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      for (int d = 0; d < 128; d++) begin
+        send_serial(d % 2, make_frame(16'h0024, next_sn(16'h0024), 16'h0600 + 16'(d), 32'h0a000024,
+                                      many_pieces[d][i].offset, many_pieces[d][i].more,
+                                      many_pieces[d][i].data), 4);
+      end
+    end
+    drain(1200);
+    for (int d = 0; d < 128; d++) begin
+      read_port('h024);
+    end
+    reg_write(16'h0c40, 32'd4);
 
     phase = "fragment beyond the extent";
     datagram_pieces('h021, 1100, 600, pieces);
