@@ -1136,7 +1136,8 @@ module modena_rm_tb;
     // every datagram holds its own extent while all six are open
     phase = "six datagrams open at once";
     for (int d = 0; d < 6; d++) begin
-      datagram_pieces('h022, 120 + 16 * d, 48, open_pieces[d]);
+      datagram_pieces('h022, 120 + 16 * d, 48, pieces);
+      open_pieces[d] = pieces;
     end
     for (int i = 0; i < 5; i++) begin
       for (int d = 0; d < 6; d++) begin
@@ -1157,7 +1158,8 @@ module modena_rm_tb;
     reg_write(16'h0c40, 32'd2);
     configure_port('h024, 1'b1, 8'h24, 176, 64);
     for (int d = 0; d < 128; d++) begin
-      datagram_pieces('h024, 16, 16, many_pieces[d]);
+      datagram_pieces('h024, 16, 16, pieces);
+      many_pieces[d] = pieces;
     end
     for (int i = 0; i < 2; i++) begin
       for (int d = 0; d < 128; d++) begin
