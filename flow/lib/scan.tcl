@@ -323,7 +323,7 @@ proc build_fanout_tree {net buffer_name max_fanout prefix} {
                 set group [lrange $strip $first [expr {$first + $max_fanout - 1}]]
                 set name ${prefix}_$created
                 set buffer [odb::dbInst_create [block] $master $name]
-                set output [odb::dbNet_create [block] $name]
+                set output [odb::dbNet_create [block] ${name}_net]
                 [$buffer findITerm A] connect $net
                 [$buffer findITerm X] connect $output
                 set sum_x 0
