@@ -1763,6 +1763,31 @@ module modena_rm_tb;
       fresh_traffic(16'h0043, 'h043);
     end
 
+    // A lone long frame is read one word a cycle once it is stored, so 1.5 us after its last beat
+    // its message has passed the port checks and is half written: the reset must abort exactly it.
+    begin
+      bit [31:0] aborted_before;
+      bit [31:0] aborted_after;
+      phase = "net reset cuts a message at its port";
+      drain();
+      reg_read(16'h0c00 + ABORTED, aborted_before);
+      earlier = model.copy();
+      send(0, message_frame(16'h0041, 'h041, 1300, next_sn(16'h0041)));
+      wait_last_beat(0);
+      #1500.0;
+      pulse_net_reset(400.0);
+      rx_queue[0] = {};
+      repeat (60) @(posedge core_clk);
+      reg_read(16'h0c00 + ABORTED, aborted_after);
+      if (aborted_after != aborted_before + 1) begin
+        fail($sformatf("aborted went from %0d to %0d, expected one more", aborted_before, aborted_after));
+      end
+      resync_counters(earlier, 1);
+      forget_scratch(vls[0:1]);
+      read_port('h041);
+      fresh_traffic(16'h0043, 'h043);
+    end
+
     // A fragment cut off by the reset is either lost or was reassembled before it. The reassembled
     // counter tells which, and the last fragment sent again must then complete the datagram.
     for (int k = 0; k < 8; k++) begin
