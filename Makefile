@@ -113,7 +113,7 @@ signoff: gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN)
 
 ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff-ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff-ci
 	$(MAKE) setup synth equiv-synth
 	$(MAKE) floorplan place
 	$(MAKE) early

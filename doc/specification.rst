@@ -432,10 +432,16 @@ least 20 host cycles, 44 core cycles and 50 network cycles.
 Floorplan
 ---------
 
-The outline below is the planned one. It becomes the frozen outline at RTL
-freeze, when it is set so that standard cells and macros fill 62% of the core
-on the placed, scan-inserted design before the clock tree. It can shrink
-then, and it does not grow after that.
+The RTL is frozen, and the outline below is the frozen outline. At RTL freeze
+the outline was to be set so that standard cells and macros fill 62% of the
+core on the placed, scan-inserted design before the clock tree, capped at the
+plan's 5290 x 1322 um. At ``RM_CONTEXTS`` = 128 the placed cells take 2.233
+mm2 and the macros 2.299 mm2, which would need a core of
+(2.233 + 2.299) / 0.62 = 7.31 mm2 at 62%. That is above the cap, so the
+outline stays at the cap (die area 6,993,380 um2) and fills 65.4% of its
+core, a miss that is listed. The outline never grows from here. Every later
+RTL change needs a reason from a report, a review finding or a failing
+test.
 
 The die is a 4:1 strip of 5290 x 1322 um (6.993 mm2), whose long edges abut
 the transmit path on the north and the host bridge on the south. The core
