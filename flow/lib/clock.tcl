@@ -108,7 +108,8 @@ proc pin_center {iterm} {
 # A macro clock pin gets a buffer of its own beside it, driven from the free-running net a given
 # number of levels above the leaf of the nearest port register, so that the macro shares the tree
 # of the registers that read it down to that point. Hung on such a net without a buffer, the pin saw
-# 0.20 ns of slew from the wire. A net that is full goes on up the tree.
+# 0.20 ns of slew from the wire. A net that is full goes on up the tree. The buffer and its net
+# take different names, since a netlist reader refuses a cell and a wire of one name.
 proc hang_macro_clock {iterm root levels max_fanout buffer_name} {
     set inst [$iterm getInst]
     set prefix [lindex [split [[$iterm getMTerm] getName] _] 0]
@@ -142,7 +143,7 @@ proc hang_macro_clock {iterm root levels max_fanout buffer_name} {
     }
     set name [string map {. _} [$inst getName]]_[[$iterm getMTerm] getName]
     set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $buffer_name] $name]
-    set output [odb::dbNet_create [block] $name]
+    set output [odb::dbNet_create [block] ${name}_net]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
@@ -172,7 +173,7 @@ proc buffer_bare_clocks {buffer_name} {
             }
             if {$bare} {
                 set name [get_name $clock]_root
-                insert_buffer -net [$net getName] -buffer_cell $buffer_name -buffer_name $name -net_name $name
+                insert_buffer -net [$net getName] -buffer_cell $buffer_name -buffer_name $name -net_name ${name}_net
                 lappend added [get_name $clock]
             }
         }
