@@ -28,7 +28,7 @@ endef
 
 STAGE_SETTINGS := $(FLOW_LIB) $(FLOW_DIR)/setup.tcl tools/tools.mk
 
-.PHONY: floorplan place cts groute route final gds picture check-floorplan test-check-floorplan
+.PHONY: floorplan place cts groute route final gds picture picture-final check-floorplan test-check-floorplan
 
 floorplan: $(PLACE_DIR)/1_floorplan.odb
 place: $(PLACE_DIR)/5_detail.odb
@@ -132,6 +132,14 @@ picture: $(PLACE_DIR)/$(DESIGN).png
 $(PLACE_DIR)/$(DESIGN).png: $(PLACED_DEF) flow/picture.tcl
 	$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
 	  || { tail -n 30 $(PLACE_DIR)/picture.log; exit 1; }
+
+# the routed design, drawn from the final DEF
+picture-final: $(FINAL_DIR)/$(DESIGN).png
+
+$(FINAL_DIR)/$(DESIGN).png: $(FINAL_DIR)/9_final.odb flow/picture.tcl
+	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_OUT=$(FINAL_DIR)/$(DESIGN) \
+	  $(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+	  || { tail -n 30 $(FINAL_DIR)/picture.log; exit 1; }
 
 # floorplan and scan targets on the placed design
 CHECK_FLOORPLAN = $(LAYOUT_ENV) $(PNR) scripts/check_floorplan.tcl
