@@ -73,3 +73,56 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the ten chains are stitched by location after global placement"
+
+# Clock-domain crossings (specification, Clocking and resets). Each front end's frame FIFO is a
+# two-port SRAM written on net_clk and read on core_clk; its pointers and descriptor counts cross as
+# Gray codes through two-flop synchronisers. The register port crosses host_clk and core_clk by a
+# four-phase request and done handshake.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_a.u_reader.read_gray", "u_rx_b.u_reader.read_gray", "u_rx_a.u_net_side.descriptor_write_gray", "u_rx_b.u_net_side.descriptor_write_gray", "u_rx_a.u_reader.descriptor_read_gray", "u_rx_b.u_reader.descriptor_read_gray"]
+reason = "frame FIFO word and descriptor pointers, Gray coded, so that one bit changes per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_a.u_reader.alive", "u_rx_b.u_reader.alive"]
+reason = "level that tells the network side that the core side is out of reset; it changes only at a reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.host_request", "u_reg_port.done"]
+reason = "register-port request and done levels of a four-phase handshake, each held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_a.u_net_side.descriptors", "u_rx_b.u_net_side.descriptors"]
+reason = "frame descriptors, written a slot ahead of the Gray write count that publishes them and not rewritten until the read count has passed them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_addr", "reg_wdata", "reg_we"]
+reason = "the host holds a register access from reg_req until the done answer; the core samples it once the request level has passed its synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.read_data"]
+reason = "read data held on the core side from before the done level rises until the next request; the host side samples it once done has passed its synchroniser"
+
+# The three reset inputs reach only their reset synchronisers; scan_mode bypasses those in test
+# modes, which are checked by the scan shift simulation of the project's own checks.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "net_rst_n", "host_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through two flops on each clock that the reset clears"
+
+# Inputs that the design does not read (interface, receive ports and host read port)
+[[allow]]
+what = "unread_input"
+names = ["rxa_tkeep[0]", "rxb_tkeep[0]"]
+reason = "tkeep is one of 0001, 0011, 0111 and 1111 on a last beat and all ones before it, so byte 0 is always valid and its keep bit carries nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["rd_req_data[9]", "rd_req_data[10]", "rd_req_data[11]", "rd_req_data[12]", "rd_req_data[13]", "rd_req_data[14]", "rd_req_data[15]", "rd_req_data[16]", "rd_req_data[17]", "rd_req_data[18]", "rd_req_data[19]", "rd_req_data[20]", "rd_req_data[21]", "rd_req_data[22]", "rd_req_data[23]", "rd_req_data[24]", "rd_req_data[25]", "rd_req_data[26]", "rd_req_data[27]", "rd_req_data[28]", "rd_req_data[29]", "rd_req_data[30]", "rd_req_data[31]", "rd_req_data[32]", "rd_req_data[33]", "rd_req_data[34]", "rd_req_data[35]", "rd_req_data[36]", "rd_req_data[37]", "rd_req_data[38]", "rd_req_data[39]", "rd_req_data[40]", "rd_req_data[41]", "rd_req_data[42]", "rd_req_data[43]", "rd_req_data[44]", "rd_req_data[45]", "rd_req_data[46]", "rd_req_data[47]", "rd_req_data[48]", "rd_req_data[49]", "rd_req_data[50]", "rd_req_data[51]", "rd_req_data[52]", "rd_req_data[53]", "rd_req_data[54]", "rd_req_data[55]", "rd_req_data[56]", "rd_req_data[57]", "rd_req_data[58]", "rd_req_data[59]", "rd_req_data[60]", "rd_req_data[61]", "rd_req_data[62]", "rd_req_data[63]"]
+reason = "reserved bits of a host read request; only bits 8:0, the port index, are defined"
