@@ -1,12 +1,13 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it
-and worked from the requirements and the plan alone. Each finding was shown
-by a concrete failing case, and the plan was fixed before the RTL was
-written. Cases R1 to R9 come from that review. A second review of the plan
-found cases S1 to S4, which the plan still contained and which were fixed in
-the design. Later changes to the architecture are reviewed the same way.
+This table holds every failing case found against the plan and the design,
+each with its severity, its fix and the test or run that covers it. Cases R1
+to R9 come from the review of the plan, which worked from the requirements
+and the plan alone and showed each finding by a concrete failing case; the
+plan was fixed before the RTL was written. A second reading of the plan gave
+cases S1 to S4, which the plan still contained and which were fixed in the
+design. M1 was found by the message model.
 
 .. list-table::
    :header-rows: 1
