@@ -108,9 +108,12 @@ early: $(PLACED_DEF)
 test:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-test
 
-# every check, on a layout rebuilt from this checkout
+# every check, on a layout rebuilt from this checkout, then the project's own checks on the same
+# layout; SIGNOFF_FLAGS may add --record to renew runs/signoff.csv
+SIGNOFF_FLAGS ?= -j 8
 signoff: gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
+	$(MAKE) check-withdrawn equiv-final own-checks
 
 ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff-ci
