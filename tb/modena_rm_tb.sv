@@ -993,9 +993,12 @@ module modena_rm_tb;
     drain();
     read_port('h013);
 
+    // the counter is read after each miss, so that an odd count is compared too
     phase = "vl miss";
     send_serial(0, message_frame(16'h0411, 'h011, 20, 8'd1));
+    reg_check(16'h0c00 + VL_MISS);
     send_serial(1, message_frame(16'h0033, 'h033, 20, 8'd1));
+    reg_check(16'h0c00 + VL_MISS);
 
     phase = "vl aliasing";
     send_sequence(0, 16'h0064, 'h064, '{8'd1});
