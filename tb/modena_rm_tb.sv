@@ -36,6 +36,7 @@ module modena_rm_tb;
 
   // time base and register port
   logic [31:0] time_us = 32'd0;
+  logic scan_mode = 1'b0;
   logic reg_req = 1'b0;
   logic reg_we = 1'b0;
   logic [15:0] reg_addr = 16'd0;
@@ -79,7 +80,7 @@ module modena_rm_tb;
     .reg_ack       (reg_ack),
     .reg_rdata     (reg_rdata),
     .scan_en       (1'b0),
-    .scan_mode     (1'b0),
+    .scan_mode     (scan_mode),
     .scan_in       (10'd0),
     .scan_out      (scan_out)
   );
@@ -312,6 +313,21 @@ module modena_rm_tb;
   task automatic wait_rx_idle();
     while (rx_queue[0].size() != 0 || rx_queue[1].size() != 0 || rx_busy[0] || rx_busy[1]) begin
       @(posedge net_clk);
+    end
+  endtask
+
+  // a stream that never takes its frame would hang every later step, so the run stops here
+  task automatic wait_rx_taken(int cycles);
+    for (int waited = 0; rx_queue[0].size() != 0 || rx_queue[1].size() != 0 || rx_busy[0] || rx_busy[1];
+         waited++) begin
+      if (waited > cycles) begin
+        fail($sformatf("frames not taken within %0d core cycles, rxa_tready %b, rxb_tready %b", cycles,
+                       rxa_tready, rxb_tready));
+        $display("BENCH FAIL: %0d mismatches, stopped", errors);
+        $error("BENCH FAIL");
+        $finish;
+      end
+      @(posedge core_clk);
     end
   endtask
 
@@ -2157,6 +2173,32 @@ module modena_rm_tb;
     phase = "core and host resets";
     first_accesses(0, 1, 1, 16'h0072, 'h072);
     check_counters();
+
+    // scan capture: the reset synchronizers pass the reset ports through, so a port that is high
+    // holds nothing in reset
+    phase = "capture mode";
+    drain();
+    scan_mode = 1'b1;
+    repeat (10) @(posedge core_clk);
+    pulse_net_reset(400.0);
+    repeat (10) @(posedge core_clk);
+    for (int n = 0; n < 2; n++) begin
+      send(n, message_frame(vls[n], vls[n][8:0], 30 + 10 * n, next_sn(vls[n])));
+    end
+    wait_rx_taken(2000);
+    drain(400);
+    read_port('h071);
+    read_port('h072);
+    scan_mode = 1'b0;
+
+    // counters are specified for functional operation only, so a core reset clears them before the
+    // final comparison
+    phase = "after capture mode";
+    repeat (10) @(posedge core_clk);
+    pulse_core_reset(400.0);
+    reset_setup(vls);
+    fresh_traffic(16'h0071, 'h071);
+    fresh_traffic(16'h0072, 'h072);
   endtask
 
   // sender restarts a whole number of time-base wraps later
