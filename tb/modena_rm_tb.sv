@@ -279,9 +279,9 @@ module modena_rm_tb;
 
   function automatic void frame_sent(int n, rm_frame frame);
     outcome_t outcome;
-    outcome = model.frame(n, frame.data, frame.fcs_error, time_us, core_cycle);
+    outcome = model.frame(n, frame.data, frame.fcs_error, time_us, core_cycle, frame.payload_lost);
     foreach (shadow[i]) begin
-      void'(shadow[i].frame(n, frame.data, frame.fcs_error, time_us, core_cycle));
+      void'(shadow[i].frame(n, frame.data, frame.fcs_error, time_us, core_cycle, frame.payload_lost));
     end
     if (outcome == OUTCOME_UNKNOWN_ENTRY) begin
       fail({"bench: ", model.last_note});
@@ -1842,6 +1842,60 @@ module modena_rm_tb;
       end
     end
     advance_time(10001);
+
+    // A fragment on B that matched the context opened by a fragment on A keeps it when the net reset
+    // cuts the one on A. Three datagrams completed just before fill the copy-out queue for about
+    // 2 us, so B's fragment is still waiting to finish when A's is cut. The reset comes 0.7 us after
+    // B's last beat, once B's frames have been read and while A's long one is still being read.
+    // The first fragment sent again must then complete the datagram.
+    begin
+      rm_fragment long_pieces[$];
+      rm_fragment short_pieces[2][$];
+      rm_fragment pieces[$];
+      rm_frame opening;
+      phase = "net reset cuts the fragment that opened a datagram held by the other network";
+      configure_link(16'h0042, 255);
+      configure_link(16'h0043, 255);
+      configure_link(16'h0044, 255);
+      configure_port('h044, 1'b1, 8'h44, 216, 32);
+      reg_write(16'h0c40, 32'd5);
+      serial_counter++;
+      split_datagram(udp_datagram('h044, make_message(serial_counter, 2000)), 1000, long_pieces);
+      for (int d = 0; d < 2; d++) begin
+        serial_counter++;
+        split_datagram(udp_datagram('h043, make_message(serial_counter, 16)), 16, short_pieces[d]);
+      end
+      serial_counter++;
+      split_datagram(udp_datagram('h042, make_message(serial_counter, 1432)), 1400, pieces);
+      send_fragments(0, 16'h0044, 16'h0900, long_pieces, '{0, 1});
+      send_fragments(0, 16'h0043, 16'h0901, short_pieces[0], '{0});
+      send_fragments(0, 16'h0043, 16'h0902, short_pieces[1], '{0});
+
+      opening = make_frame(16'h0042, next_sn(16'h0042), 16'h0903, 32'h0a000042, pieces[0].offset,
+                           pieces[0].more, pieces[0].data);
+      opening.payload_lost = 1'b1;
+      send(0, opening);
+      wait_last_beat(0);
+      send(1, make_frame(16'h0044, next_sn(16'h0044), 16'h0900, 32'h0a000044, long_pieces[2].offset,
+                         long_pieces[2].more, long_pieces[2].data));
+      for (int d = 0; d < 2; d++) begin
+        send(1, make_frame(16'h0043, next_sn(16'h0043), 16'(16'h0901 + d), 32'h0a000043,
+                           short_pieces[d][1].offset, short_pieces[d][1].more, short_pieces[d][1].data));
+      end
+      send(1, make_frame(16'h0042, next_sn(16'h0042), 16'h0903, 32'h0a000042, pieces[1].offset,
+                         pieces[1].more, pieces[1].data));
+      wait_rx_idle();
+      #700.0;
+      pulse_net_reset(400.0);
+      repeat (60) @(posedge core_clk);
+      send_fragments(0, 16'h0042, 16'h0903, pieces, '{0});
+      drain(1500);
+      read_port('h044);
+      read_port('h043);
+      read_port('h042);
+      reg_write(16'h0c40, 32'd4);
+      check_counters();
+    end
 
     phase = "net reset during traffic on other links";
     for (int k = 0; k < 4; k++) begin

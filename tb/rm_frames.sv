@@ -8,12 +8,14 @@ package rm_frames;
     bit fcs_error;
     int gap;
     int serial;
+    bit payload_lost;
 
     function new();
       data = {};
       fcs_error = 0;
       gap = 0;
       serial = 0;
+      payload_lost = 0;
     endfunction
   endclass
 
@@ -177,6 +179,7 @@ package rm_frames;
     frame.fcs_error = fcs_error;
     frame.gap = gap;
     frame.serial = original.serial;
+    frame.payload_lost = original.payload_lost;
     return frame;
   endfunction
 

@@ -223,7 +223,9 @@ package rm_reference_model;
 
     // receive path
 
-    function outcome_t frame(int network, byte_queue_t data, bit fcs_error, bit [31:0] now, longint cycle);
+    // a frame whose payload a reset cuts after its decision is counted, and goes no further
+    function outcome_t frame(int network, byte_queue_t data, bit fcs_error, bit [31:0] now, longint cycle,
+                             bit payload_lost = 0);
       bit [15:0] vl;
       bit [15:0] total_length;
       bit [12:0] fragment_offset;
@@ -271,7 +273,7 @@ package rm_reference_model;
       end
 
       outcome = decide(network, vl, data[data.size() - 1], now);
-      if (outcome != OUTCOME_ACCEPTED) begin
+      if (outcome != OUTCOME_ACCEPTED || payload_lost) begin
         return outcome;
       end
 
