@@ -1444,6 +1444,52 @@ module modena_rm_tb;
     send_message(0, 16'h0107, 'h107, 64);
     drain();
     read_port('h107);
+
+    // Three datagrams completed at once fill the copy-out queue for about a microsecond, so that a
+    // fragment on B waits to finish and the frames behind it collect in B's staging. The message
+    // dropped at its port is then followed at once by the next one, which must still be stored.
+    begin
+      rm_fragment long_pieces[$];
+      rm_fragment short_pieces[4][$];
+      rm_fragment pieces[$];
+      phase = "message right behind a dropped one";
+      configure_link(16'h0104, 255);
+      configure_link(16'h0105, 255);
+      configure_link(16'h0109, 255);
+      configure_port('h109, 1'b0, 8'h09, 167, 16);
+      datagram_pieces('h109, 1000, 1000, long_pieces);
+      for (int d = 0; d < 4; d++) begin
+        datagram_pieces('h109, 16, 16, pieces);
+        short_pieces[d] = pieces;
+      end
+      send_fragments(0, 16'h0109, 16'h0a00, long_pieces, '{0});
+      send_fragments(0, 16'h0109, 16'h0a01, short_pieces[0], '{0});
+      send_fragments(0, 16'h0109, 16'h0a02, short_pieces[1], '{0});
+
+      send(0, make_frame(16'h0109, next_sn(16'h0109), 16'h0a00, 32'h0a000109, long_pieces[1].offset,
+                         long_pieces[1].more, long_pieces[1].data));
+      for (int d = 0; d < 2; d++) begin
+        send(0, make_frame(16'h0109, next_sn(16'h0109), 16'(16'h0a01 + d), 32'h0a000109,
+                           short_pieces[d][1].offset, short_pieces[d][1].more, short_pieces[d][1].data));
+      end
+      wait_rx_idle();
+      for (int d = 2; d < 4; d++) begin
+        send(1, make_frame(16'h0109, next_sn(16'h0109), 16'(16'h0a01 + d), 32'h0a000109,
+                           short_pieces[d][0].offset, short_pieces[d][0].more, short_pieces[d][0].data));
+      end
+      send(1, message_frame(16'h0105, 'h105, 5, next_sn(16'h0105)));
+      send(1, message_frame(16'h0104, 'h104, 6, next_sn(16'h0104)));
+      drain(1500);
+      read_port('h104);
+      read_port('h109);
+      for (int d = 2; d < 4; d++) begin
+        pieces = short_pieces[d];
+        send_fragments(1, 16'h0109, 16'(16'h0a01 + d), pieces, '{1});
+      end
+      drain();
+      read_port('h109);
+      check_counters();
+    end
   endtask
 
   // registers and the races of table writes against frames
