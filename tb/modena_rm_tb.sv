@@ -2353,6 +2353,65 @@ module modena_rm_tb;
     advance_time(10001);
   endtask
 
+  // A write acknowledged before a core reset is still held on reg_req when the reset ends, and the
+  // host lowers reg_req two host cycles after the release, presenting another write as it does so.
+  // The release is swept across a host period. The held write must not be served again, and the
+  // write presented with reg_req low must never be performed.
+  task automatic test_held_request();
+    bit [31:0] age;
+    bit [31:0] extent;
+    int served_again;
+    int unrequested;
+    phase = "request held across a core reset";
+    served_again = 0;
+    unrequested = 0;
+    for (int k = 0; k < 40; k++) begin
+      @(posedge host_clk);
+      #1;
+      reg_we = 1'b1;
+      reg_addr = 16'h0c41;
+      reg_wdata = 32'd1234;
+      reg_req = 1'b1;
+      do @(negedge host_clk); while (reg_ack !== 1'b1);
+      model.register_write(16'h0c41, 32'd1234);
+      @(posedge host_clk);
+      #3.0;
+      assert_core_reset();
+      #400.0;
+      @(posedge host_clk);
+      #(1.0 + 0.5 * k);
+      core_rst_n = 1'b1;
+      repeat (2) @(posedge host_clk);
+      #1;
+      reg_req = 1'b0;
+      reg_addr = 16'h0c40;
+      reg_wdata = 32'd7;
+      do @(negedge host_clk); while (reg_ack !== 1'b0);
+      reg_we = 1'b0;
+      repeat (20) @(posedge core_clk);
+      core_in_reset = 1'b0;
+      reg_read(16'h0c41, age);
+      reg_read(16'h0c40, extent);
+      if (age != 32'd10000) begin
+        served_again++;
+      end
+      if (extent != 32'd4) begin
+        unrequested++;
+        $display("release at %0.1f ns past a host edge: extent_log2 written to %0d with reg_req low",
+                 1.0 + 0.5 * k, extent);
+        reg_write(16'h0c40, 32'd4);
+      end
+      reg_write(16'h0c41, 32'd10000);
+    end
+    if (served_again > 0) begin
+      fail($sformatf("the acknowledged write was served again after %0d of 40 core resets", served_again));
+    end
+    if (unrequested > 0) begin
+      fail($sformatf("a write presented with reg_req low was performed after %0d of 40 core resets",
+                     unrequested));
+    end
+  endtask
+
   task automatic run_test();
     start_block();
     case (test_name)
@@ -2366,6 +2425,7 @@ module modena_rm_tb;
       "reset_host": test_reset_host();
       "reset_min": test_reset_min();
       "timewrap": test_timewrap();
+      "held_request": test_held_request();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
