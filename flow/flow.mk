@@ -154,3 +154,27 @@ test-check-floorplan: $(PLACED_DEF)
 	  if [ $$status -eq 0 ]; then echo "check_floorplan passed a damaged floorplan"; exit 1; fi
 	grep -q "^FAIL" $(BUILD)/test-check-floorplan.log
 	@echo "check_floorplan fails on tests/cases/floorplan_damage.tcl as expected"
+
+# the routed design against the flow's gates: legal placement and macros, supplies, routed nets,
+# router violations, constraints that match nothing, unconstrained endpoints and slack
+CHECK_ROUTE = $(LAYOUT_ENV) $(PNR) scripts/check_route.tcl
+ROUTE_GATES := placement macros supply unrouted router_violations unmatched_constraints \
+  unconstrained_endpoints setup/core_clk/slow
+
+.PHONY: check-route test-check-route
+
+check-route: $(FINAL_DIR)/9_final.odb
+	mkdir -p $(BUILD)/check-route
+	CHECK_DIR=$(BUILD)/check-route $(CHECK_ROUTE) > $(BUILD)/check-route/check.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|OPEN)|failures|Error' $(BUILD)/check-route/check.log; exit $$status
+
+test-check-route: $(FINAL_DIR)/9_final.odb
+	mkdir -p $(BUILD)/test-check-route
+	CHECK_DIR=$(BUILD)/test-check-route DAMAGE=tests/cases/route_damage.tcl $(CHECK_ROUTE) \
+	  > $(BUILD)/test-check-route/check.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|OPEN)|failures|Error' $(BUILD)/test-check-route/check.log; \
+	  if [ $$status -eq 0 ]; then echo "check_route passed a damaged layout"; exit 1; fi
+	@for gate in $(ROUTE_GATES); do \
+	  grep -q "^FAIL $$gate:" $(BUILD)/test-check-route/check.log || { echo "gate $$gate passed a damaged layout"; exit 1; }; \
+	done
+	@echo "check_route fails every gate on tests/cases/route_damage.tcl as expected"
