@@ -437,6 +437,7 @@ module modena_rm #(
     .core_clk           (core_clk),
     .core_rst_n         (core_rst_n),
     .scan_mode          (scan_mode),
+    .scan_en            (scan_en),
     .reg_req            (reg_req),
     .reg_we             (reg_we),
     .reg_addr           (reg_addr),

@@ -6,6 +6,7 @@ module rm_reg_port #(
   input  wire              core_clk,
   input  wire              core_rst_n,
   input  wire              scan_mode,
+  input  wire              scan_en,
 
   input  wire              reg_req,
   input  wire              reg_we,
@@ -54,6 +55,7 @@ module rm_reg_port #(
 
   // host side
   reg  host_request;
+  reg  request_level;
   reg  done;
   reg  [31:0] read_data;
   wire done_sync;
@@ -67,19 +69,20 @@ module rm_reg_port #(
 
   // ack stays up until the request has fallen and the core has seen it fall
   wire ack_rise = ~reg_ack & host_request & done_sync;
+  wire ack_next = reg_ack ? (host_request | done_sync) : ack_rise;
 
+  // The core is shown a request only until it is acknowledged. A core reset clears done while
+  // the host may still hold an acknowledged request, which must not be served again.
   always @(posedge host_clk or negedge host_reset_n) begin
     if (!host_reset_n) begin
-      host_request <= 1'b0;
-      reg_ack      <= 1'b0;
-      reg_rdata    <= 32'd0;
+      host_request  <= 1'b0;
+      request_level <= 1'b0;
+      reg_ack       <= 1'b0;
+      reg_rdata     <= 32'd0;
     end else begin
-      host_request <= reg_req;
-      if (reg_ack) begin
-        reg_ack <= host_request | done_sync;
-      end else begin
-        reg_ack <= ack_rise;
-      end
+      host_request  <= reg_req;
+      request_level <= reg_req & ~ack_next;
+      reg_ack       <= ack_next;
       if (ack_rise) begin
         reg_rdata <= read_data;
       end
@@ -92,7 +95,7 @@ module rm_reg_port #(
   rm_sync #(.WIDTH(1)) u_request_sync (
     .clk      (core_clk),
     .rst_n    (core_reset_n),
-    .async_in (host_request),
+    .async_in (request_level),
     .sync_out (request_sync)
   );
 
@@ -119,7 +122,7 @@ module rm_reg_port #(
   ) u_counters (
     .core_clk    (core_clk),
     .rst_n       (core_reset_n),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .events      (events),
     .select      (access_address[4:0]),
     .count       (count)
