@@ -82,7 +82,8 @@
       "+test=reset_core",
       "+test=reset_host",
       "+test=reset_min",
-      "+test=timewrap"
+      "+test=timewrap",
+      "+test=held_request"
     ]
   },
   "spec": "doc/specification.rst",

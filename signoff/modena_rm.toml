@@ -90,8 +90,8 @@ reason = "level that tells the network side that the core side is out of reset; 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.host_request", "u_reg_port.done"]
-reason = "register-port request and done levels of a four-phase handshake, each held until the other side answers"
+from = ["u_reg_port.request_level", "u_reg_port.done"]
+reason = "register-port request level, held until the access is acknowledged, and the core's done level, held until the request level falls"
 
 [[crossing]]
 scheme = "qualified"
