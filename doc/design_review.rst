@@ -171,3 +171,31 @@ design. M1 was found by the message model.
        restart always satisfies.
      - message model with ``ZERO_FIRST`` off; bench run "errors", phase
        "late reset copy"
+   * - B1
+     - Found by the bench. The host holds ``reg_req`` high after
+       ``reg_ack`` while a core reset ends. The core took the request
+       again and served the acknowledged write a second time, and where the
+       host lowered ``reg_req`` and presented the next access in the same
+       cycles, the core performed that access without a request.
+     - breaks function
+     - The host side shows the core a request level that falls when the
+       access is acknowledged, so a request held across a core reset is
+       not seen again.
+     - bench run "held_request" (the reset release swept over one host
+       period); it failed on the earlier design in every step
+   * - B2
+     - The counters' clock gates took ``scan_mode`` on their test enable,
+       so in capture mode every counter counted on every clock and the
+       enables of those gates could not be tested.
+     - costs test coverage
+     - The counters' gates take ``scan_en``, as every other gate does.
+     - bench run "reset_min", phase "capture mode"; sign-off equivalence
+       with scan held off
+   * - B3
+     - The plan gates the clock of the port manager in its idle state. The
+       RTL has no such gate, so the port manager's registers are clocked
+       on every cycle.
+     - costs power
+     - Not built. It is listed as open, with the power figure of the
+       sustained workload as it stands.
+     - sign-off power run

@@ -225,12 +225,17 @@ Register port
 ~~~~~~~~~~~~~
 
 The four-phase ``reg_req`` and ``reg_ack`` handshake crosses into
-``core_clk`` through ``rm_sync``. The core side samples ``reg_we``,
-``reg_addr`` and ``reg_wdata`` only after the synchronized request, because
-the host holds them stable while ``reg_req`` is high. The core side performs
-the access, raises its done flag and holds the read data until the request
-falls. The done flag returns to ``host_clk`` through ``rm_sync``, and the
-host side raises ``reg_ack`` with the read data in a ``host_clk`` register.
+``core_clk`` through ``rm_sync``. The host side shows the core a request
+level, which is ``reg_req`` until the access is acknowledged and low after
+that. A request that a core reset meets after its acknowledgement is
+therefore not served again. The core side samples ``reg_we``, ``reg_addr``
+and ``reg_wdata`` only after the synchronized request, because the host
+holds them stable while ``reg_req`` is high. The core side performs the
+access, raises its done flag and holds the read data until the request
+level falls. The done flag returns to ``host_clk`` through ``rm_sync``, and
+the host side raises ``reg_ack`` with the read data in a ``host_clk``
+register. ``reg_ack`` stays high until ``reg_req`` and the done flag are
+both low.
 The core side completes an access within 16 core cycles of the
 synchronized request. The longest is a link-context access that waits for
 the free RAM cycles of the next slot.
@@ -570,8 +575,9 @@ capture register, which the 0.40 ns read margin below needs, and it saves hold
 buffers at the macro inputs.
 
 Clock gates are instantiated through ``rm_clock_gate`` (sg13g2_slgcp_1, with
-``scan_en`` on the test enable). They gate each reassembly context group,
-the counters and the idle state of the port manager. ``net_clk`` enters on the
+``scan_en`` on the test enable). They gate each reassembly context group
+and the counters. The plan also gates the port manager in its idle state;
+that gate is not built, and is listed as open (review case B3). ``net_clk`` enters on the
 west edge and feeds the two receive registers and the FIFO write ports.
 ``host_clk`` enters on the south edge beside the register port.
 
