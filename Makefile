@@ -59,7 +59,7 @@ $(SETUP_DIR)/sram_lef.list: $(SETUP_DIR)/inputs.hash
 	ls $(SRAM_KIT)/cdl/*.cdl | $(DROP_WITHDRAWN) > $(SETUP_DIR)/sram_cdl.list
 	ls $(SRAM_KIT)/lef/*.lef | $(DROP_WITHDRAWN) > $@.new
 	! grep $(addprefix -e ,$(WITHDRAWN_MACROS)) $(SETUP_DIR)/*.list $@.new
-	mv $@.new $@
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -122,10 +122,11 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) gds
+	$(MAKE) check-route
 	$(MAKE) check-withdrawn
 	$(MAKE) equiv-final
 	$(MAKE) own-checks
-	$(MAKE) test-checks test-check-floorplan test-own-checks
+	$(MAKE) test-checks test-check-floorplan test-check-route test-own-checks
 
 tool-versions:
 	@$(TOOL_VERSIONS)
