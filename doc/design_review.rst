@@ -199,3 +199,12 @@ design. M1 was found by the message model.
      - Not built. It is listed as open, with the power figure of the
        sustained workload as it stands.
      - sign-off power run
+   * - B4
+     - Found by the mutant check. The bench compared most counters exactly
+       only after even totals, where a counter that inverts a high bit on
+       every increment reads right. Mutant 100 of the control draw survived
+       that way on ``vl_miss``.
+     - weakens the bench
+     - ``vl_miss`` is now read after an odd total too. The other counters
+       still have this gap, which is listed as open.
+     - bench run "errors", phase "vl miss"

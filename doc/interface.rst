@@ -636,8 +636,14 @@ transfer in the first cycle in which its ready signal is high.
      - the network side of both front ends
      - Both frame FIFOs are emptied, their core sides too. A frame that the
        core is reading is cut off and its message is discarded (counter
-       ``aborted`` when it had reached a port). ``rx*_tready`` stays low
-       until both domains are out of reset.
+       ``aborted`` when it had reached a port). A frame counts as being read
+       until its last word has left the frame FIFO, so a frame read in full
+       before the reset is delivered. A fragment that is cut off frees the
+       reassembly context it opened, unless the other network's stream is
+       writing a fragment into that context. Where one reset cuts the
+       fragments of both networks on one context, the context can stay open
+       with no data until it ages out. ``rx*_tready`` stays low until both
+       domains are out of reset.
    * - ``core_rst_n``
      - every core unit, the counters, ``extent_log2`` and ``age_limit``,
        open reassembly contexts and messages being written; not the tables

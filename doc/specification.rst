@@ -440,11 +440,11 @@ Floorplan
 The RTL is frozen, and the outline below is the frozen outline. At RTL freeze
 the outline was to be set so that standard cells and macros fill 62% of the
 core on the placed, scan-inserted design before the clock tree, capped at the
-plan's 5290 x 1322 um. At ``RM_CONTEXTS`` = 128 the placed cells take 2.233
-mm2 and the macros 2.299 mm2, which would need a core of
-(2.233 + 2.299) / 0.62 = 7.31 mm2 at 62%. That is above the cap, so the
-outline stays at the cap (die area 6,993,380 um2) and fills 65.4% of its
-core, a miss that is listed. The outline never grows from here. Every later
+plan's 5290 x 1322 um. At ``RM_CONTEXTS`` = 128 the placed cells take 2.228
+mm2 and the macros 2.299 mm2 (``make place``), which would need a core of
+(2.228 + 2.299) / 0.62 = 7.30 mm2 at 62%. That is above the cap, so the
+outline stays at the cap (die area 6,993,380 um2, core 6,925,565 um2) and
+fills 65.37% of its core, a miss that is listed. The outline never grows from here. Every later
 RTL change needs a reason from a report, a review finding or a failing
 test.
 
@@ -670,13 +670,14 @@ holding their value through a multiplexer. Each context adds about 300 cells,
      - 20,393
      - 1.480 mm2
    * - 128
-     - 78,785
-     - 24,335
-     - 1.739 mm2
+     - 79,047
+     - 24,336
+     - 1.742 mm2
 
-These are synthesis figures before scan insertion. At 128 contexts the
-placed, scan-inserted design holds 2.233 mm2 of standard cells, above the
-1.99 mm2 budget, and fills 65.4% of the core before the clock tree. The
+These are synthesis figures before scan insertion, the row for 128 from the
+RTL as frozen (``make synth``). At 128 contexts the placed, scan-inserted
+design holds 2.228 mm2 of standard cells, above the 1.99 mm2 budget, and
+fills 65.37% of the core before the clock tree. The
 utilization is listed as a miss, and the outline stays at the plan's.
 
 SRAM timing
