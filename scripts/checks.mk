@@ -28,11 +28,11 @@ SRAM_MODELS := $(foreach macro,$(MACRO_NAMES),$(SRAM_KIT)/verilog/$(macro).v) \
   $(wildcard $(SRAM_KIT)/verilog/*_core_behavioral_bm_bist*.v)
 RESET_BENCH := tb/rm_reference_model.sv tb/rm_frames.sv scripts/reset_x_tb.sv
 
-.PHONY: own-checks check-scan-shift check-reset-x check-clock-skew check-topmetal2
-.PHONY: test-own-checks test-scan-shift test-reset-x test-clock-skew test-topmetal2
+.PHONY: own-checks check-scan-shift check-reset-x check-clock-skew check-topmetal2 check-gray
+.PHONY: test-own-checks test-scan-shift test-reset-x test-clock-skew test-topmetal2 test-gray
 
 # every check runs, and the target fails at the end if any did
-OWN_CHECKS := scan-shift reset-x clock-skew topmetal2
+OWN_CHECKS := scan-shift reset-x clock-skew topmetal2 gray
 SUB_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 own-checks:
@@ -124,3 +124,36 @@ test-topmetal2: $(FINAL_GDS)
 	$(PYTHON_EXE) scripts/check_topmetal2.py --map $(KIT_LAYER_MAP) $(CHECK_CASES_DIR)/topmetal2_box.gds \
 	  > $(CHECK_CASES_DIR)/topmetal2.log 2>&1; \
 	$(call expect_failure,$(CHECK_CASES_DIR)/topmetal2.log,^FAIL .*TopMetal2,TopMetal2 check)
+
+# every bench run in the project simulator, with the pointers that cross clocks held to one bit a step
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+CORE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+GRAY_FILES = $(KIT_CELL_MODELS) $(SRAM_MODELS) $(1) $(BENCH_FILES) scripts/gray_monitor.sv
+GRAY_COUNTERS := 6
+
+check-gray:
+	mkdir -p $(CHECKS_DIR)
+	@status=0; for run in $(BENCH_RUNS); do \
+	  log=$(CHECKS_DIR)/gray_$${run#+test=}.log; \
+	  $(call simulate,$$log,gray_monitor,$(call GRAY_FILES,$(RTL_FILES)),$$run +period_ns=$(CORE_PERIOD)); \
+	  if [ "$$(grep '^BENCH' $$log | tail -n 1)" != "BENCH PASS" ]; then echo "FAIL $$run: no BENCH PASS"; status=1; \
+	  elif grep -q '^GRAY FAIL' $$log; then grep -m 3 '^GRAY FAIL' $$log; status=1; \
+	  elif [ $$(grep -c '^GRAY .* violations 0$$' $$log) -ne $(GRAY_COUNTERS) ]; then echo "FAIL $$run: not every counter reported"; status=1; \
+	  else echo "PASS $$run"; fi; \
+	done; \
+	for counter in $$(grep -h '^GRAY ' $(CHECKS_DIR)/gray_*.log | sed 's/ steps.*//' | sort -u | tr ' ' '_'); do \
+	  name=$$(echo $$counter | tr '_' ' '); \
+	  total=$$(grep -h "^$$name steps" $(CHECKS_DIR)/gray_*.log | awk '{ n += $$(NF-2) } END { print n + 0 }'); \
+	  echo "$$name: $$total steps"; [ $$total -gt 0 ] || status=1; \
+	done; exit $$status
+
+GRAY_CASE_DIR := $(CHECK_CASES_DIR)/gray_binary
+
+test-gray:
+	rm -rf $(GRAY_CASE_DIR)
+	mkdir -p $(GRAY_CASE_DIR)
+	cp -r rtl $(GRAY_CASE_DIR)/
+	patch -s -p1 -d $(GRAY_CASE_DIR) < tests/cases/gray_binary.patch
+	$(call simulate,$(CHECK_CASES_DIR)/gray.log,gray_monitor,$(call GRAY_FILES,$(addprefix $(GRAY_CASE_DIR)/,$(RTL_FILES))),+test=workload +period_ns=$(CORE_PERIOD)); \
+	$(call expect_failure,$(CHECK_CASES_DIR)/gray.log,^GRAY FAIL a read pointer,Gray check)
