@@ -151,7 +151,8 @@ proc matches_any {inst patterns} {
     return 0
 }
 
-# the flop whose data input a synchronizer's first stage drives, through any placement buffers
+# the flop whose data input a synchronizer's first stage drives, through any placement buffers and
+# the inverter pairs that timing repair strings on long nets
 proc second_stage {inst} {
     set pending [list [[$inst findITerm Q] getNet]]
     while {[llength $pending]} {
@@ -165,8 +166,14 @@ proc second_stage {inst} {
             if {[[$iterm getMTerm] getName] eq "D" && [is_scan_flop $load]} {
                 return $load
             }
-            if {[$iterm isInputSignal] && [string match *_buf_* [[$load getMaster] getName]]} {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[$load getMaster] getName]
+            if {[string match *_buf_* $master]} {
                 lappend pending [[$load findITerm X] getNet]
+            } elseif {[string match *_inv_* $master]} {
+                lappend pending [[$load findITerm Y] getNet]
             }
         }
     }
