@@ -28,7 +28,7 @@ endef
 
 STAGE_SETTINGS := $(FLOW_LIB) $(FLOW_DIR)/setup.tcl tools/tools.mk
 
-.PHONY: floorplan place cts groute route final gds picture picture-final check-floorplan test-check-floorplan
+.PHONY: floorplan place cts groute route eco final gds picture picture-final check-floorplan test-check-floorplan
 
 floorplan: $(PLACE_DIR)/1_floorplan.odb
 place: $(PLACE_DIR)/5_detail.odb
@@ -97,11 +97,20 @@ $(ROUTE_DIR)/8_droute.hash: $(ROUTE_DIR)/7_groute.odb FORCE
 $(ROUTE_DIR)/8_droute.odb: $(ROUTE_DIR)/8_droute.hash
 	$(call run_stage,$(FLOW_DIR)/route.tcl,8_droute,$(ROUTE_DIR))
 
+# hold repair on the extracted detailed routes, and the router again on the nets it changed
+eco: $(ROUTE_DIR)/8_1_eco.odb
+
+$(ROUTE_DIR)/8_1_eco.hash: $(ROUTE_DIR)/8_droute.odb FORCE
+	$(call update_stamp,$< $(STAGE_SETTINGS) $(FLOW_DIR)/eco.tcl,$(PNR_THREADS))
+
+$(ROUTE_DIR)/8_1_eco.odb: $(ROUTE_DIR)/8_1_eco.hash
+	$(call run_stage,$(FLOW_DIR)/eco.tcl,8_1_eco,$(ROUTE_DIR))
+
 final: $(FINAL_DIR)/9_final.odb
 gds: $(FINAL_DIR)/$(DESIGN).gds
 
 # fill, final database, netlist and extracted timing
-$(FINAL_DIR)/9_final.hash: $(ROUTE_DIR)/8_droute.odb FORCE
+$(FINAL_DIR)/9_final.hash: $(ROUTE_DIR)/8_1_eco.odb FORCE
 	$(call update_stamp,$< $(STAGE_SETTINGS) $(FLOW_DIR)/finish.tcl,$(PNR_THREADS))
 
 $(FINAL_DIR)/9_final.odb: $(FINAL_DIR)/9_final.hash

@@ -5,7 +5,7 @@ set ::clock_tree_built 1
 read_corners
 read_db $::env(FINAL_DIR)/9_final.odb
 set sdc_file $::env(SDC_FILE)
-set route_log $::env(ROUTE_DIR)/8_droute.log
+set route_log $::env(ROUTE_DIR)/8_1_eco.log
 if {[info exists ::env(DAMAGE)]} {
     source $::env(DAMAGE)
 }
@@ -113,7 +113,7 @@ foreach net [[block] getNets] {
 result [expr {![llength $unrouted]}] routing unrouted \
     "[llength $unrouted] nets without wires [lrange $unrouted 0 4]"
 
-# router violations after the last iteration, from the detailed route's log
+# router violations after the last iteration, from the log of the last detailed route
 set violations ""
 set log [open $route_log]
 foreach line [split [read $log] "\n"] {

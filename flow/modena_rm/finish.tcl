@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/setup.tcl
 set_thread_count $::env(PNR_THREADS)
 
 set final_dir $::env(FINAL_DIR)
-open_stage 8_droute $::env(ROUTE_DIR)
+open_stage 8_1_eco $::env(ROUTE_DIR)
 
 # fill
 # Fill cells only. The kit's decap cells break rule M1.b.

@@ -1,0 +1,67 @@
+source flow/lib/session.tcl
+source flow/lib/report.tcl
+source $::env(FLOW_DIR)/setup.tcl
+set_thread_count $::env(PNR_THREADS)
+
+set route_dir $::env(ROUTE_DIR)
+open_stage 8_droute $route_dir
+set ::clock_tree_built 1
+read_constraints
+
+# timing on the detailed routes
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+write_spef $route_dir/8_droute.spef
+read_spef $route_dir/8_droute.spef
+write_stage_reports $route_dir/eco_before
+
+# terminals and cell places before the repair
+proc net_terminals {net} {
+    set terminals {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend terminals [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend terminals [$bterm getName]
+    }
+    return [lsort $terminals]
+}
+
+array set before {}
+foreach net [[block] getNets] {
+    if {![$net isSpecial]} {
+        set before([$net getName]) [net_terminals $net]
+    }
+}
+
+# Hold misses that the extracted routes show are repaired with a small margin, and the cells that
+# this adds are legalized beside the routed ones.
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.02
+detailed_placement
+
+# A net whose terminals changed or moved loses its wires, so that the router draws it again.
+set rerouted 0
+foreach net [[block] getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {![info exists before($name)] || $before($name) ne [net_terminals $net]} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr rerouted
+    }
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental
+
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -or_seed 1 \
+    -output_drc $route_dir/reports/drc_eco.rpt -verbose 1
+
+check_antennas -report_file $route_dir/reports/antenna_eco.txt
+estimate_parasitics -global_routing
+save_stage 8_1_eco $route_dir
