@@ -35,9 +35,12 @@ foreach net [[block] getNets] {
     }
 }
 
-# Hold misses that the extracted routes show are repaired with a small margin, and the cells that
-# this adds are legalized beside the routed ones.
+# Setup is repaired with a 0.5 ns margin, because sign-off's slow corner takes the extracted RC
+# 1.12 times over, and a path whose repair inverters drive long wires read 0.47 ns worse there than
+# on these parasitics. Hold misses are then repaired with a small margin, and the cells that both
+# add are legalized beside the routed ones.
 global_route -start_incremental
+repair_timing -setup -setup_margin 0.5
 repair_timing -hold -hold_margin 0.02
 detailed_placement
 
