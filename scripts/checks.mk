@@ -93,7 +93,7 @@ test-reset-x:
 	  $(addprefix $(RESET_CASE_DIR)/,$(RTL_FILES)) $(RESET_BENCH)); \
 	$(call expect_failure,$(CHECK_CASES_DIR)/reset_x.log,^FAIL .* is [xz],reset check)
 
-# insertion delay and skew of every clock at both corners
+# insertion delay and skew of every clock at both corners; the failing case ignores the pending list
 CLOCK_SKEW = $(LAYOUT_ENV) SDC_FILE=$(FUNC_SDC) taskset -c $(CHECK_CPUS) $(PNR) scripts/clock_skew.tcl
 
 check-clock-skew: $(FINAL_ODB) $(FINAL_SPEF)
@@ -110,7 +110,7 @@ test-clock-skew: $(FINAL_ODB) $(FINAL_SPEF)
 	ODB_FILE=$(FINAL_ODB) OUT_FILE=$(CHECK_CASES_DIR)/clock_buffer_weak.odb taskset -c $(CHECK_CPUS) \
 	  $(PNR) tests/cases/clock_buffer_weak.tcl > $(CHECK_CASES_DIR)/clock_buffer_weak.log 2>&1
 	grep -- '->' $(CHECK_CASES_DIR)/clock_buffer_weak.log
-	CORNER=slow ODB_FILE=$(CHECK_CASES_DIR)/clock_buffer_weak.odb SPEF_FILE=$(FINAL_SPEF) $(CLOCK_SKEW) \
+	PENDING_FILE=/dev/null CORNER=slow ODB_FILE=$(CHECK_CASES_DIR)/clock_buffer_weak.odb SPEF_FILE=$(FINAL_SPEF) $(CLOCK_SKEW) \
 	  > $(CHECK_CASES_DIR)/clock_skew.log 2>&1; \
 	$(call expect_failure,$(CHECK_CASES_DIR)/clock_skew.log,^FAIL core_clk,clock skew check)
 

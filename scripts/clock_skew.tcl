@@ -19,6 +19,22 @@ read_spef $::env(SPEF_FILE)
 # the tree's own delays, without the on-chip variation that sign-off adds
 unset_timing_derate
 
+# misses listed in the pending file, by key clock_skew.CLOCK.CORNER
+set pending_file signoff/pending
+if {[info exists ::env(PENDING_FILE)]} {
+    set pending_file $::env(PENDING_FILE)
+}
+set listed {}
+if {[file exists $pending_file]} {
+    set pending [open $pending_file]
+    foreach line [split [read $pending] "\n"] {
+        if {[regexp {^clock_skew\.(\S+)} $line -> item]} {
+            lappend listed $item
+        }
+    }
+    close $pending
+}
+
 proc summary {latencies} {
     set sorted [lsort -real $latencies]
     set total 0.0
@@ -64,8 +80,16 @@ foreach clock [all_clocks] {
     row $name all [summary $all]
 
     set spread [lindex [summary $all] end]
-    if {$spread > $skew_limit} {
+    set is_listed [expr {[lsearch -exact $listed $name.$corner] >= 0}]
+    if {$spread > $skew_limit && $is_listed} {
+        puts [format "OPEN %s at %s: sinks spread over %.3f ns, more than %.3f (listed in signoff/pending)" \
+                  $name $corner $spread $skew_limit]
+    } elseif {$spread > $skew_limit} {
         puts [format "FAIL %s at %s: sinks spread over %.3f ns, more than %.3f" $name $corner $spread $skew_limit]
+        incr failures
+    } elseif {$is_listed} {
+        puts [format "FAIL %s at %s: spread %.3f ns is within %.3f, but listed in signoff/pending: remove the row" \
+                  $name $corner $spread $skew_limit]
         incr failures
     }
 }
@@ -74,4 +98,4 @@ if {$failures} {
     puts "clock skew check failed at $corner"
     exit 1
 }
-puts [format "clock skew within %.3f ns on every clock at %s" $skew_limit $corner]
+puts [format "clock skew within %.3f ns on every clock at %s, or listed" $skew_limit $corner]
