@@ -9,3 +9,7 @@ macro_clock_two_levels,RM_CONTEXTS = 128 (78785 cells),clock tree,102780,2326148
 clock_skew_unbounded,RM_CONTEXTS = 128 (78785 cells),clock tree,107643,2356434,67.22,0.623,0.000,0.100,not routed,not routed,clock_tree.rst
 first_route,RM_CONTEXTS = 128 (78785 cells),GDS,104808,2337517,66.95,0.302,0.000,0.041,0,0,first_route.rst
 ports_and_ties,RM_CONTEXTS = 128 (78785 cells),GDS,103731,2334616,66.91,0.582,0.000,0.030,0,0,first_route.rst
+signoff_run_a,RM_CONTEXTS = 128 (78785 cells),GDS and sign-off,103731,2334616,66.91,0.582,0.000,0.030,0,0 in the rule reports (run stopped before its DRC verdict),first_signoff.rst
+stitch_fix,frozen RTL (79047 cells),GDS,108029,2382666,67.60,0.075,0.000,-0.002,0,0 router violations; not checked by the kit deck,first_signoff.rst
+eco_hold_run_b,frozen RTL (79047 cells),ECO (hold) and GDS,109206,2391361,67.73,0.071,0.000,0.088,0,not judged (run stopped after sign-off setup -0.401 ns),first_signoff.rst
+eco_setup_run_c,frozen RTL (79047 cells),ECO (setup and hold) and GDS,109206,2391366,67.73,0.515,0.000,0.088,0,not judged (kit deck still running),first_signoff.rst
