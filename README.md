@@ -111,9 +111,9 @@ are in `runs/`, with the run table in `runs/runs.csv`.
 ## Open
 
 - DRC of the final layout has no verdict yet (the run was still in the
-  kit's deck, see Status). On run A's layout every rule report that the
-  deck wrote held no violation, but those reports were read by hand and are
-  not a verdict. `runs/signoff.csv` holds no whole run yet, since none has
+  kit's deck, see Status). Of its rule reports, the seven that the deck had
+  written by then held no violation, and on run A's layout every report
+  held none, but those reports were read by hand and are not a verdict. `runs/signoff.csv` holds no whole run yet, since none has
   finished.
 - Utilization is 65.37% against 62%, because 128 contexts are needed to come
   nearest the planned cell count, and 62% would need a core of 7.30 mm2,
