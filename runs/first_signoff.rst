@@ -214,9 +214,9 @@ the registers at 2.49 to 2.85 ns. Sign-off's port-register skew is met.
 Not done
 --------
 
-* DRC of the run C layout has no verdict. Seven of its nine rule reports
+* DRC of the run C layout has no verdict. Eight of its nine rule reports
   were written before this record and hold no violation (read by hand); the
-  main rule set and one other were still running.
+  main rule set was still running.
 * The 1,177 hold buffers of the ECO for five endpoints were not traced.
 * The weak repair inverters on the worst setup path were resized by the ECO
   but not removed, and the flow's nominal extraction still reads that path

@@ -111,7 +111,7 @@ are in `runs/`, with the run table in `runs/runs.csv`.
 ## Open
 
 - DRC of the final layout has no verdict yet (the run was still in the
-  kit's deck, see Status). Of its rule reports, the seven that the deck had
+  kit's deck, see Status). Of its rule reports, the eight that the deck had
   written by then held no violation, and on run A's layout every report
   held none, but those reports were read by hand and are not a verdict. `runs/signoff.csv` holds no whole run yet, since none has
   finished.
