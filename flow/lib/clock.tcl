@@ -105,6 +105,23 @@ proc pin_center {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# nearest of the registers that the root clocks without a gate between, or ""
+proc nearest_free_register {registers root x y} {
+    set ranked {}
+    foreach register $registers {
+        lassign [center $register] register_x register_y
+        lappend ranked [list [expr {abs($register_x - $x) + abs($register_y - $y)}] $register]
+    }
+    foreach pair [lsort -integer -index 0 $ranked] {
+        set register [lindex $pair 1]
+        set nets [free_clock_nets $register]
+        if {[lindex $nets 0] eq [[$register findITerm CLK] getNet] && [lindex $nets end] eq $root} {
+            return $register
+        }
+    }
+    return ""
+}
+
 # A macro clock pin gets a buffer of its own beside it, driven from the free-running net a given
 # number of levels above the leaf of the nearest port register, so that the macro shares the tree
 # of the registers that read it down to that point. Hung on such a net without a buffer, the pin saw
@@ -114,17 +131,18 @@ proc hang_macro_clock {iterm root levels max_fanout buffer_name} {
     set inst [$iterm getInst]
     set prefix [lindex [split [[$iterm getMTerm] getName] _] 0]
     lassign [pin_center $iterm] pin_x pin_y
-    set nearest ""
-    foreach register [port_registers $inst $prefix] {
-        if {[lindex [free_clock_nets $register] end] ne $root} {
-            continue
+    set nearest [nearest_free_register [port_registers $inst $prefix] $root $pin_x $pin_y]
+
+    # Where every port register sits behind a clock gate, the gate's own input arrives far ahead of
+    # the registers, so the macro takes the tree of the nearest free-running register instead.
+    if {$nearest eq ""} {
+        set registers {}
+        foreach candidate [[block] getInsts] {
+            if {[is_register $candidate]} {
+                lappend registers $candidate
+            }
         }
-        lassign [center $register] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$nearest eq "" || $distance < $best} {
-            set nearest $register
-            set best $distance
-        }
+        set nearest [nearest_free_register $registers $root $pin_x $pin_y]
     }
     set candidates [list $root]
     if {$nearest ne ""} {

@@ -48,10 +48,10 @@ if {$::env(LAYOUT_HOOKS) ne ""} {
 clock_tree_synthesis -sink_clustering_size $max_fanout {*}$clock_tree_options
 
 # macro clocks
-# Each macro is hung two levels above the leaf of its nearest capture register, which clocks it
-# about 0.15 ns ahead of the registers that read it. The read path, the tightest in the design,
-# gains that time, and so does the macro's input hold. Input setup pays it and keeps over 1 ns.
-set macro_clock_levels 2
+# Each macro is hung one level above the leaf of its nearest capture register, so that it is
+# clocked with the registers that read it. Hung two levels up, the macros came 0.15 ns early and
+# spread the core clock's sinks over 0.57 ns, while the read paths kept 0.65 ns at the slow corner.
+set macro_clock_levels 1
 foreach pair $macro_clocks {
     lassign $pair iterm root
     lassign [hang_macro_clock $iterm $root $macro_clock_levels $max_fanout sg13g2_buf_4] net register
