@@ -72,6 +72,14 @@ report_clock_skew -digits 3
 # slow) leaves nothing to the router's detours.
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
+
+# nets under case analysis
+# Repairs leave alone the nets that the functional case analysis holds constant, so the fan-out of
+# scan_mode kept an sg13g2_inv_1 driving 0.6 pF over 3 mm, which sign-off read at 4.4 ns of slew.
+# The case analysis is lifted for one more repair of slew and load, and read again after it.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+read_constraints
 detailed_placement
 check_placement
 
