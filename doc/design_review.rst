@@ -193,12 +193,14 @@ design. M1 was found by the message model.
        with scan held off
    * - B3
      - The plan gates the clock of the port manager in its idle state. The
-       RTL has no such gate, so the port manager's registers are clocked
+       RTL had no such gate, so the port manager's registers were clocked
        on every cycle.
      - costs power
-     - Not built. It is listed as open, with the power figure of the
-       sustained workload as it stands.
-     - sign-off power run
+     - Built after the RTL freeze. Three gates clock the port table's
+       capture and decision registers and the two message banks' capture
+       registers, each enabled in the cycle after a read of its macro, and
+       the table's gate also in the data cycle of a lookup.
+     - every bench run; sign-off ``equiv``, ``rtl`` and ``power``
    * - B4
      - Found by the mutant check. The bench compared most counters exactly
        only after even totals, where a counter that inverts a high bit on

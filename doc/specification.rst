@@ -575,9 +575,15 @@ capture register, which the 0.40 ns read margin below needs, and it saves hold
 buffers at the macro inputs.
 
 Clock gates are instantiated through ``rm_clock_gate`` (sg13g2_slgcp_1, with
-``scan_en`` on the test enable). They gate each reassembly context group
-and the counters. The plan also gates the port manager in its idle state;
-that gate is not built, and is listed as open (review case B3). ``net_clk`` enters on the
+``scan_en`` on the test enable). They gate each reassembly context group,
+the counters and the capture and decision registers of the port manager. The
+port manager's registers load only in the cycle after a read of the port
+table or a message bank and in the data cycle of a lookup, so their clocks
+stop while the port manager is idle. Because a macro's output changes only
+after a read, the gated capture registers still hold its latest word. Each of
+the three macros has its own gate, so that each gated branch of the tree
+stays beside its macro.
+``net_clk`` enters on the
 west edge and feeds the two receive registers and the FIFO write ports.
 ``host_clk`` enters on the south edge beside the register port.
 

@@ -349,6 +349,7 @@ module modena_rm #(
   rm_port_manager u_ports (
     .core_clk              (core_clk),
     .rst_n                 (core_reset_n),
+    .scan_en               (scan_en),
     .time_us               (time_ports),
     .a_valid               (a_to_ports),
     .a_ready               (a_port_ready),

@@ -1,6 +1,7 @@
 module rm_port_manager (
   input  wire        core_clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire [31:0] time_us,
 
   input  wire        a_valid,
@@ -88,11 +89,14 @@ module rm_port_manager (
 
   wire [63:0] port_rdata;
   reg  [63:0] table_capture;
+  wire        table_clk;
 
   wire [63:0] bank0_rdata;
   wire [63:0] bank1_rdata;
   reg  [63:0] bank0_capture;
   reg  [63:0] bank1_capture;
+  wire        bank0_clk;
+  wire        bank1_clk;
 
   wire        decide_a;
   wire        decide_b;
@@ -359,7 +363,7 @@ module rm_port_manager (
     .rdata (port_rdata)
   );
 
-  always @(posedge core_clk) begin
+  always @(posedge table_clk) begin
     table_capture <= port_rdata;
   end
 
@@ -432,7 +436,7 @@ module rm_port_manager (
   wire [7:0]  header_block   = entry_base + (entry_queuing ? entry_tail[10:3] : slot_start);
   wire [10:0] header_address = {header_block, entry_queuing ? entry_tail[2:0] : 3'b000};
 
-  always @(posedge core_clk) begin
+  always @(posedge table_clk) begin
     decision_miss           <= ~entry_enable | (entry_vl_low != lookup_vl_low);
     decision_busy           <= busy;
     decision_wait           <= hold_match & ~host_hold_slot_valid;
@@ -468,6 +472,49 @@ module rm_port_manager (
   // message banks, host reads first
   wire host_read_0 = host_message_read & ~host_message_address[0];
   wire host_read_1 = host_message_read & host_message_address[0];
+
+  // idle clock gates
+  // The capture and decision registers load only in the cycle after a read of their macro and in
+  // the data cycle of a lookup, so their clocks stop while the port manager is idle. A macro's
+  // output changes only after a read, so a gated capture register still holds its latest word.
+  // Each macro's registers have a gate of their own, because one gate across the three macros
+  // spread its branch over 1.5 mm and the tree builder deepened every other branch to match.
+  reg table_read_delayed;
+  reg bank0_read_delayed;
+  reg bank1_read_delayed;
+
+  always @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_read_delayed <= 1'b0;
+      bank0_read_delayed <= 1'b0;
+      bank1_read_delayed <= 1'b0;
+    end else begin
+      table_read_delayed <= port_en & ~port_we;
+      bank0_read_delayed <= host_read_0;
+      bank1_read_delayed <= host_read_1;
+    end
+  end
+
+  rm_clock_gate u_table_gate (
+    .clk         (core_clk),
+    .enable      (table_read_delayed | (engine_state == DATA)),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
+  rm_clock_gate u_bank0_gate (
+    .clk         (core_clk),
+    .enable      (bank0_read_delayed),
+    .test_enable (scan_en),
+    .gated_clk   (bank0_clk)
+  );
+
+  rm_clock_gate u_bank1_gate (
+    .clk         (core_clk),
+    .enable      (bank1_read_delayed),
+    .test_enable (scan_en),
+    .gated_clk   (bank1_clk)
+  );
 
   reg [1:0] bank0_last;
   reg [1:0] bank1_last;
@@ -528,8 +575,11 @@ module rm_port_manager (
     .rdata (bank1_rdata)
   );
 
-  always @(posedge core_clk) begin
+  always @(posedge bank0_clk) begin
     bank0_capture <= bank0_rdata;
+  end
+
+  always @(posedge bank1_clk) begin
     bank1_capture <= bank1_rdata;
   end
 
