@@ -746,11 +746,23 @@ module modena_rm_tb;
     resets_applied = 1'b1;
   endtask
 
+  function automatic void report_odd_totals();
+    string names;
+    names = "";
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (model.odd_compared[i]) begin
+        names = {names, " ", counter_name(i)};
+      end
+    end
+    $display("counters compared at an odd total:%s", names == "" ? " none" : names);
+  endfunction
+
   task automatic finish_run();
     phase = "final counters";
     drain(1000);
     check_counters();
     reg_check(16'h0c42);
+    report_odd_totals();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

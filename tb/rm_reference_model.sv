@@ -168,6 +168,7 @@ package rm_reference_model;
     bit [15:0] age_limit;
     int unsigned counter[COUNTERS];
     int unsigned slack[COUNTERS];
+    bit odd_compared[COUNTERS];
     rm_datagram open[$];
     longint publish_margin;
     string last_note;
@@ -186,6 +187,7 @@ package rm_reference_model;
       open = {};
       publish_margin = 1500;
       last_note = "";
+      odd_compared = '{default: 1'b0};
       core_reset();
     endfunction
 
@@ -203,6 +205,7 @@ package rm_reference_model;
       other.age_limit = age_limit;
       other.counter = counter;
       other.slack = slack;
+      other.odd_compared = odd_compared;
       other.open = {};
       foreach (open[i]) begin
         other.open.push_back(open[i].copy());
@@ -761,6 +764,11 @@ package rm_reference_model;
           why = $sformatf("counter %s is %0d, expected %0d to %0d", counter_name(index), value, low, high);
         end
         return 0;
+      end
+
+      // an exact match at an odd total, where a counter that flips a high bit on each count reads wrong
+      if (low == high && low[0]) begin
+        odd_compared[index] = 1'b1;
       end
       return 1;
     endfunction
