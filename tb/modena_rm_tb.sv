@@ -433,6 +433,16 @@ module modena_rm_tb;
     end
   endtask
 
+  // a counter whose total a race left open is taken over once it lies in range
+  task automatic resolve_counter(int index);
+    bit [31:0] value;
+    string why;
+    reg_read(16'h0c00 + index, value);
+    if (!model.adopt_counter(index, value, why)) begin
+      fail(why);
+    end
+  endtask
+
   task automatic check_counters();
     bit [31:0] value;
     string why;
@@ -929,6 +939,10 @@ module modena_rm_tb;
     wait_rx_idle();
     drain();
     read_port('h011);
+    // a third on B, so that both counts are read at odd totals
+    send_serial(1, copy_frame(frame, 1'b1, 0));
+    reg_check(16'h0c00 + FCS_ERROR_A);
+    reg_check(16'h0c00 + FCS_ERROR_B);
 
     phase = "oversize frames";
     bad = make_long_frame(16'h0011, 1515);
@@ -939,6 +953,8 @@ module modena_rm_tb;
     send(1, bad);
     wait_rx_idle();
     repeat (100) @(posedge core_clk);
+    reg_check(16'h0c00 + OVERSIZE_A);
+    reg_check(16'h0c00 + OVERSIZE_B);
     send_serial(1, frame);
     send_serial(0, message_frame(16'h0011, 'h011, 1471, 8'd4));
     send_serial(0, make_long_frame(16'h0011, 4000));
@@ -953,6 +969,9 @@ module modena_rm_tb;
       payload = udp_datagram('h011, make_message(9000 + i, 20 + i));
       send_serial(i % 2, make_frame(16'h0011, 8'd6, 16'h4000 + i, 32'h0a000011, 13'd0, 1'b0, payload,
                                     kinds[i]));
+      if (i < 2) begin
+        reg_check(16'h0c00 + HEADER_ERROR_A + i);
+      end
     end
     payload = {8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07};
     send_serial(0, make_frame(16'h0011, 8'd6, 16'h4100, 32'h0a000011, 13'd0, 1'b0, payload));
@@ -996,6 +1015,9 @@ module modena_rm_tb;
     drain();
     read_port('h012);
     advance_time(40);
+
+    // the sweep race above left context_expired open by one, and later sweeps are compared exactly
+    resolve_counter(CONTEXT_EXPIRED);
     check_link(16'h0011);
     check_link(16'h0012);
     check_link(16'h0064);
@@ -1353,6 +1375,7 @@ module modena_rm_tb;
     send_message(0, 16'h0102, 'h102, 16);
     send_message(0, 16'h0102, 'h102, 1);
     drain();
+    reg_check(16'h0c00 + QUEUE_OVERFLOW);
     check_port_entry('h102);
     read_port('h102);
     read_port('h102);
