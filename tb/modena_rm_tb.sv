@@ -102,6 +102,7 @@ module modena_rm_tb;
   bit rx_discard[2];
   int rx_beats_taken[2];
   longint rx_bytes[2];
+  longint rx_beats[2];
   longint rx_last_cycle[2];
   bit rx_pushback[2];
 
@@ -119,6 +120,7 @@ module modena_rm_tb;
   bit reg_abort;
   bit core_in_reset;
   bit workload_stop;
+  bit fragment_stop;
   int core_reset_cycles;
   int net_reset_cycles;
   int host_reset_cycles;
@@ -255,6 +257,7 @@ module modena_rm_tb;
           @(posedge net_clk);
           if (taken && !rx_abort[n] && generation == core_reset_events + net_reset_events) begin
             rx_bytes[n] += (beat == beats - 1) ? keep_bytes(keep) : 4;
+            rx_beats[n]++;
             beat++;
             rx_beats_taken[n] = beat;
             if (beat == beats && !rx_discard[n]) begin
@@ -1287,6 +1290,101 @@ module modena_rm_tb;
     read_port('h021);
     reg_check(16'h0c40);
     reg_check(16'h0c41);
+
+    fragment_drain_rate();
+  endtask
+
+  // Every frame is a fragment on both networks, each network on its own link and port, and each
+  // stream stays valid from one frame to the next. Once both ports push back, a beat is taken only
+  // where the core side has freed a word, so the beats taken count the frame-FIFO words drained.
+  task automatic fragment_drain_rate();
+    bit [15:0] vls[2];
+    int ports[2];
+    longint beats_start[2];
+    longint window_start;
+    real rate[2];
+    int window_cycles;
+    int busy_reads;
+
+    phase = "fragment drain rate";
+    vls = '{16'h0021, 16'h0023};
+    ports = '{'h021, 'h023};
+    window_cycles = 16000;
+    busy_reads = 0;
+    reg_write(16'h0c40, 32'd5);
+    fragment_stop = 1'b0;
+    rx_pushback[0] = 1'b0;
+    rx_pushback[1] = 1'b0;
+    fork
+      for (int n = 0; n < 2; n++) begin
+        fork
+          automatic int network = n;
+          automatic int count = 0;
+          begin
+            rm_fragment pieces[$];
+            while (!fragment_stop) begin
+              if (rx_queue[network].size() < 2) begin
+                serial_counter++;
+                split_datagram(udp_datagram(ports[network], make_message(serial_counter,
+                                                                         1100 + $urandom_range(0, 420))),
+                               1024, pieces);
+                foreach (pieces[i]) begin
+                  send(network, make_frame(vls[network], next_sn(vls[network]), 16'(16'h0c00 + count),
+                                           32'h0a00_0000 | vls[network], pieces[i].offset, pieces[i].more,
+                                           pieces[i].data));
+                end
+                count++;
+              end
+              @(posedge net_clk);
+            end
+          end
+        join_none
+      end
+      // the engine runs faster for its first microseconds, while it holds nothing, so the window
+      // opens 4000 cycles after both ports first push back
+      begin
+        while (!(rx_pushback[0] && rx_pushback[1])) begin
+          @(posedge core_clk);
+        end
+        repeat (4000) @(posedge core_clk);
+        #1;
+        window_start = core_cycle;
+        beats_start = rx_beats;
+        repeat (window_cycles) @(posedge core_clk);
+        #1;
+        for (int n = 0; n < 2; n++) begin
+          rate[n] = real'(rx_beats[n] - beats_start[n]) / real'(core_cycle - window_start);
+        end
+        fragment_stop = 1'b1;
+      end
+
+      // decider_busy is a multiple of 4 whenever no slot runs, so it is also read here while slots
+      // run. It can never pass four times the frames stored.
+      begin
+        bit [31:0] busy;
+        bit [31:0] busy_last;
+        busy_last = 0;
+        while (!fragment_stop) begin
+          reg_read(16'h0c00 + DECIDER_BUSY, busy);
+          busy_reads++;
+          if (busy < busy_last || longint'(busy) > 4 * longint'(model.counter[DECIDED])) begin
+            fail($sformatf("decider_busy read %0d during traffic, after %0d and with %0d frames stored",
+                           busy, busy_last, model.counter[DECIDED]));
+          end else begin
+            busy_last = busy;
+          end
+        end
+      end
+    join
+    wait fork;
+
+    drain(3000);
+    read_port('h021);
+    read_port('h023);
+    reg_write(16'h0c40, 32'd4);
+    $display("fragment drain: A %0.3f, B %0.3f words a core cycle over %0d cycles, %0d busy reads", rate[0],
+             rate[1], window_cycles, busy_reads);
+    $display("FIGURE fragment_words_per_cycle %0.3f", rate[0] < rate[1] ? rate[0] : rate[1]);
   endtask
 
   // ports
@@ -2499,6 +2597,7 @@ module modena_rm_tb;
       rx_discard[n] = 1'b0;
       rx_beats_taken[n] = 0;
       rx_bytes[n] = 0;
+      rx_beats[n] = 0;
       rx_last_cycle[n] = 0;
       rx_pushback[n] = 1'b0;
       rx_queue[n] = {};
