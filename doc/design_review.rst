@@ -207,6 +207,16 @@ design. M1 was found by the message model.
        every increment reads right. Mutant 100 of the control draw survived
        that way on ``vl_miss``.
      - weakens the bench
-     - ``vl_miss`` is now read after an odd total too. The other counters
-       still have this gap, which is listed as open.
-     - bench run "errors", phase "vl miss"
+     - Every counter but ``decider_busy`` is now compared exactly at an odd
+       total in some run, and each run ends by listing the counters it
+       compared so. The error counters are read right after the error frame
+       that makes them odd. ``decider_busy`` is four times ``decided``
+       whenever no slot runs, so no total that the bench knows is odd. It
+       is read instead while slots run, and held to at most four times the
+       frames stored. With bit 31 inverted on every increment of any one of
+       the 28 counters, some run fails.
+     - bench runs "errors" (phases "fcs errors between good frames",
+       "oversize frames", "header errors", "vl miss" and "late reset
+       copy"), "ports" (phase "queue overflow") and "fragments" (phase
+       "fragment drain rate", for ``decider_busy``). The other counters
+       reach odd totals at the counter checks already in the runs.
