@@ -682,9 +682,12 @@ holding their value through a multiplexer. Each context adds about 300 cells,
 
 These are synthesis figures before scan insertion, the row for 128 from the
 RTL as frozen (``make synth``). At 128 contexts the placed, scan-inserted
-design holds 2.228 mm2 of standard cells, above the 1.99 mm2 budget, and
-fills 65.37% of the core before the clock tree. The
-utilization is listed as a miss, and the outline stays at the plan's.
+design held 2.228 mm2 of standard cells, above the 1.99 mm2 budget, and
+filled 65.37% of the core before the clock tree. With the port manager's
+idle clock gates, added after the freeze, synthesis gives 78,877 cells
+(24,339 flops, 295 clock gates), and the placed design holds 2.222 mm2 and
+fills 65.28% (``make place``). The utilization is listed as a miss, and the
+outline stays at the plan's.
 
 SRAM timing
 ~~~~~~~~~~~
