@@ -122,6 +122,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) gds
+	$(MAKE) handoff
 	$(MAKE) check-route
 	$(MAKE) check-withdrawn
 	$(MAKE) equiv-final
@@ -133,7 +134,7 @@ tool-versions:
 
 clean:
 	rm -rf $(BUILD)/setup $(BUILD)/synth $(BUILD)/equiv-synth $(BUILD)/equiv-final $(BUILD)/place \
-	  $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/signoff-* $(BUILD)/signoff
+	  $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/handoff $(BUILD)/signoff-* $(BUILD)/signoff
 
 FORCE:
 

@@ -141,23 +141,29 @@ Hand-off views
      - ``modena_rm.lef``
      - abstract with the outline, Metal1 to Metal5 obstructions and the
        TopMetal1 supply pins, with the signal pins in the order of the port
-       list of ``modena_rm`` (the order of the Ports table in
-       :doc:`interface`)
+       list of ``modena_rm``, bus bits from the most significant, and the
+       supply pins last
    * - Liberty
      - ``modena_rm_slow.lib``, ``modena_rm_typ.lib``, ``modena_rm_fast.lib``
-     - timing model at each corner, each written alone from constraints
-       without the port driver so that the drivers of the chip apply
+     - timing model at each corner, each written in a session of its own
+       from the functional constraints without the input driver, so that
+       the drivers of the chip apply. Every corner uses the nominal
+       parasitics, so the slow model is slightly optimistic against
+       sign-off, which scales the RC, and path exceptions with
+       ``-through`` or ``-to`` are left out of the models
    * - netlist
      - ``modena_rm.v``
      - routed netlist with the scan chains stitched
    * - SPEF
-     - ``modena_rm_max.spef``, ``modena_rm_min.spef``,
-       ``modena_rm_typ.spef``
-     - parasitics at the maximum, minimum and typical RC corners
+     - ``modena_rm.spef``
+     - parasitics of the kit's nominal extraction rules. Sign-off takes
+       them 1.12 times over at the slow corner and 0.88 times at the fast
+       corner
    * - SDC
      - ``modena_rm_func.sdc``, ``modena_rm_shift.sdc``
-     - the constraints of each mode, with the port budgets written out as
-       numbers
+     - the constraints of each mode as the routed block reads them, with
+       each port budget written out as a number against the clock pin of a
+       register at the mean arrival
 
 The views are written by the make target from a clean checkout and the
 installed tools. None of them is kept in the repository.

@@ -132,6 +132,41 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/9_final.odb flow/gds.py $(SETUP_DIR)/sr
 	mv $@.new $@
 	cat $(FINAL_DIR)/gds.log
 
+# hand-off views of the routed block
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v .spef) \
+  $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib) $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(DESIGN)_%.sdc)
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+	ls -l $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).gds
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef: $(HANDOFF_DIR)/$(DESIGN).%: $(FINAL_DIR)/9_final.odb
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_DIR)/$(DESIGN).$* $@
+
+$(HANDOFF_DIR)/$(DESIGN).lef: $(FINAL_DIR)/9_final.odb $(FLOW_DIR)/abstract.tcl rtl/$(DESIGN).v
+	mkdir -p $(HANDOFF_DIR)
+	HANDOFF_DIR=$(HANDOFF_DIR) $(call run_stage,$(FLOW_DIR)/abstract.tcl,abstract,$(HANDOFF_DIR))
+
+# the timing model's constraints leave the input drivers to the chip
+$(HANDOFF_DIR)/model.sdc: $(FUNC_SDC)
+	mkdir -p $(HANDOFF_DIR)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(FINAL_DIR)/9_final.odb $(HANDOFF_DIR)/model.sdc $(FLOW_DIR)/timing_model.tcl
+	HANDOFF_DIR=$(HANDOFF_DIR) CORNER=$* MODEL_SDC=$(HANDOFF_DIR)/model.sdc $(call run_stage,$(FLOW_DIR)/timing_model.tcl,timing_model_$*,$(HANDOFF_DIR))
+
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc $(FINAL_DIR)/9_final.odb $(FLOW_DIR)/constraints_view.tcl
+	mkdir -p $(HANDOFF_DIR)
+	HANDOFF_DIR=$(HANDOFF_DIR) MODE=$* MODE_SDC=$< $(call run_stage,$(FLOW_DIR)/constraints_view.tcl,constraints_$*,$(HANDOFF_DIR))
+
 # layout picture
 # save_image draws headless with the offscreen platform. Under -gui it wrote no file here.
 LAYOUT_VIEWER ?= openroad -no_init -no_splash -exit

@@ -71,12 +71,13 @@ the project's sign-off. `make` rebuilds every result from this checkout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants through `signoff`, synthesis and its equivalence proof, floorplan and placement, the early sign-off run and the floorplan check, the flow through routing, the ECO and GDS, the routed-design gate, the withdrawn-shape check, the equivalence proof of the routed netlist, and the own checks, each with its failing case |
+| `make ci` | the test command: testbench, coverage and mutants through `signoff`, synthesis and its equivalence proof, floorplan and placement, the early sign-off run and the floorplan check, the flow through routing, the ECO and GDS, the hand-off views, the routed-design gate, the withdrawn-shape check, the equivalence proof of the routed netlist, and the own checks, each with its failing case |
 | `make test` | the testbench alone, through `signoff` |
 | `make setup` | the release memory list without the 2048x64 shape, in `build/setup` |
 | `make synth` | synthesis into `build/synth` |
 | `make place` | floorplan, pins, power grid, scan, placement into `build/place` |
 | `make gds` | clock trees, global and detailed routing, the ECO, fill, extraction and the GDS into `build/final` |
+| `make handoff` | the hand-off views of the routed block (GDS, LEF abstract in port order, Liberty at each corner, netlist, SPEF, SDC of each mode) into `build/handoff` |
 | `make check-route` | the routed design held to legal placement, fixed macros, connected supplies, routed nets, no router violation, no unmatched constraint or unconstrained endpoint, and no unlisted negative slack |
 | `make own-checks` | scan shift through every chain, unknown outputs after reset, clock skew and insertion delay, no TopMetal2 shape, and every bench run in the project simulator with the Gray-step monitor |
 | `make model` | the two Murphi models of the redundancy protocol (needs `rumur`; outside CI) |
