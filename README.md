@@ -20,44 +20,48 @@ The placed design before the clock tree is in
 ## Status
 
 The RTL is frozen, and the outline stays at 5290 x 1322 um (see the
-specification, Floorplan). The layout is routed to GDS with a hold and setup
-ECO after detailed routing. It has been through the whole sign-off command in
-both modes, `func` and `shift`, at the slow, typical and fast corners; the
-runs, their failures and the fixes are in
-[runs/first_signoff.rst](runs/first_signoff.rst), and every open item, with
-its figure, is in `signoff/pending`. The design is **not signed off**.
-In the last whole run (run C), every check that finished passed, and the
-kit's DRC deck, which takes about two hours on one thread, had not finished
-when these figures were written, so that run has no verdict yet.
+specification, Floorplan). Three changes followed the freeze, each with its
+reason: the register port's request level (review case B1), the counters'
+clock-gate test enable (B2) and the port manager's idle clock gates (B3).
+The layout is routed to GDS with a setup and hold ECO after detailed
+routing. On that layout the whole sign-off command (run E) gives **SIGNOFF
+PASS** in both modes, `func` and `shift`, at the slow, typical and fast
+corners, and the project's own checks pass. One target of the requirements
+is missed and listed: utilization, at 65.28% against 62%, which the
+specification's area section foresees. The runs, their failures and the
+fixes are in [runs/first_signoff.rst](runs/first_signoff.rst) and
+[runs/second_signoff.rst](runs/second_signoff.rst), and every open item,
+with its figure, is in `signoff/pending`.
 
-Figures below come from commit 8463d75 (RTL, flow and layout). The check
-results are those of its whole sign-off run (run C); the slack figures come
-from `signoff run --only slack`, and the clock, power, IR and coverage
-figures from `signoff run --only clocks,power,ir,coverage`, both on the same
-layout, since run C writes its figures only at its end.
+Figures below come from commit 19a3b67 (RTL, flow and layout) and its
+whole sign-off run (run E), whose figures are in `runs/signoff.csv`. The
+layout's own figures come from `make gds` and `make place` on the same
+commit. Later commits add the hand-off views and documents and leave the
+layout as it is: a clean build of the hand-off commit gave the same DEF.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, every clock and mode, slow corner | 0 ns slack | +0.104 ns (`core_clk`, reassembly match to its extent register) | sign-off `slack` | met |
-| Hold, every clock and mode, every corner | 0 ns slack | +0.065 ns (fast corner) | sign-off `slack` | met |
-| Setup by clock, slow corner | 0 ns slack | `core_clk` +0.515, `net_clk` +2.352, `host_clk` +6.881 ns | layout's own nominal extraction, `make gds` | met |
-| Port register skew | 0.5 ns (0.6 ns on `host_clk`) | 0.125 ns | sign-off `clocks` | met |
-| Clock slew | 150 ps | 69 ps | sign-off `clocks` | met |
-| Clock spread over all sinks (own check) | 0.5 ns | 0.572 ns on `core_clk`, slow corner | `make check-clock-skew` | miss, listed |
-| Static IR drop | 3% a rail | 0.087% VDD, 0.048% VSS, fed at every TopMetal1 pin (estimate of the block's own share) | sign-off `ir` | met |
-| Power, sustained workload, typical corner | none | 83.9 mW | sign-off `power` | figure |
+| Setup, every clock and mode, slow corner | 0 ns slack | +0.307 ns (`core_clk`, link-context operation register to the register port's read data) | sign-off `slack` | met |
+| Hold, every clock and mode, every corner | 0 ns slack | +0.028 ns (fast corner, a shift path between two context key registers) | sign-off `slack` | met |
+| Setup by clock, slow corner | 0 ns slack | `core_clk` +0.430, `net_clk` +2.434, `host_clk` +6.332 ns | layout's own nominal extraction, `make gds` | met |
+| Port register skew | 0.5 ns (0.6 ns on `host_clk`) | 0.155 ns | sign-off `clocks` | met |
+| Clock slew | 150 ps | 70 ps | sign-off `clocks` | met |
+| Clock spread over all sinks (own check) | 0.5 ns | 0.367 ns on `core_clk`, slow corner | `make check-clock-skew` | met |
+| Static IR drop | 3% a rail | 0.079% VDD, 0.057% VSS, fed at every TopMetal1 pin (estimate of the block's own share) | sign-off `ir` | met |
+| Power, sustained workload, typical corner | none | 82.6 mW | sign-off `power` | figure |
 | Router violations, antennas, opens, shorts | none | none | sign-off `routing`, `antenna`; `make check-route` | met |
-| DRC, kit deck, no waiver | no violation | not judged on this layout: the deck had not finished | sign-off `drc` | open, listed |
+| DRC, kit deck, no waiver | no violation | no violation (862 rules) | sign-off `drc` | met |
 | LVS | every pin and port on its net | clean, with the kit's SRAMs as black boxes | sign-off `lvs` | met |
 | Equivalence with the RTL, scan held off | proved | proved | sign-off `equiv`, `rtl`; `make equiv-final` | met |
 | Gate-level simulation, both netlists | every bench run passes | passes | sign-off `gatesim` | met |
-| Clock-domain crossings | every one listed, with its structure | 1,443 crossings under listed schemes; Gray steps held to one bit in every bench run | sign-off `crossings`; `make check-gray` | met |
-| Utilization before the clock tree | 62% | 65.37% | `make place` | miss, listed |
-| Standard cells at placement | 1.99 mm2 budget | 2.228 mm2 | `make place` | miss, listed |
-| Cells | about 105,000 | 79,047 synthesized (24,336 flops, 292 clock gates) at 128 contexts, the largest accepted; 109,206 routed | `make synth`, `make gds` | size set |
+| Clock-domain crossings | every one listed, with its structure | crossings under listed schemes; Gray steps held to one bit in every bench run | sign-off `crossings`; `make check-gray` | met |
+| Utilization before the clock tree | 62% | 65.28% | `make place` | miss, listed |
+| Standard cells at placement | 1.99 mm2 budget | 2.222 mm2 | `make place` | miss, listed |
+| Cells | about 105,000 | 78,877 synthesized (24,339 flops, 295 clock gates) at 128 contexts, the largest accepted; 108,865 routed | `make synth`, `make gds` | size set |
 | Receive rate | at least 7.9 bytes a core cycle | 7.994 | bench `workload` | met |
 | Port read, first reply word | at most 8 cycles | 6 | bench `workload` | met |
 | Link-context read-modify-write | at most 4 cycles | 4.000 | bench `workload` | met |
+| Fragment drain rate, every frame a fragment | none | 0.535 frame-FIFO words a core cycle (front end B), against 0.28 for one network at 1 Gb/s | bench `fragments` | figure |
 | Line and branch coverage | 90% | 99.1% lines, 98.4% branches | sign-off `coverage` | met |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30, 18 of 20 | sign-off `mutants` | met |
 | Withdrawn 2048x64 shape | none in any netlist or DEF | none | `make check-withdrawn` | met |
@@ -97,42 +101,46 @@ are in `runs/`, with the run table in `runs/runs.csv`.
 
 ## Closed
 
-- On the layout of commit 8463d75, sign-off passes structure, placement,
-  grid, antennas, crossings, equivalence and RTL comparison, the bench and
-  the gate-level bench on both netlists, parasitics, electrical rules,
-  corners, setup and hold in both modes at every corner, coverage,
-  exceptions, constraints, clocks, routing, power, macros, static IR drop,
-  LVS and the mutant check. The three throughput goals are met.
-- The project's own checks pass: the routed-design gate, the floorplan and
-  scan check, the withdrawn-shape check, the equivalence proof of the routed
-  netlist, scan shift through every chain, no unknown output after reset,
-  no TopMetal2 shape, and one-bit Gray steps in every bench run. The clock
-  check passes with the one listed miss below.
+- Run E, the whole sign-off run on the layout of commit 19a3b67, gave
+  SIGNOFF PASS in both modes at every corner, with the kit's DRC deck
+  (862 rules, no violation), LVS, setup and hold, clocks, power,
+  static IR drop, coverage and the mutant check among its checks. The three
+  throughput goals are met.
+- The project's own checks pass on that layout: the routed-design gate, the
+  floorplan and scan check (with the listed utilization miss below), the
+  withdrawn-shape check, the equivalence proof of the routed netlist, scan
+  shift through every chain, no unknown output after reset, the clock
+  spread (0.367 ns), no TopMetal2 shape, and one-bit Gray steps in every
+  bench run.
+- The port manager's idle clock gates of the plan are built (review case
+  B3). Every counter but `decider_busy` is compared at an odd total, and
+  `decider_busy` is bounded during traffic (B4). The bench measures the
+  fragment drain rate.
+- `make handoff` writes the hand-off views.
 
 ## Open
 
-- DRC of the final layout has no verdict yet (the run was still in the
-  kit's deck, see Status). Of its rule reports, the eight that the deck had
-  written by then held no violation, and on run A's layout every report
-  held none, but those reports were read by hand and are not a verdict. `runs/signoff.csv` holds no whole run yet, since none has
-  finished.
-- Utilization is 65.37% against 62%, because 128 contexts are needed to come
-  nearest the planned cell count, and 62% would need a core of 7.30 mm2,
-  above the planned outline. The outline stays at 5290 x 1322 um.
-- The `core_clk` sinks spread over 0.572 ns at the slow corner, against the
-  0.5 ns of the own clock check. The SRAM clock pins arrive earlier than the
-  registers. Sign-off's port-register skew is met.
-- The plan gates the port manager's clock in its idle state. That gate is
-  not built (review case B3).
+- Utilization is 65.28% against 62%, because 128 contexts are needed to
+  come nearest the planned cell count, and 62% would need a core of 7.29
+  mm2, above the planned outline. The outline stays at 5290 x 1322 um, as
+  the specification's area section provides. This target is missed and
+  listed.
 - Four mutants survive (two of the 30, two of the 20 in control logic),
-  within the bars. Each one's reason is listed in `signoff/pending`. The
-  bench compares most counters only after even totals (review case B4).
-- With every frame a fragment on both networks, the reassembly engine
-  drains each front end at about 0.37 words a cycle. That is an estimate
-  from a unit test that is not kept in the repository; the bench does not
-  measure it.
+  within the bars. Each one's reason is listed in `signoff/pending`.
+- Hold at sign-off keeps only +0.028 ns beyond the 50 ps uncertainty, on a
+  scan shift path between two context key registers at the fast corner.
+- Weaknesses of the bench: the odd-total comparison of the counters that no
+  phase reads on purpose rests on where the existing counter checks land,
+  and nothing fails if a change of traffic loses it; the `decider_busy`
+  bound depends on reads that land while a slot runs (14 to 18 a run in the
+  seeds tried).
+- Under fragment-only traffic front end B drains about 20% less than A,
+  because the reassembly match port serves A first when both wait. The
+  interface leaves that order free.
 - The static IR figure feeds the block at every TopMetal1 pin, as a chip's
   TopMetal2 grid would, so it leaves out the chip's own drop.
-- The worst setup path reads about 0.4 ns worse at sign-off than on the
-  layout's own extraction, because it runs through weak repair inverters on
-  long wires. The ECO's 0.5 ns setup margin covers that difference.
+- The Liberty models use the nominal parasitics at every corner, so their
+  slow-corner figures are estimates a little better than sign-off's.
+- The worst setup slack reads 0.12 ns less at sign-off (+0.307 ns) than on
+  the layout's own extraction (+0.430 ns), which takes the RC unscaled. The
+  ECO's 0.5 ns setup margin covers that difference.
