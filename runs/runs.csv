@@ -16,4 +16,6 @@ eco_setup_run_c,frozen RTL (79047 cells),ECO (setup and hold) and GDS,109206,239
 clock_hookup,frozen RTL (79047 cells),ECO (setup and hold) and GDS,109618,2396392,67.80,0.413,0.000,0.087,0,not judged by the kit deck,second_signoff.rst
 one_idle_gate,idle gate (79148 cells),ECO (setup and hold) and GDS,111918,2432227,68.32,0.520,0.000,0.082,0,not judged by the kit deck (sign-off slew failed on a scan_mode net),second_signoff.rst
 case_repair,idle gate (79148 cells),ECO (setup and hold) and GDS,112205,2438519,68.41,0.513,0.000,0.079,0,not judged by the kit deck,second_signoff.rst
-three_idle_gates,idle gates (78877 cells),ECO (setup and hold) and GDS,108865,2388864,67.69,0.430,0.000,0.085,0,see run E in second_signoff.rst,second_signoff.rst
+three_idle_gates,idle gates (78877 cells),ECO (setup and hold) and GDS,108865,2388864,67.69,0.430,0.000,0.085,0,0 in the kit deck (run E),second_signoff.rst
+signoff_run_d,frozen RTL (79047 cells),sign-off of the run C layout,109206,2391366,67.73,0.515,0.000,0.088,0,0 in the kit deck (862 rules),second_signoff.rst
+signoff_run_e,idle gates (78877 cells),sign-off (SIGNOFF PASS),108865,2388864,67.69,0.430,0.000,0.085,0,0 in the kit deck (862 rules),second_signoff.rst
