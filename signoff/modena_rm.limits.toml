@@ -90,3 +90,8 @@ max = 8
 [[goal]]
 figure = "bench_context_rmw_cycles"
 max = 4
+
+# outline at RTL freeze: 5290 x 1322 um, the 4:1 strip under 7 mm2; it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 6993380
