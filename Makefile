@@ -147,3 +147,8 @@ include model/model.mk
 endif
 
 include scripts/checks.mk
+
+# the hand-off LEF lists its pins in the written order
+PIN_ORDER := constraints/pin_order.txt
+
+$(HANDOFF_DIR)/$(DESIGN).lef: $(PIN_ORDER)

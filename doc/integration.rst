@@ -140,9 +140,8 @@ Hand-off views
    * - LEF
      - ``modena_rm.lef``
      - abstract with the outline, Metal1 to Metal5 obstructions and the
-       TopMetal1 supply pins, with the signal pins in the order of the port
-       list of ``modena_rm``, bus bits from the most significant, and the
-       supply pins last
+       TopMetal1 supply pins, with the pins in the written order of
+       ``constraints/pin_order.txt``
    * - Liberty
      - ``modena_rm_slow.lib``, ``modena_rm_typ.lib``, ``modena_rm_fast.lib``
      - timing model at each corner, each written in a session of its own

@@ -9,15 +9,18 @@ read_db $::env(FINAL_DIR)/9_final.odb
 set lef_file $::env(HANDOFF_DIR)/$design.lef
 write_abstract_lef -bloat_occupied_layers $lef_file.raw
 
-# port order of the top module, bus bits from the left index of the declaration
-set channel [open rtl/$design.v]
+# written pin order, bus bits from the left index, the group headers skipped
+set channel [open constraints/pin_order.txt]
 set source [read $channel]
 close $channel
 set ports {}
-foreach {match range first last name} [regexp -all -inline -line \
-        {^\s*(?:input|output|inout)\s+wire\s*(\[(\d+):(\d+)\])?\s*(\w+)} $source] {
-    if {$range eq ""} {
-        lappend ports $name
+foreach line [split $source "\n"] {
+    set line [string trim [lindex [split $line #] 0]]
+    if {$line eq "" || [string index $line 0] eq "\["} {
+        continue
+    }
+    if {![regexp {^(\w+)\[(\d+):(\d+)\]$} $line -> name first last]} {
+        lappend ports $line
         continue
     }
     set step [expr {$first > $last ? -1 : 1}]
@@ -26,9 +29,8 @@ foreach {match range first last name} [regexp -all -inline -line \
     }
 }
 
-# The writer lists the pins by name. They are put in port order, the supply pins last, and the
-# obstruction on TopMetal1 is dropped, since that layer holds only the supply straps, which are
-# the pins themselves.
+# The writer lists the pins by name. They are put in the written order, and the obstruction on
+# TopMetal1 is dropped, since that layer holds only the supply straps, which are the pins themselves.
 set channel [open $lef_file.raw]
 set text [read $channel]
 close $channel
@@ -42,7 +44,7 @@ foreach {block name} [regexp -all -inline {  PIN (\S+)\n.*?\n  END \1\n} $pin_te
     set pin_block($name) $block
 }
 set ordered {}
-foreach name [concat $ports {VDD VSS}] {
+foreach name $ports {
     if {![info exists pin_block($name)]} {
         error "abstract: no pin $name in $lef_file.raw"
     }
@@ -50,7 +52,7 @@ foreach name [concat $ports {VDD VSS}] {
     unset pin_block($name)
 }
 if {[array size pin_block]} {
-    error "abstract: pins outside the port list: [array names pin_block]"
+    error "abstract: pins outside the written order: [array names pin_block]"
 }
 if {![regsub {    LAYER TopMetal1 ;\n     RECT [^\n]*;\n} $tail {} tail]} {
     error "abstract: no TopMetal1 obstruction found"
@@ -59,4 +61,4 @@ set channel [open $lef_file w]
 puts -nonewline $channel "$head[join $ordered {}]$tail"
 close $channel
 file delete $lef_file.raw
-puts "abstract: [llength $ordered] pins in port order in $lef_file"
+puts "abstract: [llength $ordered] pins in the written order in $lef_file"
