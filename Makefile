@@ -123,11 +123,12 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) gds
 	$(MAKE) handoff
+	$(MAKE) check-pin-order
 	$(MAKE) check-route
 	$(MAKE) check-withdrawn
 	$(MAKE) equiv-final
 	$(MAKE) own-checks
-	$(MAKE) test-checks test-check-floorplan test-check-route test-own-checks
+	$(MAKE) test-checks test-check-floorplan test-check-route test-check-pin-order test-own-checks
 
 tool-versions:
 	@$(TOOL_VERSIONS)
@@ -152,3 +153,25 @@ include scripts/checks.mk
 PIN_ORDER := constraints/pin_order.txt
 
 $(HANDOFF_DIR)/$(DESIGN).lef: $(PIN_ORDER)
+
+# pin order, edges and layers of the LEF abstract against the written order
+LEF_FILE ?= $(HANDOFF_DIR)/$(DESIGN).lef
+CHECK_PIN_ORDER = python3 scripts/check_pin_order.py --order $(PIN_ORDER) --netlist $(FINAL_NETLIST)
+PIN_ORDER_CASES_DIR := $(BUILD)/test-check-pin-order
+
+.PHONY: check-pin-order test-check-pin-order
+
+check-pin-order: $(LEF_FILE) $(FINAL_NETLIST)
+	$(CHECK_PIN_ORDER) $(LEF_FILE)
+
+# each damage must fail with its own line
+pin_order_case = $(CHECK_PIN_ORDER) $(PIN_ORDER_CASES_DIR)/$(1).lef > $(PIN_ORDER_CASES_DIR)/$(1).log 2>&1; \
+  $(call expect_failure,$(PIN_ORDER_CASES_DIR)/$(1).log,^FAIL $(2):,pin order check on $(1).lef)
+
+test-check-pin-order: $(LEF_FILE) $(FINAL_NETLIST)
+	mkdir -p $(PIN_ORDER_CASES_DIR)
+	python3 tests/cases/pin_order_damage.py $(LEF_FILE) $(PIN_ORDER_CASES_DIR)
+	$(call pin_order_case,swapped,sequence)
+	$(call pin_order_case,layer,layer)
+	$(call pin_order_case,edge,edge)
+	$(call pin_order_case,missing,missing)
