@@ -175,3 +175,13 @@ test-check-pin-order: $(LEF_FILE) $(FINAL_NETLIST)
 	$(call pin_order_case,layer,layer)
 	$(call pin_order_case,edge,edge)
 	$(call pin_order_case,missing,missing)
+
+# the pin tables of the integration notes, from LEF_FILE, named after the run of its layout
+PIN_TABLE_RUN ?=
+
+.PHONY: pin-table
+
+pin-table: $(LEF_FILE)
+	@test -n "$(PIN_TABLE_RUN)" || { echo "PIN_TABLE_RUN must name the run of the layout, such as 'the run E layout'"; exit 1; }
+	python3 scripts/pin_table.py --order $(PIN_ORDER) --run "$(PIN_TABLE_RUN)" $(LEF_FILE) > doc/pin_table.inc.new
+	mv doc/pin_table.inc.new doc/pin_table.inc
