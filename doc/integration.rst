@@ -2,58 +2,195 @@ Integration
 ===========
 
 ``modena_rm`` is delivered as one hard block, a strip of 5290 x 1322 um
-whose long edges abut the transmit path on the north and the host bridge on
-the south. The receive streams from the two MACs enter on the west edge and
-the host read interface leaves on the east edge. The block routes its
-signals on Metal1 to Metal5 and its supply on TopMetal1. TopMetal2 is left
-to the chip.
+(6,993,380 um2) with its core 5 um inside the die. Its long edges abut the
+transmit path on the north and the host bridge on the south. The receive
+streams from the two MACs enter on the west edge, and the host read
+interface leaves on the east edge. The block routes its signals on Metal1 to
+Metal5 and its supply on TopMetal1. TopMetal2 is left to the chip, which
+can route over the block only on that layer.
 
-Clocks and resets
------------------
+The figures of the layout in this chapter come from run E, the sign-off run
+on the layout of commit 19a3b67. Each table that holds such figures names
+the run, and those tables are renewed after a later run.
 
-The three clocks are asynchronous to each other, and the chip needs no
-phase relation between them. Their periods are given under Clocks and modes
-in :doc:`specification`.
+Outline and abutment
+--------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 12 22 66
 
-   * - Port
-     - Requirement at the boundary
-   * - ``net_clk``
-     - the clock of both MAC receive interfaces, which launch ``rx*_t*``
-       and capture ``rx*_tready`` on it
+   * - Edge
+     - Neighbour
+     - Interfaces
+   * - west
+     - MACs A and B
+     - network receive: ``rxa_*`` above ``net_clk`` and ``net_rst_n``,
+       ``rxb_*`` below
+   * - east
+     - host
+     - host read: ``rd_req_*``, ``rd_rsp_*``
+   * - north
+     - transmit path
+     - time base: ``time_us[31:0]``
+   * - south
+     - host bridge
+     - register port (``reg_*``, ``host_clk``, ``host_rst_n``), scan
+       (``scan_*``), core clock and reset (``core_clk``, ``core_rst_n``)
+
+The LEF abstract closes Metal1 to Metal5 over the whole outline. The SRAMs
+stand flush with the core along the north and south edges, 5 um inside the
+die, and the block carries Metal5 straps over them. No TopMetal2 shape is
+drawn in the block, which ``make check-topmetal2`` checks on the GDS.
+
+Pins
+----
+
+North and south pins are on Metal4, east and west pins on Metal3. The
+planned stretch of each group along its edge is given in the Specification,
+section Pins, and every pin of run E lies inside its stretch.
+
+The LEF lists its pins in the order written in
+``constraints/pin_order.txt``, the only record of that order. The
+pins are grouped by interface, each group under its edge, and each clock
+and reset stands ahead of the interfaces it serves. Bus bits run from
+the most significant, and ``VDD`` and ``VSS`` come last. The abstract step
+of ``make handoff`` reads that file, and ``make check-pin-order`` holds the
+LEF to it: every port of the routed netlist is a pin, in the written order,
+on its planned edge and layer, with the supply pins on TopMetal1.
+
+The table below is generated from the LEF by ``make pin-table``. Positions
+are in die coordinates and give the span of the pin shapes along the edge.
+
+.. include:: pin_table.inc
+
+Supply
+------
+
+The supply pins are the vertical TopMetal1 straps of the table above, 3 um
+wide at a pitch of 75 um for each net, with the ``VSS`` straps 37.5 um west
+of the ``VDD`` straps. Every long strap covers y = 4.78 to 1316.88 um. The
+three short straps lie in the gaps between the SRAMs at the north edge. The
+chip joins the straps from its own TopMetal2 grid with vias where its lines
+cross them. A horizontal TopMetal2 line of the chip must therefore cross the
+block between y = 4.78 and 1316.88 um to reach every long strap of its net.
+
+The TopMetal2 lines of the chip over the block must keep the kit's spacing
+rule for wide lines (TM2.bR): lines wider than 5 um keep 5 um from each
+other where they run side by side for more than 50 um.
+
+The static IR drop budget is 3% of the supply on each rail. The block's
+grid was sized to use about half of that (1.5%) and to leave the rest to the
+chip's TopMetal2 grid, whose drop adds to the block's (see the run record
+Power grid strap pitch). The sign-off limit of 3% is applied to the block's
+own drop, computed with every TopMetal1 pin as an ideal source.
+
+.. list-table:: Static IR drop, run E (sign-off ``ir``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``VDD``
+     - ``VSS``
+   * - Budget, block and chip grid together
+     - 3%
+     - 3%
+   * - Planned share of the block
+     - about 1.5%
+     - about 1.5%
+   * - Measured drop of the block
+     - 0.079%
+     - 0.057%
+   * - Left to the chip grid after the measured drop
+     - 2.921%
+     - 2.943%
+
+Clocks
+------
+
+The three clocks are asynchronous to each other, and the chip needs no
+phase relation between them. Setup is timed at slow_1p08V_125C, and hold
+at slow_1p08V_125C and fast_1p32V_m40C, with 5% on-chip variation on cells
+and nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 18 14 24
+
+   * - Clock
+     - ``func`` period
+     - ``shift`` period
+     - Setup uncertainty, ``func``, ``shift``
+     - Hold uncertainty
+     - Drives
    * - ``core_clk``
-     - the clock of the host read interface and of ``time_us``, which the
-       chip must launch from registers on ``core_clk``, because the block
-       samples it without a synchronizer
+     - 8.928 ns (112 MHz)
+     - 40 ns
+     - 0.268 ns, 1.200 ns
+     - 0.050 ns
+     - host read, time base, every core unit
+   * - ``net_clk``
+     - 8.000 ns (125 MHz)
+     - 40 ns
+     - 0.240 ns, 1.200 ns
+     - 0.050 ns
+     - receive registers and the FIFO write side
    * - ``host_clk``
-     - the clock of the register port
-   * - ``net_rst_n``, ``core_rst_n``, ``host_rst_n``
-     - asynchronous, active low, each may be asserted alone at any time and
-       released without synchronization by the chip
+     - 20.000 ns (50 MHz)
+     - 40 ns
+     - 0.600 ns, 1.200 ns
+     - 0.050 ns
+     - host side of the register port
 
-A reset must stay low for at least the minimum length given under Resets in
-:doc:`interface`, and all three clocks must run while any reset is held. In
-functional operation ``scan_en`` and ``scan_mode`` are tied low. In scan shift
-the tester sets both high, drives every clock at the shift period and controls
-the resets directly, since the reset synchronizers pass them through.
+Every port budget counts from the mean clock arrival at the registers of
+its clock inside the block, with the SRAMs and clock gates left out. The
+hand-off SDC writes each budget against the clock pin of the register that
+lies nearest that mean, named in the table below. The chip must clock its
+own registers on each interface with the same arrival, so that its tree
+reaches them as late as the block's tree reaches its registers. A register
+of the chip that is clocked earlier or later than the block's mean moves the
+difference out of the budget. The Liberty models give the insertion delay
+of each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs, at the nominal parasitics.
+
+.. list-table:: Clock arrival at the registers, run E layout (own clock check, no on-chip variation)
+   :header-rows: 1
+   :widths: 12 10 17 17 44
+
+   * - Clock
+     - Registers
+     - Slow: min, mean, max (ns)
+     - Fast: min, mean, max (ns)
+     - Reference register of the hand-off SDC
+   * - ``core_clk``
+     - 23,894
+     - 2.875, 3.060, 3.242
+     - 1.236, 1.316, 1.393
+     - ``u_reassembly.group[6].u_group.entry[14].u_context.total[6]$_DFF_P_``
+   * - ``net_clk``
+     - 406
+     - 0.778, 0.796, 0.805
+     - 0.336, 0.346, 0.350
+     - ``u_rx_b.u_net_side.write_pointer[0]$_DFFE_PP0P_``
+   * - ``host_clk``
+     - 39
+     - 0.991, 1.004, 1.021
+     - 0.452, 0.453, 0.456
+     - ``u_reg_port.reg_rdata[31]$_DFFE_PP0P_``
 
 Port timing
 -----------
 
-Every budget counts from the mean clock arrival at the port registers of the
-block. The chip must therefore clock its registers on these interfaces with
-the insertion delay of the block, which the Liberty model gives. Minimum
-input and output delays are 0 ns. Every input is driven by sg13g2_buf_2 and
-every output carries 20 fF, because the neighbours abut the block.
+Every input is driven by sg13g2_buf_2 and every output carries 20 fF,
+because the neighbours abut the block. Minimum input and output delays are
+0 ns. The budgets below hold in both modes, against the periods of each
+mode.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Interface
+   * - Ports
      - Clock
      - Input delay (ns)
      - Output delay (ns)
@@ -73,53 +210,138 @@ every output carries 20 fF, because the neighbours abut the block.
      - ``host_clk``
      - 10
      - 10
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``core_clk``
+     - 3.6
+     - 3.6
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``net_clk``
+     - 3.6
+     - 3.6
+   * - ``scan_in[9]``, ``scan_out[9]``
+     - ``host_clk``
+     - 3.6
+     - 3.6
 
-The scan ports are timed on the clock of their chain (listed under Scan in
-:doc:`specification`) in both modes, with 3.6 ns of input and output delay.
-The reset ports are asynchronous inputs.
+``time_us`` is sampled without a synchronizer, so the chip must launch it
+from registers on ``core_clk``. The reset ports are asynchronous inputs.
+Each is bounded by one period of its own clock in ``func`` and by 40 ns in
+``shift``, counted without clock latency, and has no hold check.
 
-Pins and abutment
------------------
+Resets
+------
 
-The pin positions are listed under Pins in :doc:`specification`, and the
-LEF gives the exact shapes.
+Every reset is active low, asserts asynchronously and is released through a
+two-stage synchronizer two cycles after the port rises. Each can be
+asserted alone at any time and released by the chip without
+synchronization. A reset must stay low for at least 400 ns with all three
+clocks running. The Interface, section Resets, gives what each reset clears
+and what the other domains see, and the Specification, section Resets, how
+the 400 ns are derived.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 26 60
+   :widths: 16 14 70
 
-   * - Edge
-     - Neighbour
+   * - Reset
+     - Minimum low
+     - Effect when asserted alone
+   * - ``net_rst_n``
+     - 400 ns
+     - Clears the network side of both front ends and empties both frame
+       FIFOs. A frame that the core is reading is cut off and its message
+       discarded. ``rx*_tready`` stays low until both the network and the
+       core domain are out of reset.
+   * - ``core_rst_n``
+     - 400 ns
+     - Clears every core unit, the counters, ``extent_log2``,
+       ``age_limit``, open reassembly contexts and messages being written,
+       and empties both frame FIFOs. The SRAM tables keep their contents. A
+       reply in progress is cut off without ``rd_rsp_tlast``.
+   * - ``host_rst_n``
+     - 400 ns
+     - Clears the host side of the register port, and ``reg_ack`` is low.
+       An access whose request had reached the core may or may not take
+       effect.
+
+The SRAM tables must be written after power-up before any frame may enter,
+as described under `Configuration after power-up`_.
+
+Scan and test mode
+------------------
+
+The block has full scan with mux-D flops in ten chains, each on one clock,
+with no lockup latch. The SRAMs are not scanned, and their read data is
+observed through the capture registers at their pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 14 52
+
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - Chip's task
+   * - functional
+     - 0
+     - 0
+     - tie both low
+   * - scan shift
+     - 1
+     - 1
+     - drive every clock at 40 ns (25 MHz), and control the resets
+       directly, holding them steady while the chains shift
+
+While ``scan_en`` is 1 every scan multiplexer selects its chain and every
+clock gate is open. While ``scan_mode`` is 1 every reset synchronizer
+passes its reset port through to the registers.
+
+.. list-table:: Scan chains, run E layout
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Chains
+     - Clock
      - Ports
-   * - west
-     - MACs A and B
-     - ``rxa_*`` above ``net_clk`` and ``net_rst_n``, ``rxb_*`` below
-   * - east
-     - host
-     - ``rd_req_*``, ``rd_rsp_*``
-   * - north
-     - transmit path
-     - ``time_us[31:0]``
-   * - south
-     - host bridge
-     - ``reg_*``, ``host_clk``, ``host_rst_n``, ``scan_*``, ``core_clk``,
-       ``core_rst_n``
+     - Flops in each chain
+   * - 0, 4
+     - ``core_clk``
+     - ``scan_in[n]``, ``scan_out[n]``
+     - 2,986
+   * - 1 to 3, 5 to 7
+     - ``core_clk``
+     - ``scan_in[n]``, ``scan_out[n]``
+     - 2,987
+   * - 8
+     - ``net_clk``
+     - ``scan_in[8]``, ``scan_out[8]``
+     - 406
+   * - 9
+     - ``host_clk``
+     - ``scan_in[9]``, ``scan_out[9]``
+     - 39
+   * - 0 to 9
+     -
+     -
+     - 24,339 in all
 
-North and south pins are on Metal4, east and west pins on Metal3. The SRAMs
-stand flush with the core along the north and south edges, 5 um inside the
-die, and the block carries Metal5 straps over them. The chip can route over
-the block only on TopMetal2.
+``make own-checks`` shifts a pattern through every chain of the routed
+netlist in simulation.
 
 Power
 -----
 
-The supply pins of the block are vertical TopMetal1 straps for ``VDD`` and
-``VSS`` over its whole area. The chip joins them from its own TopMetal2 grid
-with vias where the straps cross. The TopMetal2 lines of the chip over the
-block must keep the spacing rule of the kit for wide lines (TM2.bR). The
-block holds its static IR drop within 3% of each rail with the TopMetal1
-straps taken as ideal sources. The drop in the chip grid adds to this, and
-the chip must hold its own part of the total budget.
+.. list-table:: Power, run E (sign-off ``power``)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Condition
+     - Power
+   * - sustained workload of the bench, typical corner
+     - 82.585 mW
+
+The figure comes from the workload run without cell delays, so glitch
+power is left out.
 
 Hand-off views
 --------------
@@ -161,8 +383,8 @@ Hand-off views
    * - SDC
      - ``modena_rm_func.sdc``, ``modena_rm_shift.sdc``
      - the constraints of each mode as the routed block reads them, with
-       each port budget written out as a number against the clock pin of a
-       register at the mean arrival
+       each port budget written out as a number against the clock pin of
+       the reference register
 
 The views are written by the make target from a clean checkout and the
 installed tools. None of them is kept in the repository.
@@ -207,3 +429,55 @@ configured VL is not affected.
 In the same way the port table is indexed by UDP destination port bits 8:0,
 so the destination ports in use must differ in their low 9 bits. A port
 takes messages from every VL whose bits 7:0 equal its ``vl_low``.
+
+Known limits
+------------
+
+.. list-table:: Known limits of this release, run E layout (commit 19a3b67)
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Limit
+     - Figure
+     - Source
+   * - Utilization above the 62% target, with the outline kept at the
+       plan's 5290 x 1322 um
+     - 65.28% before the clock tree, with 2.222 mm2 of placed cells
+       against the 1.99 mm2 budget
+     - ``make place``
+   * - Thin hold margin, on a scan shift path between two context key
+       registers at the fast corner
+     - +0.028 ns beyond the 50 ps uncertainty
+     - sign-off ``slack``, run E
+   * - Setup slack of the layout's own extraction, which takes the RC
+       unscaled, is better than sign-off's. The ECO's 0.5 ns setup margin
+       covers the difference
+     - +0.430 ns on the layout against +0.307 ns at sign-off
+     - ``make gds`` and sign-off ``slack``, run E
+   * - The Liberty models use the nominal parasitics at every corner, so
+       their slow-corner figures are a little better than sign-off's
+     - sign-off takes the RC 1.12 times over at the slow corner
+     - hand-off views of the run E layout
+   * - The static IR figure feeds the block at every TopMetal1 pin and
+       leaves out the chip's own drop
+     - 0.079% ``VDD``, 0.057% ``VSS``
+     - sign-off ``ir``, run E
+   * - Under fragment-only traffic front end B drains about 20% less than
+       A, because the reassembly match port serves A first when both wait.
+       The interface leaves that order free
+     - 0.535 frame-FIFO words a core cycle on B, 0.664 on A
+     - bench run "fragments", run E
+   * - Mutants that survive, each with its reason in the pending list of
+       the sign-off
+     - 28 of 30 caught, 18 of 20 in control logic
+     - sign-off ``mutants``, run E
+   * - The ``decider_busy`` bound of the bench depends on reads that land
+       while a slot runs, and the odd-total comparison of the counters that
+       no phase reads on purpose rests on where the existing checks land
+     - 14 to 18 such reads a run
+     - bench, in the seeds tried
+   * - The hand-off LEF of run E was written in the port order of the RTL.
+       Its pins match the written order only after ``make handoff`` is run
+       again
+     - same pin shapes, 257 of the 366 pins at another place in the list
+     - ``make check-pin-order`` on the run E LEF
