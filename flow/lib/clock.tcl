@@ -100,11 +100,6 @@ proc free_clock_nets {register} {
     error "clock of [$register getName] reaches no port"
 }
 
-proc pin_center {iterm} {
-    set box [$iterm getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # nearest of the registers that the root clocks without a gate between, or ""
 proc nearest_free_register {registers root x y} {
     set ranked {}

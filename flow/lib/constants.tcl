@@ -9,11 +9,24 @@ proc tie_value {inst} {
     return ""
 }
 
+proc tie_nets {} {
+    set nets {}
+    foreach inst [[block] getInsts] {
+        if {[tie_value $inst] ne ""} {
+            set net [[repeater_output $inst] getNet]
+            if {$net ne "NULL"} {
+                lappend nets $net
+            }
+        }
+    }
+    return $nets
+}
+
 # The timed repairs of placement buffer a tie cell's net like any other, and one tree of inverters
 # behind a tiehi carried the reset pins of capture registers 3 mm along the strip. The layout tools
 # leave constant nets untimed, but sign-off times their slew (4.2 ns against 2.5). Each tree is cut
 # back to bare ties: its buffers and inverters are removed and every load goes onto a tie of the
-# value that it saw. The caller then gives each load a tie of its own.
+# value that it saw. The caller then splits the tie nets again.
 proc collapse_constant_trees {} {
     set ties {}
     set repeaters {}
@@ -66,4 +79,47 @@ proc collapse_constant_trees {} {
         $iterm connect [[repeater_output [dict get $ties $value]] getNet]
     }
     return [llength $repeaters]
+}
+
+# A tie cell drives at most max_fanout loads. The loads of a larger tie net are grouped by place,
+# and each further group gets a tie of the same value at its centre.
+proc split_tie_nets {max_fanout} {
+    set ties {}
+    foreach inst [[block] getInsts] {
+        if {[tie_value $inst] ne ""} {
+            lappend ties $inst
+        }
+    }
+    set created 0
+    foreach inst $ties {
+        set output [repeater_output $inst]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set keyed {}
+        foreach iterm [net_loads $net] {
+            lappend keyed [concat [pin_center $iterm] [list $iterm]]
+        }
+        if {[llength $keyed] <= $max_fanout} {
+            continue
+        }
+        set groups [group_by_place $keyed $max_fanout]
+        $inst setLocation {*}[group_center [lindex $groups 0]]
+        foreach group [lrange $groups 1 end] {
+            set name [$inst getName]_$created
+            set tie [odb::dbInst_create [block] [$inst getMaster] $name]
+            set tie_net [odb::dbNet_create [block] ${name}_net]
+            [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
+            foreach entry $group {
+                set iterm [lindex $entry 2]
+                $iterm disconnect
+                $iterm connect $tie_net
+            }
+            $tie setLocation {*}[group_center $group]
+            $tie setPlacementStatus PLACED
+            incr created
+        }
+    }
+    return $created
 }

@@ -301,8 +301,9 @@ proc write_scan_chains {path plan} {
 
 # Buffer a high-fanout net as a balanced tree: loads are grouped by place, a buffer drives each
 # group from its centre, and the buffers are grouped again until the root drives few enough.
-proc build_fanout_tree {net buffer_name max_fanout prefix} {
-    set master [[ord::get_db] findMaster $buffer_name]
+# The leaf level drives short local wires and takes a smaller buffer than the levels above it.
+proc build_fanout_tree {net leaf_buffer_name buffer_name max_fanout prefix} {
+    set master [[ord::get_db] findMaster $leaf_buffer_name]
     set created 0
     while 1 {
         set loads {}
@@ -319,34 +320,22 @@ proc build_fanout_tree {net buffer_name max_fanout prefix} {
             lassign [center [$iterm getInst]] x y
             lappend keyed [list $x $y $iterm]
         }
-        set groups [expr {([llength $loads] + $max_fanout - 1) / $max_fanout}]
-        set strips [expr {int(ceil(sqrt($groups)))}]
-        set per_strip [expr {int(ceil(double([llength $loads]) / $strips))}]
-        set per_strip [expr {(($per_strip + $max_fanout - 1) / $max_fanout) * $max_fanout}]
-        set by_x [lsort -real -index 0 $keyed]
-        for {set start 0} {$start < [llength $by_x]} {incr start $per_strip} {
-            set strip [lsort -real -index 1 [lrange $by_x $start [expr {$start + $per_strip - 1}]]]
-            for {set first 0} {$first < [llength $strip]} {incr first $max_fanout} {
-                set group [lrange $strip $first [expr {$first + $max_fanout - 1}]]
-                set name ${prefix}_$created
-                set buffer [odb::dbInst_create [block] $master $name]
-                set output [odb::dbNet_create [block] ${name}_net]
-                [$buffer findITerm A] connect $net
-                [$buffer findITerm X] connect $output
-                set sum_x 0
-                set sum_y 0
-                foreach entry $group {
-                    lassign $entry x y iterm
-                    $iterm disconnect
-                    $iterm connect $output
-                    set sum_x [expr {$sum_x + $x}]
-                    set sum_y [expr {$sum_y + $y}]
-                }
-                $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-                $buffer setPlacementStatus PLACED
-                incr created
+        foreach group [group_by_place $keyed $max_fanout] {
+            set name ${prefix}_$created
+            set buffer [odb::dbInst_create [block] $master $name]
+            set output [odb::dbNet_create [block] ${name}_net]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $output
+            foreach entry $group {
+                set iterm [lindex $entry 2]
+                $iterm disconnect
+                $iterm connect $output
             }
+            $buffer setLocation {*}[group_center $group]
+            $buffer setPlacementStatus PLACED
+            incr created
         }
+        set master [[ord::get_db] findMaster $buffer_name]
     }
 }
 

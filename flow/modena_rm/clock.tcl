@@ -18,10 +18,8 @@ buffer_ports -inputs -outputs
 insert_buffer -net scan_mode -buffer_cell sg13g2_buf_2 -buffer_name scan_mode_buffer -net_name scan_mode_buffered
 
 # tie cells
-# repair_design merges the ties that stand close together again.
 puts "buffers and inverters removed from constant nets: [collapse_constant_trees]"
-repair_tie_fanout sg13g2_tiehi/L_HI
-repair_tie_fanout sg13g2_tielo/L_LO
+puts "tie cells added: [split_tie_nets 8]"
 estimate_parasitics -placement
 repair_design
 detailed_placement
