@@ -51,7 +51,7 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # an instantiated gate whose enable is constant would otherwise be removed
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 
 write_netlist $out/$top.v
 report_results > $out/$top.results.txt
