@@ -1,4 +1,5 @@
 source flow/lib/session.tcl
+source flow/lib/parasitics.tcl
 source $::env(FLOW_DIR)/setup.tcl
 
 set ::clock_tree_built 1
@@ -17,7 +18,7 @@ set sdc_messages [with_output_to_variable messages {
     set_routing_layers -signal $::signal_layers
 }]
 puts $messages
-read_spef $::env(FINAL_DIR)/$design.spef
+read_corner_parasitics $::env(FINAL_DIR)/$design
 
 # misses listed in the pending file, by sign-off key
 set listed {}

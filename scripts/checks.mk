@@ -16,6 +16,7 @@ PYTHON_EXE ?= python3
 
 # written beside the final database and the stitched placement, so the checks build the layout first
 $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).spef: $(FINAL_DIR)/9_final.odb
+$(FINAL_DIR)/$(DESIGN)_slow.spef $(FINAL_DIR)/$(DESIGN)_fast.spef: $(FINAL_DIR)/9_final.odb
 $(PLACE_DIR)/scan_chains.txt: $(PLACE_DIR)/4_stitch.odb
 
 CHECKS_DIR := $(BUILD)/own-checks
@@ -96,11 +97,11 @@ test-reset-x:
 # insertion delay and skew of every clock at both corners; the failing case ignores the pending list
 CLOCK_SKEW = $(LAYOUT_ENV) SDC_FILE=$(FUNC_SDC) taskset -c $(CHECK_CPUS) $(PNR) scripts/clock_skew.tcl
 
-check-clock-skew: $(FINAL_ODB) $(FINAL_SPEF)
+check-clock-skew: $(FINAL_ODB) $(FINAL_DIR)/$(DESIGN)_slow.spef $(FINAL_DIR)/$(DESIGN)_fast.spef
 	mkdir -p $(CHECKS_DIR)
 	status=0; for corner in slow fast; do \
 	  log=$(CHECKS_DIR)/clock_skew_$$corner.log; \
-	  CORNER=$$corner ODB_FILE=$(FINAL_ODB) SPEF_FILE=$(FINAL_SPEF) $(CLOCK_SKEW) > $$log 2>&1 || status=1; \
+	  CORNER=$$corner ODB_FILE=$(FINAL_ODB) SPEF_FILE=$(FINAL_DIR)/$(DESIGN)_$$corner.spef $(CLOCK_SKEW) > $$log 2>&1 || status=1; \
 	  sed -n '/^clock /,$$p' $$log | grep -v '^\[INFO'; \
 	  grep -q '^clock ' $$log || tail -n 20 $$log; \
 	done; exit $$status

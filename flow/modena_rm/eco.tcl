@@ -1,18 +1,20 @@
 source flow/lib/session.tcl
 source flow/lib/report.tcl
+source flow/lib/parasitics.tcl
 source $::env(FLOW_DIR)/setup.tcl
 set_thread_count $::env(PNR_THREADS)
 
 set route_dir $::env(ROUTE_DIR)
 open_stage 8_droute $route_dir
+
+# timing on the detailed routes, each corner on its own parasitics
+# The port budgets take the register nearest the mean clock arrival, so the constraints are read
+# again once the parasitics are in, and the parasitics after them for the loads that they set.
+extract_corner_parasitics $route_dir/8_droute
+read_corner_parasitics $route_dir/8_droute
 set ::clock_tree_built 1
 read_constraints
-
-# timing on the detailed routes
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $route_dir/8_droute.spef
-read_spef $route_dir/8_droute.spef
+read_corner_parasitics $route_dir/8_droute
 write_stage_reports $route_dir/eco_before
 
 # terminals and cell places before the repair

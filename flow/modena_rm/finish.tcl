@@ -1,5 +1,6 @@
 source flow/lib/session.tcl
 source flow/lib/report.tcl
+source flow/lib/parasitics.tcl
 source $::env(FLOW_DIR)/setup.tcl
 set_thread_count $::env(PNR_THREADS)
 
@@ -16,12 +17,11 @@ check_placement
 save_stage 9_final $final_dir
 write_verilog $final_dir/$design.v
 
-# extracted timing
+# extracted timing, each corner on its own parasitics, read before and after the constraints
+extract_corner_parasitics $final_dir/$design
+read_corner_parasitics $final_dir/$design
 set ::clock_tree_built 1
 read_constraints
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $final_dir/$design.spef
-read_spef $final_dir/$design.spef
+read_corner_parasitics $final_dir/$design
 write_stage_reports $final_dir
 check_antennas -report_file $final_dir/reports/antenna.txt

@@ -8,9 +8,19 @@ set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set liberty(slow) [concat $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     [read_list $setup_dir/sram_lib_slow.list]]
+set liberty(typ) [concat $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    [read_list $setup_dir/sram_lib_typ.list]]
 set liberty(fast) [concat $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     [read_list $setup_dir/sram_lib_fast.list]]
 set rc_settings $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# extraction
+# The kit's nominal rules and the cut resistances of its technology LEF, in ohms. Sign-off extracts
+# with both and takes the capacitance 1.12 times at the slow corner (max RC) and 0.88 times at the
+# fast one (min RC).
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set rc_scale {slow 1.12 typ 1.0 fast 0.88}
 
 # floorplan
 set die_area {0 0 5290 1322}
