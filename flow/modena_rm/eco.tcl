@@ -37,12 +37,13 @@ foreach net [[block] getNets] {
     }
 }
 
-# Setup is repaired with a 0.5 ns margin, because sign-off's slow corner takes the extracted RC
-# 1.12 times over, and a path whose repair inverters drive long wires read 0.47 ns worse there than
-# on these parasitics. Hold misses are then repaired with a small margin, and the cells that both
-# add are legalized beside the routed ones.
+# Each corner now has the parasitics that sign-off times it with. On the routed layout of run E no
+# endpoint within 0.5 ns of the worst read better here than at sign-off, and the extraction alone
+# read at most 0.011 ns better, so 0.05 ns covers setup. Register hold at the fast corner read at
+# most 0.012 ns better, which the 0.02 ns hold margin covers. The cells that both repairs add are
+# legalized beside the routed ones.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.5
+repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.02
 detailed_placement
 
