@@ -136,8 +136,9 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/9_final.odb flow/gds.py $(SETUP_DIR)/sr
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v .spef) \
-  $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib) $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(DESIGN)_%.sdc)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v) \
+  $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.spef) $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib) \
+  $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(DESIGN)_%.sdc)
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
@@ -147,9 +148,14 @@ $(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).gds
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef: $(HANDOFF_DIR)/$(DESIGN).%: $(FINAL_DIR)/9_final.odb
+$(HANDOFF_DIR)/$(DESIGN).v: $(FINAL_DIR)/9_final.odb
 	mkdir -p $(HANDOFF_DIR)
-	cp $(FINAL_DIR)/$(DESIGN).$* $@
+	cp $(FINAL_DIR)/$(DESIGN).v $@
+
+# each corner's parasitics, as the final stage scaled them
+$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(FINAL_DIR)/9_final.odb
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_DIR)/$(DESIGN)_$*.spef $@
 
 $(HANDOFF_DIR)/$(DESIGN).lef: $(FINAL_DIR)/9_final.odb $(FLOW_DIR)/abstract.tcl rtl/$(DESIGN).v
 	mkdir -p $(HANDOFF_DIR)
@@ -160,7 +166,8 @@ $(HANDOFF_DIR)/model.sdc: $(FUNC_SDC)
 	mkdir -p $(HANDOFF_DIR)
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(FINAL_DIR)/9_final.odb $(HANDOFF_DIR)/model.sdc $(FLOW_DIR)/timing_model.tcl
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(FINAL_DIR)/9_final.odb $(HANDOFF_DIR)/model.sdc $(FLOW_DIR)/timing_model.tcl \
+  $(FLOW_DIR)/setup.tcl
 	HANDOFF_DIR=$(HANDOFF_DIR) CORNER=$* MODEL_SDC=$(HANDOFF_DIR)/model.sdc $(call run_stage,$(FLOW_DIR)/timing_model.tcl,timing_model_$*,$(HANDOFF_DIR))
 
 $(HANDOFF_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc $(FINAL_DIR)/9_final.odb $(FLOW_DIR)/constraints_view.tcl
@@ -222,3 +229,4 @@ test-check-route: $(FINAL_DIR)/9_final.odb
 	  grep -q "^FAIL $$gate:" $(BUILD)/test-check-route/check.log || { echo "gate $$gate passed a damaged layout"; exit 1; }; \
 	done
 	@echo "check_route fails every gate on tests/cases/route_damage.tcl as expected"
+

@@ -4,13 +4,11 @@ set_thread_count $::env(PNR_THREADS)
 
 # One corner is loaded a session. With several loaded, a model took another corner's delays.
 set corner $::env(CORNER)
-set liberty(typ) [concat $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-    [read_list $setup_dir/sram_lib_typ.list]]
 foreach file $liberty($corner) {
     read_liberty $file
 }
 read_db $::env(FINAL_DIR)/9_final.odb
-read_spef $::env(FINAL_DIR)/$design.spef
+read_spef $::env(FINAL_DIR)/${design}_$corner.spef
 
 # The constraints have no driving cell on the inputs, so that the chip's own drivers apply.
 set ::clock_tree_built 1
