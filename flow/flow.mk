@@ -230,3 +230,26 @@ test-check-route: $(FINAL_DIR)/9_final.odb
 	done
 	@echo "check_route fails every gate on tests/cases/route_damage.tcl as expected"
 
+# every mode and corner in a session of its own, as sign-off times them, on the final stage's parasitics
+TIMING_DIR := $(BUILD)/timing
+TIMING_MODES := func shift
+TIMING_CORNERS := slow typ fast
+
+.PHONY: corner-timing test-compare-timing
+
+corner-timing: $(FINAL_DIR)/9_final.odb
+	for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
+	  dir=$(TIMING_DIR)/$$mode/$$corner; mkdir -p $$dir; \
+	  ODB_FILE=$(FINAL_DIR)/9_final.odb MODE_SDC=constraints/$$mode.sdc CORNER=$$corner \
+	    SPEF_FILE=$(FINAL_DIR)/$(DESIGN)_$$corner.spef TIMING_DIR=$$dir \
+	    $(LAYOUT_ENV) taskset -c $(PNR_CPUS) $(PNR) scripts/corner_timing.tcl > $$dir/timing.log 2>&1 \
+	    || { tail -n 20 $$dir/timing.log; exit 1; }; \
+	  echo "$$mode $$corner" $$(grep '^worst' $$dir/slacks.tsv); \
+	done; done
+
+# the comparison with sign-off must fail on an endpoint that the flow reads 50 ps better
+test-compare-timing:
+	python3 scripts/compare_timing.py tests/cases/slacks_signoff.tsv tests/cases/slacks_signoff.tsv
+	if python3 scripts/compare_timing.py --optimistic tests/cases/slacks_optimistic.tsv tests/cases/slacks_signoff.tsv; then \
+	  echo "compare_timing passed an optimistic endpoint"; exit 1; fi
+	@echo "compare_timing fails on tests/cases/slacks_optimistic.tsv as expected"
