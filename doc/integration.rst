@@ -147,18 +147,17 @@ Hand-off views
      - ``modena_rm_slow.lib``, ``modena_rm_typ.lib``, ``modena_rm_fast.lib``
      - timing model at each corner, each written in a session of its own
        from the functional constraints without the input driver, so that
-       the drivers of the chip apply. Every corner uses the nominal
-       parasitics, so the slow model is slightly optimistic against
-       sign-off, which scales the RC, and path exceptions with
-       ``-through`` or ``-to`` are left out of the models
+       the drivers of the chip apply, and on that corner's SPEF. Path
+       exceptions with ``-through`` or ``-to`` are left out of the models
    * - netlist
      - ``modena_rm.v``
      - routed netlist with the scan chains stitched
    * - SPEF
-     - ``modena_rm.spef``
-     - parasitics of the kit's nominal extraction rules. Sign-off takes
-       them 1.12 times over at the slow corner and 0.88 times at the fast
-       corner
+     - ``modena_rm_slow.spef``, ``modena_rm_typ.spef``,
+       ``modena_rm_fast.spef``
+     - parasitics of one extraction with the kit's nominal rules and cut
+       resistances, with the capacitance taken 1.12 times at the slow
+       corner and 0.88 times at the fast corner, as sign-off scales it
    * - SDC
      - ``modena_rm_func.sdc``, ``modena_rm_shift.sdc``
      - the constraints of each mode as the routed block reads them, with

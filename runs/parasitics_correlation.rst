@@ -1,0 +1,263 @@
+Parasitics correlation with sign-off
+====================================
+
+The flow's ECO and final stages extracted the routed layout with the
+platform's rules file and timed the slow and fast corners on that one
+nominal SPEF. Sign-off extracts once with the kit's nominal rules
+(``IHP_rcx_patterns.rules``), after setting the cut layers to the kit's
+resistances, and scales only the capacitance, by 1.12 at the slow corner,
+1.0 at typical and 0.88 at the fast corner. On run E the flow read setup
++0.430 ns where sign-off read +0.307 ns, and the ECO repaired setup with a
+0.5 ns margin to cover the gap.
+
+Everything below was run on the routed layout of run E
+(``build/final/9_final.odb``, commit 19a3b67) and compared with the timing
+reports of sign-off run E. Nothing in the layout was rebuilt.
+
+Method
+------
+
+The two rules files were compared first and are the same file byte for
+byte, so the flow now names the kit's. The cut resistances were the larger
+fault. The platform's RC settings write the via resistance into the
+database a tenth of the kit's (2 ohm for Via1 to Via4, 0.4 and 0.22 ohm for
+the TopVias), and the stored database still held those values, so the old
+SPEF had almost no via resistance.
+
+The new procedure sets the kit's cut resistances (Cont 22, Via1 to Via4
+20, TopVia1 4, TopVia2 2.2 ohm), extracts once, writes the nominal SPEF and
+a copy for each corner with its ``*C_UNIT`` line scaled, and reads each
+timing corner's own file. The final stage on run E's ECO database gave the
+same DEF as run E and the same slow SPEF as a direct extraction of
+``9_final.odb``, and its two-corner reports gave the same worst slacks as
+the single-corner sessions below.
+
+The comparison (``scripts/corner_timing.tcl``) times one mode and one
+corner a session, as sign-off does. It reads the SPEF before the
+constraints and again after them. The port budgets take the register
+nearest the mean clock arrival as their reference, so they need the routed
+clock delays when the constraints are read. Every endpoint's worst slack
+was held against sign-off's ``sta.tsv`` with ``scripts/compare_timing.py``.
+
+Worst slack
+-----------
+
+Setup is read at the slow corner and hold at the fast corner, in ns. The
+typical corner is shown for both. Sign-off's figures come from
+``timing/MODE/CORNER/sta.tsv`` of run E. "Before" is the old extraction
+(``build/final/modena_rm.spef``) and "after" is the new one, each with the
+flow's own Liberty files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Check
+     - Before
+     - After
+     - Sign-off run E
+   * - func
+     - slow
+     - setup
+     - +0.430
+     - +0.088
+     - +0.307
+   * - func
+     - typ
+     - setup
+     - +2.813
+     - +2.806
+     - +2.899
+   * - func
+     - typ
+     - hold
+     - +0.143
+     - +0.090
+     - +0.130
+   * - func
+     - fast
+     - hold
+     - +0.085
+     - −0.005
+     - +0.028
+   * - shift
+     - slow
+     - setup
+     - +25.789
+     - +25.485
+     - +25.497
+   * - shift
+     - typ
+     - hold
+     - +0.143
+     - +0.090
+     - +0.130
+   * - shift
+     - fast
+     - hold
+     - +0.085
+     - −0.005
+     - +0.028
+
+The old extraction was optimistic. Of the 456 setup endpoints within
+0.5 ns of sign-off's worst (func, slow), the flow read one clock-gate enable
+0.504 ns better than sign-off, and one fast-corner hold endpoint read
+0.111 ns better.
+
+The new extraction reads the routed layout more pessimistically than
+sign-off everywhere that matters. On the same 456 setup endpoints the flow
+reads between 0.002 and 0.240 ns worse. On the 42,576 register hold
+endpoints within 0.5 ns of the worst (func, fast) it reads at most
+0.012 ns better and at most 0.088 ns worse.
+
+Cause of the remaining difference
+---------------------------------
+
+The new extraction does not reach the 20 ps target at the worst setup
+path. Three causes were separated by giving the layout tool sign-off's own
+inputs. The worst path runs from ``u_redundancy.op_write`` to
+``u_reg_port.read_data[14]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - func slow setup
+     - func fast hold
+   * - sign-off's SPEF and sign-off's Liberty files
+     - +0.307
+     - +0.028
+   * - the flow's SPEF and sign-off's Liberty files
+     - +0.242
+     - +0.026
+   * - sign-off's SPEF and the flow's Liberty files
+     - +0.153
+     - −0.004
+   * - the flow's SPEF and the flow's Liberty files
+     - +0.088
+     - −0.005
+   * - sign-off run E
+     - +0.307
+     - +0.028
+
+The timer agrees with sign-off. With sign-off's SPEF and Liberty files, the
+worst slacks match to 1 ps and the 456 near-critical setup endpoints to
+5 ps.
+
+The standard-cell Liberty files account for most of the gap. Sign-off reads
+the flow platform's copies (revision 0.1.3), and the flow reads the kit's
+(revision 0.1.4), whose logic cells are 5 to 7% slower on this path
+(``sg13g2_a21oi_1`` 0.220 against 0.209 ns, for example). That costs
+0.154 ns of setup at slow and 0.032 ns of hold at fast. The SRAM views are
+the kit's in both. This difference was left in place, because the choice
+of library revision is a project decision and not one of parasitics.
+
+The layout tool's extractor accounts for the remainder. It reads the same
+rules file and, with the cut resistances restored, the total resistance is
+within 0.4% of sign-off's. The capacitance is 3.7% higher in total and 6%
+higher for the median net. The other engine that the tool offers
+(``set_extraction_version``) came to 2.7% on the median net but, with
+sign-off's Liberty files, read the worst path worse, at +0.206 ns, so the
+default was kept. On sign-off's
+Liberty files this costs 0.065 ns at the worst setup endpoint (0.094 ns at
+most on any near-critical endpoint) and reads at most 0.011 ns better.
+
+Output ports keep one more difference that belongs to the timer. For an
+output delay with a reference pin, the layout tool takes the capture-side
+clock arrival at the reference register, while sign-off takes the other
+side. At the fast corner the flow therefore reads the register-port and
+host-read outputs about 0.10 ns worse than sign-off, in setup and in hold.
+Register endpoints are not affected.
+
+Margins
+-------
+
+The ECO's setup margin is now 0.05 ns, down from 0.5 ns. With the new
+extraction no near-critical setup endpoint reads better in the flow than at
+sign-off. With sign-off's Liberty files the extraction alone reads at most
+0.011 ns better, so 0.05 ns still holds if the flow moves to the platform's
+Liberty revision. The hold margin stays at 0.02 ns, above the 0.012 ns by
+which the flow reads register hold better at the fast corner (0.018 ns with
+sign-off's Liberty files).
+
+On run E's layout the flow now reads a 5 ps hold miss at the fast corner
+that sign-off passes with +0.028 ns. A layout rebuilt through the ECO
+repairs it, but ``make check-route`` on run E's own final database, with
+the new per-corner SPEF files, was not run.
+
+Hand-off views
+--------------
+
+The three Liberty views were built with the changed scripts into
+``build/handoff-corr`` from run E's final database and the per-corner SPEF
+files, one corner a session, and each was written without error. The
+figures below are read from them at a clock and input transition of 0.1 ns
+and a load of 20 fF, taking the larger of rise and fall. Sign-off's figure
+is derived from its slack for the port, with the mean register clock
+arrival of its ``sta.tsv`` as the reference, so it is an estimate that
+leaves out the spread of early and late clock arrival (about 5% of the
+insertion delay). The SRAM views behind ``rd_rsp_tdata`` are the kit's
+characterized views at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Figure
+     - Slow, Liberty
+     - Slow, sign-off
+     - Typ, Liberty
+     - Typ, sign-off
+     - Fast, Liberty
+     - Fast, sign-off
+   * - ``rd_req_valid``
+     - ``core_clk``
+     - setup
+     - −0.911
+     - −0.989
+     - −0.609
+     - −0.665
+     - −0.429
+     - −0.466
+   * - ``reg_req``
+     - ``host_clk``
+     - setup
+     - +0.209
+     - +0.222
+     - +0.063
+     - +0.065
+     - −0.008
+     - +0.011
+   * - ``reg_rdata[0]``
+     - ``host_clk``
+     - clock to output
+     - 2.403
+     - 2.489
+     - 1.520
+     - 1.558
+     - 1.015
+     - 1.011
+   * - ``rd_rsp_tdata[0]``
+     - ``core_clk``
+     - clock to output
+     - 4.459
+     - 4.603
+     - 2.809
+     - 2.871
+     - 1.867
+     - 1.884
+
+No input on ``net_clk`` was compared. Sign-off lists only each endpoint's
+worst path, and no receive input is the worst start of any register's
+path.
+
+Not run
+-------
+
+The ECO and final stages were not run through make, so the layout that the
+new margins give is not yet built or signed off. The make targets
+``corner-timing`` and ``handoff`` were not run either. Their scripts were
+run directly with the same settings. The route check and the clock skew
+check on the per-corner SPEF files were not run.

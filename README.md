@@ -81,7 +81,8 @@ the project's sign-off. `make` rebuilds every result from this checkout.
 | `make synth` | synthesis into `build/synth` |
 | `make place` | floorplan, pins, power grid, scan, placement into `build/place` |
 | `make gds` | clock trees, global and detailed routing, the ECO, fill, extraction and the GDS into `build/final` |
-| `make handoff` | the hand-off views of the routed block (GDS, LEF abstract in port order, Liberty at each corner, netlist, SPEF, SDC of each mode) into `build/handoff` |
+| `make handoff` | the hand-off views of the routed block (GDS, LEF abstract in port order, Liberty and SPEF at each corner, netlist, SDC of each mode) into `build/handoff` |
+| `make corner-timing` | every endpoint's slack in each mode at each corner, one session each on that corner's parasitics, into `build/timing`, for `scripts/compare_timing.py` against a sign-off run |
 | `make check-route` | the routed design held to legal placement, fixed macros, connected supplies, routed nets, no router violation, no unmatched constraint or unconstrained endpoint, and no unlisted negative slack |
 | `make own-checks` | scan shift through every chain, unknown outputs after reset, clock skew and insertion delay, no TopMetal2 shape, and every bench run in the project simulator with the Gray-step monitor |
 | `make model` | the two Murphi models of the redundancy protocol (needs `rumur`; outside CI) |
@@ -139,8 +140,12 @@ are in `runs/`, with the run table in `runs/runs.csv`.
   interface leaves that order free.
 - The static IR figure feeds the block at every TopMetal1 pin, as a chip's
   TopMetal2 grid would, so it leaves out the chip's own drop.
-- The Liberty models use the nominal parasitics at every corner, so their
-  slow-corner figures are estimates a little better than sign-off's.
-- The worst setup slack reads 0.12 ns less at sign-off (+0.307 ns) than on
-  the layout's own extraction (+0.430 ns), which takes the RC unscaled. The
-  ECO's 0.5 ns setup margin covers that difference.
+- The flow now times each corner on its own parasitics, scaled as
+  sign-off scales them, and the ECO's setup margin is 0.05 ns. On run E's
+  layout it reads worst setup +0.088 ns against sign-off's +0.307 ns and
+  fast-corner hold −0.005 ns against +0.028 ns. Most of the gap is the
+  standard-cell Liberty revision (the kit's 0.1.4 in the flow, the flow
+  platform's 0.1.3 at sign-off), and the rest the layout tool's extractor.
+  No near-critical endpoint reads better in the flow than at sign-off by
+  more than 0.012 ns. A layout with the new margin is not yet built; see
+  [runs/parasitics_correlation.rst](runs/parasitics_correlation.rst).
