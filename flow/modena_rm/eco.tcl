@@ -1,18 +1,20 @@
 source flow/lib/session.tcl
 source flow/lib/report.tcl
+source flow/lib/parasitics.tcl
 source $::env(FLOW_DIR)/setup.tcl
 set_thread_count $::env(PNR_THREADS)
 
 set route_dir $::env(ROUTE_DIR)
 open_stage 8_droute $route_dir
+
+# timing on the detailed routes, each corner on its own parasitics
+# The port budgets take the register nearest the mean clock arrival, so the constraints are read
+# again once the parasitics are in, and the parasitics after them for the loads that they set.
+extract_corner_parasitics $route_dir/8_droute
+read_corner_parasitics $route_dir/8_droute
 set ::clock_tree_built 1
 read_constraints
-
-# timing on the detailed routes
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $route_dir/8_droute.spef
-read_spef $route_dir/8_droute.spef
+read_corner_parasitics $route_dir/8_droute
 write_stage_reports $route_dir/eco_before
 
 # terminals and cell places before the repair
@@ -35,12 +37,13 @@ foreach net [[block] getNets] {
     }
 }
 
-# Setup is repaired with a 0.5 ns margin, because sign-off's slow corner takes the extracted RC
-# 1.12 times over, and a path whose repair inverters drive long wires read 0.47 ns worse there than
-# on these parasitics. Hold misses are then repaired with a small margin, and the cells that both
-# add are legalized beside the routed ones.
+# Each corner now has the parasitics that sign-off times it with. On the routed layout of run E no
+# endpoint within 0.5 ns of the worst read better here than at sign-off, and the extraction alone
+# read at most 0.011 ns better, so 0.05 ns covers setup. Register hold at the fast corner read at
+# most 0.012 ns better, which the 0.02 ns hold margin covers. The cells that both repairs add are
+# legalized beside the routed ones.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.5
+repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.02
 detailed_placement
 
