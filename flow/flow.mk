@@ -157,7 +157,7 @@ $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(FINAL_DIR)/9_final.odb
 	mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_DIR)/$(DESIGN)_$*.spef $@
 
-$(HANDOFF_DIR)/$(DESIGN).lef: $(FINAL_DIR)/9_final.odb $(FLOW_DIR)/abstract.tcl rtl/$(DESIGN).v
+$(HANDOFF_DIR)/$(DESIGN).lef: $(FINAL_DIR)/9_final.odb $(FLOW_DIR)/abstract.tcl
 	mkdir -p $(HANDOFF_DIR)
 	HANDOFF_DIR=$(HANDOFF_DIR) $(call run_stage,$(FLOW_DIR)/abstract.tcl,abstract,$(HANDOFF_DIR))
 
