@@ -7,7 +7,9 @@ to R9 come from the review of the plan, which worked from the requirements
 and the plan alone and showed each finding by a concrete failing case; the
 plan was fixed before the RTL was written. A second reading of the plan gave
 cases S1 to S4, which the plan still contained and which were fixed in the
-design. M1 was found by the message model.
+design. M1 was found by the message model. The severity is one of blocks
+sign-off, breaks function, area risk, schedule risk, power risk and test
+escape risk.
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +85,7 @@ design. M1 was found by the message model.
      - The core port of each frame FIFO reads 4 bytes per cycle of the whole
        frame, headers included. The buffered payload alone can therefore not
        reach 8 bytes per cycle (7.75 at 1518-byte frames).
-     - costs a milestone
+     - schedule risk
      - The 8 bytes per cycle are the receive rate, one word from each FIFO
        in each core cycle with no idle cycle between frames, measured at
        the receive ports once both FIFOs push back. The specification gives
@@ -103,7 +105,7 @@ design. M1 was found by the message model.
      - 96 contexts of about 100 flops each with a 64-bit compare need about
        0.72 mm2, more than the band between the fragment banks holds at 62%,
        so the key broadcast and the fragment write would run outside it.
-     - costs a milestone
+     - area risk
      - The contexts take the band from x = 1585 to about 3600 um. The key
        broadcast and the fragment write data each get a register stage.
      - placement picture and placed worst paths of the key broadcast and
@@ -113,7 +115,7 @@ design. M1 was found by the message model.
        7.58 ns, an SRAM read keeps 0.40 ns, not 0.63. The macros' input hold
        of up to 1.0 ns at slow and 0.36 ns at fast needs delay at about 1,300
        pins.
-     - costs a milestone
+     - schedule risk
      - Budgets corrected. Capture registers stand at the macro pins, and
        hold delay cells are budgeted next to the macros.
      - routed timing of every SRAM read and input path at the slow and fast
@@ -187,7 +189,7 @@ design. M1 was found by the message model.
      - The counters' clock gates took ``scan_mode`` on their test enable,
        so in capture mode every counter counted on every clock and the
        enables of those gates could not be tested.
-     - costs test coverage
+     - test escape risk
      - The counters' gates take ``scan_en``, as every other gate does.
      - bench run "reset_min", phase "capture mode"; sign-off equivalence
        with scan held off
@@ -195,7 +197,7 @@ design. M1 was found by the message model.
      - The plan gates the clock of the port manager in its idle state. The
        RTL had no such gate, so the port manager's registers were clocked
        on every cycle.
-     - costs power
+     - power risk
      - Built after the RTL freeze. Three gates clock the port table's
        capture and decision registers and the two message banks' capture
        registers, each enabled in the cycle after a read of its macro, and
@@ -206,7 +208,7 @@ design. M1 was found by the message model.
        only after even totals, where a counter that inverts a high bit on
        every increment reads right. Mutant 100 of the control draw survived
        that way on ``vl_miss``.
-     - weakens the bench
+     - test escape risk
      - Every counter but ``decider_busy`` is now compared exactly at an odd
        total in some run, and each run ends by listing the counters it
        compared so. The error counters are read right after the error frame
