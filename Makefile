@@ -127,7 +127,8 @@ ci:
 	$(MAKE) check-withdrawn
 	$(MAKE) equiv-final
 	$(MAKE) own-checks
-	$(MAKE) test-checks test-check-floorplan test-check-route test-own-checks
+	$(MAKE) hold-classes
+	$(MAKE) test-checks test-check-floorplan test-check-route test-own-checks test-hold-classes
 
 tool-versions:
 	@$(TOOL_VERSIONS)
@@ -147,3 +148,32 @@ include model/model.mk
 endif
 
 include scripts/checks.mk
+
+# hold buffers of the clock stage, global routing and the ECO, by the endpoint each one serves
+HOLD_CLASSES_DIR := $(BUILD)/hold-classes
+HOLD_CLASSES = $(LAYOUT_ENV) SDC_FILE=$(FUNC_SDC) taskset -c $(CHECK_CPUS) $(PNR) scripts/hold_classes.tcl
+
+# $(call hold_classes,NAME,DATABASE,SPEF or empty,NAME of the stage before or empty)
+define hold_classes
+	ODB_FILE=$(2) SPEF_FILE=$(3) BASE_FILE=$(if $(4),$(HOLD_CLASSES_DIR)/$(4).names) \
+	  NAMES_FILE=$(HOLD_CLASSES_DIR)/$(1).names REPORT_FILE=$(HOLD_CLASSES_DIR)/$(1).txt \
+	  $(HOLD_CLASSES) > $(HOLD_CLASSES_DIR)/$(1).log 2>&1 || { grep -E '^FAIL|Error' $(HOLD_CLASSES_DIR)/$(1).log; exit 1; }
+	sed -n '/^class/,/^total/p' $(HOLD_CLASSES_DIR)/$(1).txt
+endef
+
+.PHONY: hold-classes test-hold-classes
+
+hold-classes: $(CTS_DIR)/6_cts.odb $(ROUTE_DIR)/7_groute.odb $(FINAL_ODB) $(FINAL_SPEF)
+	mkdir -p $(HOLD_CLASSES_DIR)
+	$(call hold_classes,6_cts,$(CTS_DIR)/6_cts.odb,,)
+	$(call hold_classes,7_groute,$(ROUTE_DIR)/7_groute.odb,,6_cts)
+	$(call hold_classes,9_final,$(FINAL_ODB),$(FINAL_SPEF),7_groute)
+
+test-hold-classes: $(CTS_DIR)/6_cts.odb
+	mkdir -p $(HOLD_CLASSES_DIR)
+	ODB_FILE=$(CTS_DIR)/6_cts.odb DAMAGE=tests/cases/hold_buffers_removed.tcl REPORT_FILE=$(HOLD_CLASSES_DIR)/test.txt \
+	  $(HOLD_CLASSES) > $(HOLD_CLASSES_DIR)/test.log 2>&1; \
+	  status=$$?; grep -E '^hold buffers removed|^FAIL' $(HOLD_CLASSES_DIR)/test.log; \
+	  if [ $$status -eq 0 ]; then echo "hold_classes passed a layout without hold buffers"; exit 1; fi
+	grep -q '^FAIL no hold buffer' $(HOLD_CLASSES_DIR)/test.log
+	@echo "hold_classes fails on tests/cases/hold_buffers_removed.tcl as expected"
