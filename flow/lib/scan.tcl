@@ -54,8 +54,9 @@ proc swap_scan_flops {pairs enable_port} {
     return $swapped
 }
 
-# Walk a clock pin back through buffers, inverters and clock gates to its port.
-proc clock_root {iterm} {
+# Walk a clock pin back through buffers, inverters and clock gates to its port, or with gates set,
+# to the nearest clock gate where one lies between.
+proc clock_root {iterm {gates 0}} {
     set net [$iterm getNet]
     for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
         foreach bterm [$net getBTerms] {
@@ -74,6 +75,9 @@ proc clock_root {iterm} {
         }
         set inst [$driver getInst]
         set clock_pin [$inst findITerm CLK]
+        if {$gates && $clock_pin ne "NULL"} {
+            return [$inst getName]
+        }
         if {$clock_pin eq "NULL"} {
             set inputs {}
             foreach candidate [$inst getITerms] {
@@ -89,6 +93,11 @@ proc clock_root {iterm} {
         set net [$clock_pin getNet]
     }
     return ""
+}
+
+# the clock gate nearest a register's clock pin, or its clock port where none lies between
+proc clock_branch {inst} {
+    return [clock_root [$inst findITerm CLK] 1]
 }
 
 proc center {inst} {
@@ -111,29 +120,79 @@ proc flops_by_clock {} {
     return $groups
 }
 
-# Order flops along horizontal bands, alternating direction, with the band height that balances
-# the band passes against the steps inside a band.
 proc snake_order {flops} {
-    set xs {}
-    set ys {}
+    set points {}
     foreach inst $flops {
-        lassign [center $inst] x y
-        lappend xs $x
-        lappend ys $y
+        lappend points [concat [center $inst] [list $inst]]
     }
+    return [snake_points $points]
+}
+
+# Order points {x y item} along horizontal bands, alternating direction, with the band height that
+# balances the band passes against the steps inside a band.
+proc snake_points {points} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
     set area [expr {max(1.0, double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]))
                     * max(1.0, double([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]))}]
-    set band [expr {max(1.0, sqrt(3.0 * $area / [llength $flops]))}]
+    set band [expr {max(1.0, sqrt(3.0 * $area / [llength $points]))}]
     set bottom [tcl::mathfunc::min {*}$ys]
     set keyed {}
-    foreach inst $flops x $xs y $ys {
+    foreach point $points {
+        lassign $point x y item
         set row [expr {int(($y - $bottom) / $band)}]
         set along [expr {$row % 2 ? -$x : $x}]
-        lappend keyed [list $row $along $inst]
+        lappend keyed [list $row $along $item]
     }
     set ordered {}
     foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
         lappend ordered [lindex $entry 2]
+    }
+    return $ordered
+}
+
+proc distance {a b} {
+    lassign [center $a] ax ay
+    lassign [center $b] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# Flops under one clock gate follow each other, because a shift between two gates' branches shares
+# only the tree above the gates, and the hold check takes the rest early at launch and late at
+# capture. With a tile size, a gate's flops are kept together only within squares of that size, so
+# that a group spread over the block is taken in parts. Groups follow a snake over their centres,
+# and each is snaked in itself and turned round where its far end lies nearer the flop before it.
+proc branch_order {flops tile} {
+    set groups {}
+    foreach inst $flops {
+        set key [list [clock_branch $inst]]
+        if {$tile > 0} {
+            lassign [center $inst] x y
+            lappend key [expr {$x / $tile}] [expr {$y / $tile}]
+        }
+        dict lappend groups $key $inst
+    }
+    set centres {}
+    dict for {key members} $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach inst $members {
+            lassign [center $inst] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        lappend centres [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $key]
+    }
+    set ordered {}
+    foreach key [snake_points $centres] {
+        set group [snake_order [dict get $groups $key]]
+        if {[llength $ordered]} {
+            set previous [lindex $ordered end]
+            if {[distance $previous [lindex $group end]] < [distance $previous [lindex $group 0]]} {
+                set group [lreverse $group]
+            }
+        }
+        lappend ordered {*}$group
     }
     return $ordered
 }
@@ -181,9 +240,10 @@ proc second_stage {inst} {
 }
 
 # Each clock's flops are split into its chains by x, so that every chain covers one slice of the
-# block. A synchronizer's first stage is chained straight into its second stage, which its output
-# feeds anyway, so that it drives no other flop and never ends a chain.
-proc plan_scan_chains {chains first_stages} {
+# block, and each slice is ordered by clock branch within squares of branch_tile microns. A
+# synchronizer's first stage is chained straight into its second stage, which its output feeds
+# anyway, so that it drives no other flop and never ends a chain.
+proc plan_scan_chains {chains first_stages {branch_tile 0}} {
     set groups [flops_by_clock]
     foreach clock [dict keys $groups] {
         if {![dict exists $chains $clock]} {
@@ -229,7 +289,7 @@ proc plan_scan_chains {chains first_stages} {
         lappend slices $slice
         foreach slice $slices {
             set units {}
-            foreach lead [snake_order $slice] {
+            foreach lead [branch_order $slice [dbu $branch_tile]] {
                 set unit [list $lead]
                 if {[info exists follower($lead)]} {
                     lappend unit $follower($lead)

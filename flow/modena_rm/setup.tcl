@@ -68,6 +68,9 @@ set scan_chains {
     host_clk 1
 }
 set synchronizer_first_stages {*_sync?stage1*}
+# A gate's flops are chained together over each chain's whole slice. A tile of 100 um costs less
+# chain wire but keeps more than twice the hold buffers.
+set scan_branch_tile 0
 
 # placement
 set place_density 0.70

@@ -5,7 +5,7 @@ set_thread_count $::env(PNR_THREADS)
 
 open_stage 3_global
 
-set plan [plan_scan_chains $scan_chains $synchronizer_first_stages]
+set plan [plan_scan_chains $scan_chains $synchronizer_first_stages $scan_branch_tile]
 set index 0
 foreach chain $plan {
     connect_scan_chain $index [lindex $chain 1]
