@@ -1,6 +1,7 @@
 source flow/lib/session.tcl
 source flow/lib/netlist.tcl
 source flow/lib/scan.tcl
+source flow/lib/report.tcl
 source $::env(FLOW_DIR)/setup.tcl
 set_thread_count $::env(CHECK_THREADS)
 
@@ -100,38 +101,6 @@ proc source_above {net} {
         set net [[repeater_input $inst] getNet]
     }
     return [list "" $held]
-}
-
-# The branch of a register is the clock gate nearest its clock pin, or the clock port where no gate
-# lies between.
-proc clock_branch {register} {
-    set net [[$register findITerm CLK] getNet]
-    set start $net
-    if {[info exists ::branch_of($start)]} {
-        return $::branch_of($start)
-    }
-    set branch ""
-    while {$net ne "NULL"} {
-        if {[llength [$net getBTerms]]} {
-            set branch "free [[lindex [$net getBTerms] 0] getName]"
-            break
-        }
-        set driver [net_driver $net]
-        if {$driver eq ""} {
-            break
-        }
-        set inst [$driver getInst]
-        if {[is_clock_gate $inst]} {
-            set branch [$inst getName]
-            break
-        }
-        if {![is_repeater $inst]} {
-            break
-        }
-        set net [[repeater_input $inst] getNet]
-    }
-    set ::branch_of($start) $branch
-    return $branch
 }
 
 # gate names with their indices taken out, so that like gates are counted together
@@ -362,7 +331,14 @@ foreach inst [[block] getInsts] {
         incr delay_cells
     }
 }
+set buffer_area 0.0
+foreach inst $buffers {
+    set master [$inst getMaster]
+    set buffer_area [expr {$buffer_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+lassign [area_summary] cells cell_area
 say ""
+say [format "cells %d, cell area %.0f um2, hold buffer area %.0f um2" $cells $cell_area $buffer_area]
 say "hold buffers [llength $buffers], buffers serving endpoints of two classes $mixed"
 say "delay cells under other names $delay_cells"
 if {$earlier ne ""} {
