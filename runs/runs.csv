@@ -19,3 +19,7 @@ case_repair,idle gate (79148 cells),ECO (setup and hold) and GDS,112205,2438519,
 three_idle_gates,idle gates (78877 cells),ECO (setup and hold) and GDS,108865,2388864,67.69,0.430,0.000,0.085,0,0 in the kit deck (run E),second_signoff.rst
 signoff_run_d,frozen RTL (79047 cells),sign-off of the run C layout,109206,2391366,67.73,0.515,0.000,0.088,0,0 in the kit deck (862 rules),second_signoff.rst
 signoff_run_e,idle gates (78877 cells),sign-off (SIGNOFF PASS),108865,2388864,67.69,0.430,0.000,0.085,0,0 in the kit deck (862 rules),second_signoff.rst
+scan_order_run_e,idle gates (78877 cells),clock tree,105304,2355614,67.21,0.456,0.000,0.099,not routed,not routed,hold_buffers.rst
+scan_by_branch,idle gates (78877 cells),clock tree,101352,2324718,66.76,0.473,0.000,0.100,not routed,not routed,hold_buffers.rst
+scan_by_branch_tile_100,idle gates (78877 cells),clock tree,102397,2331069,66.86,0.377,0.000,0.100,not routed,not routed,hold_buffers.rst
+scan_by_branch_tile_50,idle gates (78877 cells),clock tree,104349,2365978,67.36,0.361,0.000,0.092,not routed,not routed,hold_buffers.rst

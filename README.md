@@ -36,8 +36,12 @@ with its figure, is in `signoff/pending`.
 Figures below come from commit 19a3b67 (RTL, flow and layout) and its
 whole sign-off run (run E), whose figures are in `runs/signoff.csv`. The
 layout's own figures come from `make gds` and `make place` on the same
-commit. Later commits add the hand-off views and documents and leave the
-layout as it is: a clean build of the hand-off commit gave the same DEF.
+commit. The hand-off commits that followed left the layout as it is (a clean
+build of the hand-off commit gave the same DEF). The scan chains have since
+been ordered by clock branch, which changes the layout from the stitch stage
+on. That layout has been built through the clock tree and global routing
+only, in [runs/hold_buffers.rst](runs/hold_buffers.rst), and is neither
+routed nor signed off.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -75,13 +79,14 @@ the project's sign-off. `make` rebuilds every result from this checkout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants through `signoff`, synthesis and its equivalence proof, floorplan and placement, the early sign-off run and the floorplan check, the flow through routing, the ECO and GDS, the hand-off views, the routed-design gate, the withdrawn-shape check, the equivalence proof of the routed netlist, and the own checks, each with its failing case |
+| `make ci` | the test command: testbench, coverage and mutants through `signoff`, synthesis and its equivalence proof, floorplan and placement, the early sign-off run and the floorplan check, the flow through routing, the ECO and GDS, the hand-off views, the routed-design gate, the withdrawn-shape check, the equivalence proof of the routed netlist, the own checks and the hold buffer classes, each with its failing case |
 | `make test` | the testbench alone, through `signoff` |
 | `make setup` | the release memory list without the 2048x64 shape, in `build/setup` |
 | `make synth` | synthesis into `build/synth` |
 | `make place` | floorplan, pins, power grid, scan, placement into `build/place` |
 | `make gds` | clock trees, global and detailed routing, the ECO, fill, extraction and the GDS into `build/final` |
 | `make handoff` | the hand-off views of the routed block (GDS, LEF abstract in port order, Liberty at each corner, netlist, SPEF, SDC of each mode) into `build/handoff` |
+| `make hold-classes` | the hold buffers of the clock stage, global routing and the final layout, counted by the endpoint each one serves, with the clock skew behind each class, into `build/hold-classes` |
 | `make check-route` | the routed design held to legal placement, fixed macros, connected supplies, routed nets, no router violation, no unmatched constraint or unconstrained endpoint, and no unlisted negative slack |
 | `make own-checks` | scan shift through every chain, unknown outputs after reset, clock skew and insertion delay, no TopMetal2 shape, and every bench run in the project simulator with the Gray-step monitor |
 | `make model` | the two Murphi models of the redundancy protocol (needs `rumur`; outside CI) |
@@ -129,6 +134,11 @@ are in `runs/`, with the run table in `runs/runs.csv`.
   within the bars. Each one's reason is listed in `signoff/pending`.
 - Hold at sign-off keeps only +0.028 ns beyond the 50 ps uncertainty, on a
   scan shift path between two context key registers at the fast corner.
+  That path runs between two context entries' clock gates, like 81% of run
+  E's 8,585 hold buffers. The chains are now ordered by clock branch, which
+  took the clock stage from 5,031 hold buffers to 900 for 641 mm more chain
+  wire, but the new layout is not routed, and its hold slack, router
+  violations and sign-off are unknown.
 - Weaknesses of the bench: the odd-total comparison of the counters that no
   phase reads on purpose rests on where the existing counter checks land,
   and nothing fails if a change of traffic loses it; the `decider_busy`
