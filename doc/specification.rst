@@ -151,8 +151,11 @@ registered once and broadcast to all contexts, where it is compared in one
 cycle. The two fragment streams share the one match port. A fragment whose
 key matches no open context opens the first free one and takes the lowest
 free extent. The contexts are arranged in groups of 8 to 16, and each group
-has a copy of the key register and a clock gate, enabled when a context of
-the group is written.
+has a clock gate, enabled when a context of the group is written. The key
+register is loaded into two copies, one for each half of the groups, and
+every context compares against the copy of its half. Two copies hold 128
+flops where a copy for each group held 512, and the wire from a copy to
+the far end of its half fits in the compare cycle.
 
 The fragment buffer holds 512 blocks of 64 bytes. Block ``b`` is in bank
 ``b mod 4`` at bank address ``(b / 4) * 8`` plus the word in the block. A
@@ -493,8 +496,8 @@ halo. Between two 1024x64 macros the band is 1312 - 2 x 336.46 - 2 x 20 =
 
 The reassembly contexts take the band from x = 1585 to about 3600 um, about
 1.2 mm2 against about 0.75 mm2 of context cells at 96 contexts (about 1.0
-mm2 at 128). The key broadcast and the 64-bit fragment write data each
-have their register stage in the middle of that region. The port manager
+mm2 at 128). The key broadcast has a register stage in the middle of each
+half of that region, and the 64-bit fragment write data one in its middle. The port manager
 takes the band from 3600 to 4845 um, and the host read logic the east end.
 The front ends sit beside their FIFOs and the redundancy manager beside the
 link context.

@@ -50,6 +50,8 @@ module rm_reassembly #(
 );
 
   localparam GROUPS = (CONTEXTS + 15) / 16;
+  localparam GROUPS_PER_KEY = 4;
+  localparam KEY_COPIES = (GROUPS + GROUPS_PER_KEY - 1) / GROUPS_PER_KEY;
 
   wire [2:0]  extent_size;
 
@@ -299,6 +301,20 @@ module rm_reassembly #(
     .event_age_out       (event_age_out)
   );
 
+  // copies of the key broadcast, each serving GROUPS_PER_KEY groups
+  reg [63:0] key_copy [0:KEY_COPIES-1];
+
+  genvar c;
+  generate
+    for (c = 0; c < KEY_COPIES; c = c + 1) begin : key_stage
+      always @(posedge core_clk) begin
+        if (key_load) begin
+          key_copy[c] <= key;
+        end
+      end
+    end
+  endgenerate
+
   // context groups of 16, the last one takes the remainder
   genvar g;
   generate
@@ -311,8 +327,7 @@ module rm_reassembly #(
         .core_clk      (core_clk),
         .rst_n         (rst_n),
         .scan_en       (scan_en),
-        .key_load      (key_load),
-        .key_in        (key),
+        .key           (key_copy[g / GROUPS_PER_KEY]),
         .open_select   (open_select[g]),
         .open_local    (open_local),
         .count_select  (count_select[g]),

@@ -4,8 +4,7 @@ module rm_reassembly_group #(
   input  wire        core_clk,
   input  wire        rst_n,
   input  wire        scan_en,
-  input  wire        key_load,
-  input  wire [63:0] key_in,
+  input  wire [63:0] key,
   input  wire        open_select,
   input  wire [3:0]  open_local,
   input  wire        count_select,
@@ -29,7 +28,6 @@ module rm_reassembly_group #(
   output reg  [3:0]  vacant_local
 );
 
-  reg  [63:0]        key;
   wire               group_clk;
   wire [SIZE-1:0]    valid;
   wire [SIZE-1:0]    hit;
@@ -39,13 +37,6 @@ module rm_reassembly_group #(
   wire [SIZE*14-1:0] received;
   wire [SIZE*14-1:0] total;
   wire [SIZE*16-1:0] opened;
-
-  // group copy of the key broadcast
-  always @(posedge core_clk) begin
-    if (key_load) begin
-      key <= key_in;
-    end
-  end
 
   rm_clock_gate u_clock_gate (
     .clk         (core_clk),
