@@ -126,3 +126,23 @@ reason = "tkeep is one of 0001, 0011, 0111 and 1111 on a last beat and all ones 
 what = "unread_input"
 names = ["rd_req_data[9]", "rd_req_data[10]", "rd_req_data[11]", "rd_req_data[12]", "rd_req_data[13]", "rd_req_data[14]", "rd_req_data[15]", "rd_req_data[16]", "rd_req_data[17]", "rd_req_data[18]", "rd_req_data[19]", "rd_req_data[20]", "rd_req_data[21]", "rd_req_data[22]", "rd_req_data[23]", "rd_req_data[24]", "rd_req_data[25]", "rd_req_data[26]", "rd_req_data[27]", "rd_req_data[28]", "rd_req_data[29]", "rd_req_data[30]", "rd_req_data[31]", "rd_req_data[32]", "rd_req_data[33]", "rd_req_data[34]", "rd_req_data[35]", "rd_req_data[36]", "rd_req_data[37]", "rd_req_data[38]", "rd_req_data[39]", "rd_req_data[40]", "rd_req_data[41]", "rd_req_data[42]", "rd_req_data[43]", "rd_req_data[44]", "rd_req_data[45]", "rd_req_data[46]", "rd_req_data[47]", "rd_req_data[48]", "rd_req_data[49]", "rd_req_data[50]", "rd_req_data[51]", "rd_req_data[52]", "rd_req_data[53]", "rd_req_data[54]", "rd_req_data[55]", "rd_req_data[56]", "rd_req_data[57]", "rd_req_data[58]", "rd_req_data[59]", "rd_req_data[60]", "rd_req_data[61]", "rd_req_data[62]", "rd_req_data[63]"]
 reason = "reserved bits of a host read request; only bits 8:0, the port index, are defined"
+
+# The corners read the kit's own cell library (revision 0.1.4), which the flow also reads, in place
+# of the older copy (0.1.3) that sign-off takes by default. Its logic cells are 5 to 7% slower.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+rc = "max"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+rc = "nom"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+rc = "min"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
