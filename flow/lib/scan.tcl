@@ -361,7 +361,9 @@ proc write_scan_chains {path plan} {
 
 # Buffer a high-fanout net as a balanced tree: loads are grouped by place, a buffer drives each
 # group from its centre, and the buffers are grouped again until the root drives few enough.
-# The leaf level drives short local wires and takes a smaller buffer than the levels above it.
+# The leaf level drives short local wires and takes a smaller buffer than the levels above it,
+# except where it drives a clock gate: the tree builder moves gates towards their registers, up to
+# 2 mm away, and a small leaf buffer left 5.8 ns of slew on such a gate's test enable.
 proc build_fanout_tree {net leaf_buffer_name buffer_name max_fanout prefix} {
     set master [[ord::get_db] findMaster $leaf_buffer_name]
     set created 0
@@ -382,7 +384,13 @@ proc build_fanout_tree {net leaf_buffer_name buffer_name max_fanout prefix} {
         }
         foreach group [group_by_place $keyed $max_fanout] {
             set name ${prefix}_$created
-            set buffer [odb::dbInst_create [block] $master $name]
+            set group_master $master
+            foreach entry $group {
+                if {[is_clock_gate [[lindex $entry 2] getInst]]} {
+                    set group_master [[ord::get_db] findMaster $buffer_name]
+                }
+            }
+            set buffer [odb::dbInst_create [block] $group_master $name]
             set output [odb::dbNet_create [block] ${name}_net]
             [$buffer findITerm A] connect $net
             [$buffer findITerm X] connect $output
