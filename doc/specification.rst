@@ -90,8 +90,9 @@ read issued ahead so that no cycle is lost between frames. It parses the MAC,
 IP and UDP headers on the fly, checks the IP header checksum and offers a
 header record to the redundancy manager. In parallel it packs the IP payload
 into 64-bit words and holds them in a staging buffer until the decision on
-the frame returns. Sixteen words are budgeted, which covers the decision
-latency. An accepted payload then streams to the port manager, or to the
+the frame returns. The buffer holds 11 words (parameter ``STAGE_WORDS``),
+which cover the decision and the port-table lookup of the first word (see
+`Staging depth`_). An accepted payload then streams to the port manager, or to the
 reassembly engine when the frame is a fragment. A dropped payload is
 discarded. The FIFO read stalls only when the staging buffer is full.
 
@@ -687,7 +688,10 @@ filled 65.37% of the core before the clock tree. With the port manager's
 idle clock gates, added after the freeze, synthesis gives 78,877 cells
 (24,339 flops, 295 clock gates), and the placed design holds 2.222 mm2 and
 fills 65.28% (``make place``). The utilization is listed as a miss, and the
-outline stays at the plan's.
+outline stays at the plan's. Against that miss the staging buffer of each
+front end was cut from 16 to 11 words (see `Staging depth`_), which removes
+654 flops, and synthesis then gives 75,836 cells (23,685 flops) and 1.686 mm2
+of cell area.
 
 SRAM timing
 ~~~~~~~~~~~
@@ -755,6 +759,46 @@ drains about 0.66 words a cycle and B about 0.54 (figure
 1 Gb/s delivers at most 125 MB/s, which is 1.12 bytes or 0.28 words per core
 cycle, so each front end drains about twice what its network can send. No
 rate is required for fragmented traffic.
+
+Staging depth
+~~~~~~~~~~~~~
+
+The staging buffer holds the payload that arrives while its frame waits for
+the decision and for the port manager to take the first words. If it fills,
+the FIFO read stalls and the receive rate falls. The worst case, counted in
+core cycles from the read of frame word 8, runs as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Event
+   * - 3
+     - header checks done, record pushed
+   * - 4
+     - record offered, first staging word written (frame words 9 and 10)
+   * - 11
+     - latest slot start, after up to 3 cycles to the next slot and one slot
+       of the other front end
+   * - 14
+     - decision, in slot cycle 3
+   * - 15
+     - first word taken by the port manager
+   * - 20
+     - second word taken, after the 4-cycle port-table lookup
+
+Two FIFO words make one staging word, so a word is written every second
+cycle from cycle 4. By cycle 20 eight words have been written and one has
+left, and the read must go on with 7 words held. The reader issues while
+fewer than ``STAGE_WORDS - 3`` words are held, because after its last issue
+up to three more words can arrive (two packed words and the flush of a
+partial last word) and a network reset can add an abort marker.
+``STAGE_WORDS - 3`` must therefore be at least 8, which gives 11 words. The
+two front ends are decided at least one slot apart, so their lookups do not
+overlap. A lookup that waits for a host table read, a publish or a register
+access, or a fragment that waits at the reassembly engine, stalls the read
+for a few cycles, which the frame FIFO absorbs.
 
 Context sweep against the time wrap
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,4 +1,6 @@
-module rm_rx_front (
+module rm_rx_front #(
+  parameter STAGE_WORDS = 11
+) (
   input  wire        net_clk,
   input  wire        net_rst_n,
   input  wire        core_clk,
@@ -141,7 +143,9 @@ module rm_rx_front (
   wire [63:0] stage_data;
   wire        stage_last;
 
-  rm_rx_reader u_reader (
+  rm_rx_reader #(
+    .STAGE_WORDS (STAGE_WORDS)
+  ) u_reader (
     .core_clk               (core_clk),
     .rst_n                  (core_fifo_reset_n),
     .ram_read_en            (ram_read_en),
@@ -173,7 +177,9 @@ module rm_rx_front (
   );
 
   // core side: records, staging and payload
-  rm_rx_staging u_staging (
+  rm_rx_staging #(
+    .STAGE_WORDS (STAGE_WORDS)
+  ) u_staging (
     .core_clk                (core_clk),
     .rst_n                   (core_reset_n),
     .reader_alive            (reader_alive),

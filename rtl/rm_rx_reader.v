@@ -1,4 +1,6 @@
-module rm_rx_reader (
+module rm_rx_reader #(
+  parameter STAGE_WORDS = 11
+) (
   input  wire        core_clk,
   input  wire        rst_n,
 
@@ -64,11 +66,11 @@ module rm_rx_reader (
   reg  [9:0]  read_pointer;
   reg         check_pending;
 
-  // issue stops at 13 staged words, which leaves room for three words in flight and an abort marker,
-  // and word 8 waits for a free record because the record is written one cycle after it
+  // issue stops at STAGE_WORDS - 3 staged words, which leaves room for three words in flight and an abort
+  // marker, and word 8 waits for a free record because the record is written one cycle after it
   wire [9:0] read_next    = read_pointer + 10'd1;
   wire [2:0] records_held = records_used + {2'd0, check_pending};
-  wire       staging_room = staging_used < 5'd13;
+  wire       staging_room = staging_used < STAGE_WORDS - 3;
   wire       record_room  = records_held < 3'd4;
   wire       issue        = (words_left != 9'd0) & staging_room & ((issue_index != 4'd8) | record_room);
   wire       start        = descriptor_ready & head_good & ((words_left == 9'd0) | ((words_left == 9'd1) & issue));

@@ -1,4 +1,6 @@
-module rm_rx_staging (
+module rm_rx_staging #(
+  parameter STAGE_WORDS = 11
+) (
   input  wire        core_clk,
   input  wire        rst_n,
   input  wire        reader_alive,
@@ -90,12 +92,15 @@ module rm_rx_staging (
   end
 
   // staging buffer
-  reg [63:0] stage_words [0:15];
-  reg [15:0] stage_last_flags;
-  reg [15:0] stage_abort_flags;
-  reg [4:0]  stage_write_pointer;
-  reg [4:0]  stage_read_pointer;
-  reg        in_message;
+  localparam SLOT_BITS = $clog2(STAGE_WORDS);
+
+  reg [63:0]            stage_words [0:STAGE_WORDS-1];
+  reg [STAGE_WORDS-1:0] stage_last_flags;
+  reg [STAGE_WORDS-1:0] stage_abort_flags;
+  reg [SLOT_BITS-1:0]   write_slot;
+  reg [SLOT_BITS-1:0]   read_slot;
+  reg [4:0]             stage_count;
+  reg                   in_message;
 
   wire reader_alive_sync;
 
@@ -109,10 +114,12 @@ module rm_rx_staging (
   // a message cut by a fifo reset is closed with an abort marker in the buffer
   wire abort_write = packing_open & ~reader_alive_sync;
   wire any_write   = stage_write | abort_write;
-  wire [3:0] write_slot = stage_write_pointer[3:0];
-  wire [3:0] read_slot  = stage_read_pointer[3:0];
 
-  assign staging_used = stage_write_pointer - stage_read_pointer;
+  // the depth need not be a power of two, so the slots wrap by compare and a counter keeps the fill
+  wire [SLOT_BITS-1:0] write_slot_next = (write_slot == STAGE_WORDS - 1) ? {SLOT_BITS{1'b0}} : write_slot + 1'b1;
+  wire [SLOT_BITS-1:0] read_slot_next  = (read_slot == STAGE_WORDS - 1) ? {SLOT_BITS{1'b0}} : read_slot + 1'b1;
+
+  assign staging_used = stage_count;
 
   always @(posedge core_clk) begin
     if (stage_write) begin
@@ -120,11 +127,28 @@ module rm_rx_staging (
     end
   end
 
+  // head of the buffer, selected over the real slots only, since read_slot is wider than the depth
+  reg [63:0] head_word;
+  reg        head_last;
+  reg        head_abort;
+  integer    slot;
+
+  always @* begin
+    head_word  = 64'd0;
+    head_last  = 1'b0;
+    head_abort = 1'b0;
+    for (slot = 0; slot < STAGE_WORDS; slot = slot + 1) begin
+      if (read_slot == slot) begin
+        head_word  = stage_words[slot];
+        head_last  = stage_last_flags[slot];
+        head_abort = stage_abort_flags[slot];
+      end
+    end
+  end
+
   // drain in decision order
   wire decided     = record_decide != record_drain;
-  wire stage_empty = stage_write_pointer == stage_read_pointer;
-  wire head_last   = stage_last_flags[read_slot];
-  wire head_abort  = stage_abort_flags[read_slot];
+  wire stage_empty = stage_count == 5'd0;
   wire accepted    = accept_flags[record_drain[1:0]];
   wire drain_ready = decided & ~stage_empty;
   wire silent      = ~accepted | (head_abort & ~in_message);
@@ -132,7 +156,7 @@ module rm_rx_staging (
   wire message_end = stage_pop & head_last;
 
   assign payload_valid = drain_ready & ~silent;
-  assign payload_data  = stage_words[read_slot];
+  assign payload_data  = head_word;
   assign payload_first = ~in_message;
   assign payload_last  = head_last;
   assign payload_abort = head_abort;
@@ -144,10 +168,11 @@ module rm_rx_staging (
       record_decide       <= 3'd0;
       record_drain        <= 3'd0;
       packing_open        <= 1'b0;
-      stage_write_pointer <= 5'd0;
-      stage_read_pointer  <= 5'd0;
-      stage_last_flags    <= 16'd0;
-      stage_abort_flags   <= 16'd0;
+      write_slot          <= {SLOT_BITS{1'b0}};
+      read_slot           <= {SLOT_BITS{1'b0}};
+      stage_count         <= 5'd0;
+      stage_last_flags    <= {STAGE_WORDS{1'b0}};
+      stage_abort_flags   <= {STAGE_WORDS{1'b0}};
       in_message          <= 1'b0;
     end else begin
       if (record_push) begin
@@ -168,12 +193,17 @@ module rm_rx_staging (
         packing_open <= 1'b0;
       end
       if (any_write) begin
-        stage_write_pointer           <= stage_write_pointer + 5'd1;
+        write_slot                    <= write_slot_next;
         stage_last_flags[write_slot]  <= stage_last | abort_write;
         stage_abort_flags[write_slot] <= abort_write;
       end
       if (stage_pop) begin
-        stage_read_pointer <= stage_read_pointer + 5'd1;
+        read_slot <= read_slot_next;
+      end
+      if (any_write & ~stage_pop) begin
+        stage_count <= stage_count + 5'd1;
+      end else if (stage_pop & ~any_write) begin
+        stage_count <= stage_count - 5'd1;
       end
       if (message_end) begin
         in_message <= 1'b0;
