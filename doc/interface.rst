@@ -269,12 +269,17 @@ datagram content, but the context still completes or ages out.
    * - a fragment ends beyond its extent
      - fragment dropped, context and extent freed
      - ``fragment_too_long``
-   * - ``(time_us[15:0] - opening time) mod 65536`` exceeds ``age_limit``
+   * - ``(time_us[15:6] - opening tick) mod 1024`` exceeds ``age_limit[15:6]``
      - context and extent freed
      - ``age_out``
    * - datagram complete
      - datagram to the port manager
      - ``reassembled``
+
+Age-out counts ticks of 64 us. The opening tick is ``time_us[15:6]`` in the
+cycle in which the fragment opens the context. A sweep applies the rule to
+each open context in turn, so a context is freed at the first visit after
+the rule holds.
 
 When two fragments that each open a datagram arrive together, they take
 contexts one after the other. Which of the two is served first is free.
@@ -401,7 +406,8 @@ to an unlisted address is acknowledged; it reads 0 and writes nothing.
    * - ``0C41``
      - ``age_limit``
      - read, write
-     - bits 15:0, reassembly age limit in microseconds; reset value 10000
+     - bits 15:0, reassembly age limit in microseconds, of which age-out
+       compares bits 15:6 (see `Reassembly`_); reset value 10000
    * - ``0C42``
      - identification
      - read

@@ -162,7 +162,10 @@ one register stage in the middle of the reassembly region on its way to the
 banks. Writes take priority at each bank, and the copy-out of a complete
 datagram waits. The copy-out reads one word per cycle in order into a
 capture register at the bank pins and feeds the port manager through a
-small skid buffer. A sweep visits one context per cycle for age-out.
+small skid buffer. A sweep visits one context per cycle for age-out. Each
+context keeps its opening time as ``time_us[15:6]``, in ticks of 64 us, and
+the sweep compares the ticks elapsed with ``age_limit[15:6]`` (see
+`Age-out resolution`_).
 
 Port manager
 ~~~~~~~~~~~~
@@ -691,7 +694,9 @@ fills 65.28% (``make place``). The utilization is listed as a miss, and the
 outline stays at the plan's. Against that miss the staging buffer of each
 front end was cut from 16 to 11 words (see `Staging depth`_), which removes
 654 flops, and synthesis then gives 75,836 cells (23,685 flops) and 1.686 mm2
-of cell area.
+of cell area. The opening time of each context was then kept in 64 us ticks
+(see `Age-out resolution`_), which removes 780 more flops and gives 74,679
+cells (22,905 flops) and 1.642 mm2.
 
 SRAM timing
 ~~~~~~~~~~~
@@ -799,6 +804,26 @@ two front ends are decided at least one slot apart, so their lookups do not
 overlap. A lookup that waits for a host table read, a publish or a register
 access, or a fragment that waits at the reassembly engine, stalls the read
 for a few cycles, which the frame FIFO absorbs.
+
+Age-out resolution
+~~~~~~~~~~~~~~~~~~
+
+The requirements ask only that the context and extent of a datagram whose
+fragments stop arriving are freed. The opening time is therefore kept in
+ticks of 64 us (10 bits) rather than in microseconds (16 bits), which removes
+6 flops from each of the 128 contexts and narrows the read multiplexer of the
+sweep. The tick count wraps at 1024 ticks, which is the same 65.536 ms as
+before.
+
+With ``L = floor(age_limit / 64)``, a context is freed once ``L + 1`` tick
+boundaries have passed since it opened. That happens between ``64 L + 1``
+and ``64 L + 64`` us after the opening, so the age-out lies within 63 us of
+``age_limit`` in either direction. At the reset value of 10000 us a context is
+freed between 9985 and 10048 us after it opened, plus the time the sweep
+takes to reach it. A host that needs every context to live at least ``T`` us
+writes ``age_limit`` of at least ``T + 63``. A limit below 64 frees a
+context at the next tick boundary, which can come 1 us after the opening, and
+a limit of 65472 or more never frees one.
 
 Context sweep against the time wrap
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -62,17 +62,17 @@ module modena_rm #(
 
   // one time register per unit, so that no single register drives the whole strip
   reg [15:0] time_redundancy;
-  reg [15:0] time_reassembly;
+  reg [9:0]  time_reassembly;
   reg [31:0] time_ports;
 
   always @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       time_redundancy <= 16'd0;
-      time_reassembly <= 16'd0;
+      time_reassembly <= 10'd0;
       time_ports <= 32'd0;
     end else begin
       time_redundancy <= time_us[15:0];
-      time_reassembly <= time_us[15:0];
+      time_reassembly <= time_us[15:6];
       time_ports <= time_us;
     end
   end
@@ -283,9 +283,9 @@ module modena_rm #(
     .core_clk                  (core_clk),
     .rst_n                     (core_reset_n),
     .scan_en                   (scan_en),
-    .time_us                   ({16'd0, time_reassembly}),
+    .time_tick                 (time_reassembly),
     .extent_log2               (extent_log2),
-    .age_limit                 (age_limit),
+    .age_limit_ticks           (age_limit[15:6]),
     .a_valid                   (a_to_fragments),
     .a_ready                   (a_fragment_ready),
     .a_data                    (a_payload_data),

@@ -4,9 +4,9 @@ module rm_reassembly #(
   input  wire        core_clk,
   input  wire        rst_n,
   input  wire        scan_en,
-  input  wire [31:0] time_us,
+  input  wire [9:0]  time_tick,
   input  wire [2:0]  extent_log2,
-  input  wire [15:0] age_limit,
+  input  wire [9:0]  age_limit_ticks,
 
   input  wire        a_valid,
   output wire        a_ready,
@@ -204,7 +204,7 @@ module rm_reassembly #(
   wire [GROUPS*9-1:0]  group_read_extent;
   wire [GROUPS*14-1:0] group_read_received;
   wire [GROUPS*14-1:0] group_read_total;
-  wire [GROUPS*16-1:0] group_read_opened;
+  wire [GROUPS*10-1:0] group_read_opened;
   wire [GROUPS-1:0]    group_hit_any;
   wire [GROUPS*4-1:0]  group_hit_local;
   wire [GROUPS*9-1:0]  group_hit_extent;
@@ -224,9 +224,9 @@ module rm_reassembly #(
   ) u_match (
     .core_clk            (core_clk),
     .rst_n               (rst_n),
-    .time_now            (time_us[15:0]),
+    .time_tick           (time_tick),
     .extent_log2         (extent_log2),
-    .age_limit           (age_limit),
+    .age_limit_ticks     (age_limit_ticks),
     .extent_size         (extent_size),
     .a_header_request    (a_header_request),
     .a_end_request       (a_end_request),
@@ -320,7 +320,7 @@ module rm_reassembly #(
         .free_select   (free_select[g]),
         .free_local    (free_local),
         .open_extent   (pick_index),
-        .open_time     (time_us[15:0]),
+        .open_time     (time_tick),
         .received_in   (received_out),
         .total_in      (total_out),
         .read_local    (read_local),
@@ -328,7 +328,7 @@ module rm_reassembly #(
         .read_extent   (group_read_extent[g*9 +: 9]),
         .read_received (group_read_received[g*14 +: 14]),
         .read_total    (group_read_total[g*14 +: 14]),
-        .read_opened   (group_read_opened[g*16 +: 16]),
+        .read_opened   (group_read_opened[g*10 +: 10]),
         .hit_any       (group_hit_any[g]),
         .hit_local     (group_hit_local[g*4 +: 4]),
         .hit_extent    (group_hit_extent[g*9 +: 9]),

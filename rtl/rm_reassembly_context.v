@@ -8,7 +8,7 @@ module rm_reassembly_context (
   input  wire        count,
   input  wire        free,
   input  wire [8:0]  open_extent,
-  input  wire [15:0] open_time,
+  input  wire [9:0]  open_time,
   input  wire [13:0] received_in,
   input  wire [13:0] total_in,
   output wire        hit,
@@ -16,7 +16,7 @@ module rm_reassembly_context (
   output reg  [8:0]  extent,
   output reg  [13:0] received,
   output reg  [13:0] total,
-  output reg  [15:0] opened
+  output reg  [9:0]  opened
 );
 
   reg  [63:0] stored_key;

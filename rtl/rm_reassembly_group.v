@@ -13,7 +13,7 @@ module rm_reassembly_group #(
   input  wire        free_select,
   input  wire [3:0]  free_local,
   input  wire [8:0]  open_extent,
-  input  wire [15:0] open_time,
+  input  wire [9:0]  open_time,
   input  wire [13:0] received_in,
   input  wire [13:0] total_in,
   input  wire [3:0]  read_local,
@@ -21,7 +21,7 @@ module rm_reassembly_group #(
   output reg  [8:0]  read_extent,
   output reg  [13:0] read_received,
   output reg  [13:0] read_total,
-  output reg  [15:0] read_opened,
+  output reg  [9:0]  read_opened,
   output reg         hit_any,
   output reg  [3:0]  hit_local,
   output reg  [8:0]  hit_extent,
@@ -38,7 +38,7 @@ module rm_reassembly_group #(
   wire [SIZE*9-1:0]  extent;
   wire [SIZE*14-1:0] received;
   wire [SIZE*14-1:0] total;
-  wire [SIZE*16-1:0] opened;
+  wire [SIZE*10-1:0] opened;
 
   // group copy of the key broadcast
   always @(posedge core_clk) begin
@@ -77,7 +77,7 @@ module rm_reassembly_group #(
         .extent      (extent[c*9 +: 9]),
         .received    (received[c*14 +: 14]),
         .total       (total[c*14 +: 14]),
-        .opened      (opened[c*16 +: 16])
+        .opened      (opened[c*10 +: 10])
       );
 
       assign read_select[c]       = read_local == LOCAL;
@@ -93,13 +93,13 @@ module rm_reassembly_group #(
     read_extent   = 9'd0;
     read_received = 14'd0;
     read_total    = 14'd0;
-    read_opened   = 16'd0;
+    read_opened   = 10'd0;
     for (i = 0; i < SIZE; i = i + 1) begin
       read_valid    = read_valid | (read_select[i] & valid[i]);
       read_extent   = read_extent | ({9{read_select[i]}} & extent[i*9 +: 9]);
       read_received = read_received | ({14{read_select[i]}} & received[i*14 +: 14]);
       read_total    = read_total | ({14{read_select[i]}} & total[i*14 +: 14]);
-      read_opened   = read_opened | ({16{read_select[i]}} & opened[i*16 +: 16]);
+      read_opened   = read_opened | ({10{read_select[i]}} & opened[i*10 +: 10]);
     end
   end
 

@@ -4,9 +4,9 @@ module rm_reassembly_match #(
 ) (
   input  wire                 core_clk,
   input  wire                 rst_n,
-  input  wire [15:0]          time_now,
+  input  wire [9:0]           time_tick,
   input  wire [2:0]           extent_log2,
-  input  wire [15:0]          age_limit,
+  input  wire [9:0]           age_limit_ticks,
   output reg  [2:0]           extent_size,
 
   input  wire                 a_header_request,
@@ -66,7 +66,7 @@ module rm_reassembly_match #(
   input  wire [GROUPS*9-1:0]  group_read_extent,
   input  wire [GROUPS*14-1:0] group_read_received,
   input  wire [GROUPS*14-1:0] group_read_total,
-  input  wire [GROUPS*16-1:0] group_read_opened,
+  input  wire [GROUPS*10-1:0] group_read_opened,
   input  wire [GROUPS-1:0]    group_hit_any,
   input  wire [GROUPS*4-1:0]  group_hit_local,
   input  wire [GROUPS*9-1:0]  group_hit_extent,
@@ -200,7 +200,7 @@ module rm_reassembly_match #(
   reg [8:0]  read_extent_next;
   reg [13:0] read_received_next;
   reg [13:0] read_total_next;
-  reg [15:0] read_opened_next;
+  reg [9:0]  read_opened_next;
   integer    g;
 
   always @* begin
@@ -208,14 +208,14 @@ module rm_reassembly_match #(
     read_extent_next   = 9'd0;
     read_received_next = 14'd0;
     read_total_next    = 14'd0;
-    read_opened_next   = 16'd0;
+    read_opened_next   = 10'd0;
     for (g = 0; g < GROUPS; g = g + 1) begin
       if (read_index[6:4] == g[2:0]) begin
         read_valid_next    = group_read_valid[g];
         read_extent_next   = group_read_extent[g*9 +: 9];
         read_received_next = group_read_received[g*14 +: 14];
         read_total_next    = group_read_total[g*14 +: 14];
-        read_opened_next   = group_read_opened[g*16 +: 16];
+        read_opened_next   = group_read_opened[g*10 +: 10];
       end
     end
   end
@@ -224,7 +224,7 @@ module rm_reassembly_match #(
   reg [8:0]  read_extent;
   reg [13:0] read_received;
   reg [13:0] read_total;
-  reg [15:0] read_opened;
+  reg [9:0]  read_opened;
   reg        too_long;
 
   always @(posedge core_clk or negedge rst_n) begin
@@ -305,9 +305,9 @@ module rm_reassembly_match #(
   wire       shared       = other_active & (other_index == op_index);
   wire       cancelled    = stage2 & op_cancel & read_valid & (read_received == 14'd0) & ~shared;
 
-  // age-out
-  wire [15:0] age    = time_now - read_opened;
-  wire        expire = sweep_stage2 & read_valid & (age > age_limit);
+  // age-out, in ticks of 64 us
+  wire [9:0] age    = time_tick - read_opened;
+  wire       expire = sweep_stage2 & read_valid & (age > age_limit_ticks);
 
   // context writes
   wire       count      = finish_live;

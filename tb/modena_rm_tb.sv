@@ -1241,7 +1241,10 @@ module modena_rm_tb;
     drain();
     read_port('h021);
 
+    // age-out counts 64 us ticks, so with a limit of 100 us a context opened on a tick boundary is still
+    // open 127 us later and is freed at 128 us
     phase = "age-out";
+    advance_time(64 - time_us[5:0]);
     reg_write(16'h0c41, 32'd100);
     datagram_pieces('h021, 200, 104, pieces);
     datagram_pieces('h021, 180, 96, other);
@@ -1251,20 +1254,21 @@ module modena_rm_tb;
     send_fragments(0, 16'h0021, 16'h0401, other, '{0});
     drain();
     read_port('h021);
+    advance_time(27);
     advance_time(1);
     send_fragments(0, 16'h0021, 16'h0400, pieces, '{1});
     drain();
     read_port('h021);
-    advance_time(101);
+    advance_time(128);
 
     phase = "age-out of a datagram opened by its last fragment";
     datagram_pieces('h021, 150, 80, pieces);
     send_fragments(1, 16'h0021, 16'h0402, pieces, '{1});
-    advance_time(101);
+    advance_time(128);
     send_fragments(0, 16'h0021, 16'h0402, pieces, '{0});
     drain();
     read_port('h021);
-    advance_time(101);
+    advance_time(128);
 
     phase = "all contexts busy";
     reg_write(16'h0c41, 32'd50);
@@ -1272,14 +1276,14 @@ module modena_rm_tb;
     reg_check(16'h0c40);
     find_contexts(16'h0024, 131, 16'h1000);
     reg_check(16'h0c00 + CONTEXT_FULL);
-    advance_time(51);
+    advance_time(64);
 
     phase = "extents exhausted";
     reg_write(16'h0c40, 32'd5);
     open_datagrams(16'h0024, 17, 16'h2000, frames);
     reg_check(16'h0c00 + BLOCKS_FULL);
     reg_check(16'h0c00 + CONTEXT_FULL);
-    advance_time(51);
+    advance_time(64);
     reg_write(16'h0c40, 32'd4);
     reg_write(16'h0c41, 32'd10000);
 
@@ -2020,7 +2024,7 @@ module modena_rm_tb;
         check_counters();
       end
     end
-    advance_time(10001);
+    advance_time(10048);
 
     // A fragment on B that matched the context opened by a fragment on A keeps it when the net reset
     // cuts the one on A. Three datagrams completed just before fill the copy-out queue for about
@@ -2254,7 +2258,7 @@ module modena_rm_tb;
     end
     drain();
     read_port('h053);
-    advance_time(10001);
+    advance_time(10048);
     check_counters();
     fresh_traffic(16'h0053, 'h053);
   endtask
@@ -2483,7 +2487,7 @@ module modena_rm_tb;
       check_link(16'h0082);
       check_counters();
     end
-    advance_time(10001);
+    advance_time(10048);
   endtask
 
   // A write acknowledged before a core reset is still held on reg_req when the reset ends, and the

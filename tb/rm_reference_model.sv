@@ -417,11 +417,12 @@ package rm_reference_model;
       end
     endfunction
 
+    // age-out counts 64 us ticks, time_us[15:6], against age_limit[15:6]
     function void age(bit [31:0] now);
-      bit [15:0] elapsed;
+      bit [9:0] elapsed;
       for (int i = open.size() - 1; i >= 0; i--) begin
-        elapsed = now[15:0] - open[i].open_time;
-        if (elapsed > age_limit) begin
+        elapsed = now[15:6] - open[i].open_time[15:6];
+        if (elapsed > age_limit[15:6]) begin
           open.delete(i);
           counter[AGE_OUT]++;
         end
