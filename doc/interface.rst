@@ -240,7 +240,11 @@ Reassembly
 ----------
 
 A fragment belongs to the datagram named by its key: VL, IP identification
-and IP source address. The reassembly engine holds ``RM_CONTEXTS`` contexts
+and IP source address. A frame reaches the reassembly engine only when its VL
+matches the tag of its link-context entry, and receive VLs differ in their
+low 10 bits, so the contexts compare VL bits 9:0 only. If the tag of an
+entry is rewritten while a datagram of the old VL is open, a fragment of the
+new VL with the same IP identification and source joins that datagram. The reassembly engine holds ``RM_CONTEXTS`` contexts
 (128 in this build). A fragment whose key matches no open context opens one
 and takes an extent of the fragment buffer: ``2^extent_log2`` blocks of 64
 bytes, so at most ``512 >> extent_log2`` datagrams can be open at once. The

@@ -149,7 +149,11 @@ Reassembly engine
 
 The key of a fragment (VL, IP identification, IP source address) is
 registered once and broadcast to all contexts, where it is compared in one
-cycle. The two fragment streams share the one match port. A fragment whose
+cycle. Contexts store and compare VL bits 9:0 only, 58 bits in all. Every
+frame that reaches the engine has passed the link-context tag check on VL
+bits 15:10, and receive VLs differ in their low 10 bits (review case R7), so
+the upper six bits are set by the lower ten. This saves 6 x 128 flops and
+their comparators. The two fragment streams share the one match port. A fragment whose
 key matches no open context opens the first free one and takes the lowest
 free extent. The contexts are arranged in groups of 8 to 16, and each group
 has a clock gate, enabled when a context of the group is written. The key

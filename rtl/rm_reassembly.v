@@ -302,14 +302,16 @@ module rm_reassembly #(
   );
 
   // copies of the key broadcast, each serving GROUPS_PER_KEY groups
-  reg [63:0] key_copy [0:KEY_COPIES-1];
+  // Contexts keep VL bits 9:0 only. A frame whose VL misses its link-context tag never reaches the
+  // engine, and receive VLs differ in their low 10 bits, so the upper six bits add nothing.
+  reg [57:0] key_copy [0:KEY_COPIES-1];
 
   genvar c;
   generate
     for (c = 0; c < KEY_COPIES; c = c + 1) begin : key_stage
       always @(posedge core_clk) begin
         if (key_load) begin
-          key_copy[c] <= key;
+          key_copy[c] <= key[57:0];
         end
       end
     end

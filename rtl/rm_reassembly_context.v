@@ -3,7 +3,7 @@ module rm_reassembly_context (
   input  wire        group_clk,
   input  wire        rst_n,
   input  wire        scan_en,
-  input  wire [63:0] key,
+  input  wire [57:0] key,
   input  wire        open,
   input  wire        count,
   input  wire        free,
@@ -19,7 +19,7 @@ module rm_reassembly_context (
   output reg  [9:0]  opened
 );
 
-  reg  [63:0] stored_key;
+  reg  [57:0] stored_key;
   wire        open_clk;
   wire        count_clk;
 

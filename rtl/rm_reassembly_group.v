@@ -4,7 +4,7 @@ module rm_reassembly_group #(
   input  wire        core_clk,
   input  wire        rst_n,
   input  wire        scan_en,
-  input  wire [63:0] key,
+  input  wire [57:0] key,
   input  wire        open_select,
   input  wire [3:0]  open_local,
   input  wire        count_select,
