@@ -240,7 +240,11 @@ Reassembly
 ----------
 
 A fragment belongs to the datagram named by its key: VL, IP identification
-and IP source address. The reassembly engine holds ``RM_CONTEXTS`` contexts
+and IP source address. A frame reaches the reassembly engine only when its VL
+matches the tag of its link-context entry, and receive VLs differ in their
+low 10 bits, so the contexts compare VL bits 9:0 only. If the tag of an
+entry is rewritten while a datagram of the old VL is open, a fragment of the
+new VL with the same IP identification and source joins that datagram. The reassembly engine holds ``RM_CONTEXTS`` contexts
 (128 in this build). A fragment whose key matches no open context opens one
 and takes an extent of the fragment buffer: ``2^extent_log2`` blocks of 64
 bytes, so at most ``512 >> extent_log2`` datagrams can be open at once. The
@@ -269,12 +273,17 @@ datagram content, but the context still completes or ages out.
    * - a fragment ends beyond its extent
      - fragment dropped, context and extent freed
      - ``fragment_too_long``
-   * - ``(time_us[15:0] - opening time) mod 65536`` exceeds ``age_limit``
+   * - ``(time_us[15:6] - opening tick) mod 1024`` exceeds ``age_limit[15:6]``
      - context and extent freed
      - ``age_out``
    * - datagram complete
      - datagram to the port manager
      - ``reassembled``
+
+Age-out counts ticks of 64 us. The opening tick is ``time_us[15:6]`` in the
+cycle in which the fragment opens the context. A sweep applies the rule to
+each open context in turn, so a context is freed at the first visit after
+the rule holds.
 
 When two fragments that each open a datagram arrive together, they take
 contexts one after the other. Which of the two is served first is free.
@@ -401,7 +410,8 @@ to an unlisted address is acknowledged; it reads 0 and writes nothing.
    * - ``0C41``
      - ``age_limit``
      - read, write
-     - bits 15:0, reassembly age limit in microseconds; reset value 10000
+     - bits 15:0, reassembly age limit in microseconds, of which age-out
+       compares bits 15:6 (see `Reassembly`_); reset value 10000
    * - ``0C42``
      - identification
      - read

@@ -3,12 +3,12 @@ module rm_reassembly_context (
   input  wire        group_clk,
   input  wire        rst_n,
   input  wire        scan_en,
-  input  wire [63:0] key,
+  input  wire [57:0] key,
   input  wire        open,
   input  wire        count,
   input  wire        free,
   input  wire [8:0]  open_extent,
-  input  wire [15:0] open_time,
+  input  wire [9:0]  open_time,
   input  wire [13:0] received_in,
   input  wire [13:0] total_in,
   output wire        hit,
@@ -16,10 +16,10 @@ module rm_reassembly_context (
   output reg  [8:0]  extent,
   output reg  [13:0] received,
   output reg  [13:0] total,
-  output reg  [15:0] opened
+  output reg  [9:0]  opened
 );
 
-  reg  [63:0] stored_key;
+  reg  [57:0] stored_key;
   wire        open_clk;
   wire        count_clk;
 
