@@ -277,9 +277,10 @@ datagram content, but the context still completes or ages out.
      - ``reassembled``
 
 Age-out counts ticks of 64 us. The opening tick is ``time_us[15:6]`` in the
-cycle in which the fragment opens the context. A sweep applies the rule to
-each open context in turn, so a context is freed at the first visit after
-the rule holds.
+cycle in which the fragment opens the context. Both ticks of the rule are
+taken through a register, one core cycle after ``time_us``. A sweep applies
+the rule to each open context in turn, so a context is freed at the first
+visit after the rule holds.
 
 When two fragments that each open a datagram arrive together, they take
 contexts one after the other. Which of the two is served first is free.
