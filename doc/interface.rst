@@ -191,7 +191,10 @@ A stream keeps ``tready`` low while either the network or the core domain is
 in reset. Each frame FIFO holds 2048 bytes, so ``tready`` also falls while
 the FIFO holds no room for the next beat. The core side reads one 32-bit
 word from each FIFO per core cycle, with no idle cycle between frames, while
-the decisions and downstream units keep up.
+the decisions and downstream units keep up. A frame's port-table lookup that
+waits for a host read, a publish, a register access or the lookup of a
+reassembled datagram is the port manager not keeping up, and can hold the
+read for a few cycles.
 
 Integrity and redundancy
 ------------------------
@@ -242,10 +245,12 @@ Reassembly
 A fragment belongs to the datagram named by its key: VL, IP identification
 and IP source address. A frame reaches the reassembly engine only when its VL
 matches the tag of its link-context entry, and receive VLs differ in their
-low 10 bits, so the contexts compare VL bits 9:0 only. If the tag of an
-entry is rewritten while a datagram of the old VL is open, a fragment of the
-new VL with the same IP identification and source joins that datagram. The reassembly engine holds ``RM_CONTEXTS`` contexts
-(128 in this build). A fragment whose key matches no open context opens one
+low 10 bits, so the contexts compare VL bits 9:0 only. When the tag of an
+entry is rewritten, a datagram of the old VL that is open at the rewrite, or
+that a fragment accepted under the old tag opens later, is joined by a
+fragment of the new VL with the same IP identification and source.
+
+The reassembly engine holds ``RM_CONTEXTS`` contexts (128 in this build). A fragment whose key matches no open context opens one
 and takes an extent of the fragment buffer: ``2^extent_log2`` blocks of 64
 bytes, so at most ``512 >> extent_log2`` datagrams can be open at once. The
 fragment's payload is written at byte ``8 * fragment offset`` of the
@@ -284,7 +289,14 @@ Age-out counts ticks of 64 us. The opening tick is ``time_us[15:6]`` in the
 cycle in which the fragment opens the context. Both ticks of the rule are
 taken through a register, one core cycle after ``time_us``. A sweep applies
 the rule to each open context in turn, so a context is freed at the first
-visit after the rule holds.
+visit after the rule holds. With ``age_limit`` below 64, a context is freed at
+the first tick boundary after it opened, which can come before its first
+fragment is written in full.
+
+A context can be freed by age-out, or by a fragment that ends beyond its
+extent, while another fragment is being written into it. The rest of that
+fragment's payload is then discarded, and none of it is written into the
+freed extent after a new datagram can take it.
 
 When two fragments that each open a datagram arrive together, they take
 contexts one after the other. Which of the two is served first is free.
