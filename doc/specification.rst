@@ -759,7 +759,7 @@ below one word a cycle. The bench measures this in run "fragments", phase
 "fragment drain rate". Both networks send fragments of 1108 to 1528 byte
 datagrams back to back, and once both ports push back, the beats taken per
 core cycle are the frame-FIFO words that each front end drains. Front end A
-drains about 0.66 words a cycle and B about 0.54 (figure
+drains about 0.61 words a cycle and B about 0.56 (figure
 ``fragment_words_per_cycle`` is the lower of the two). One network at
 1 Gb/s delivers at most 125 MB/s, which is 1.12 bytes or 0.28 words per core
 cycle, so each front end drains about twice what its network can send. No

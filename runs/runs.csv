@@ -19,3 +19,5 @@ case_repair,idle gate (79148 cells),ECO (setup and hold) and GDS,112205,2438519,
 three_idle_gates,idle gates (78877 cells),ECO (setup and hold) and GDS,108865,2388864,67.69,0.430,0.000,0.085,0,0 in the kit deck (run E),second_signoff.rst
 signoff_run_d,frozen RTL (79047 cells),sign-off of the run C layout,109206,2391366,67.73,0.515,0.000,0.088,0,0 in the kit deck (862 rules),second_signoff.rst
 signoff_run_e,idle gates (78877 cells),sign-off (SIGNOFF PASS),108865,2388864,67.69,0.430,0.000,0.085,0,0 in the kit deck (862 rules),second_signoff.rst
+stored_state_staging,staging depth 11 (75836 cells),synthesis only,not placed,1686117,not placed,not timed,not timed,not timed,not routed,not routed,area_stored_state.rst
+stored_state_ticks,opening time in ticks (74679 cells),synthesis only,not placed,1642177,not placed,not timed,not timed,not timed,not routed,not routed,area_stored_state.rst

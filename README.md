@@ -125,6 +125,13 @@ are in `runs/`, with the run table in `runs/runs.csv`.
   mm2, above the planned outline. The outline stays at 5290 x 1322 um, as
   the specification's area section provides. This target is missed and
   listed.
+- Two changes to the stored state after run E, a staging depth of 11 words
+  and reassembly opening times in 64 us ticks, remove 1,434 flops and cut
+  the synthesized cell area from 1.742 to 1.642 mm2. The layout has not been
+  rebuilt with them, so the figures above are still those of commit 19a3b67.
+  At about 74 um2 a flop the placed design would fill an estimated 63.7% of
+  the core, which still misses 62% (see
+  [runs/area_stored_state.rst](runs/area_stored_state.rst)).
 - Four mutants survive (two of the 30, two of the 20 in control logic),
   within the bars. Each one's reason is listed in `signoff/pending`.
 - Hold at sign-off keeps only +0.028 ns beyond the 50 ps uncertainty, on a
@@ -134,9 +141,10 @@ are in `runs/`, with the run table in `runs/runs.csv`.
   and nothing fails if a change of traffic loses it; the `decider_busy`
   bound depends on reads that land while a slot runs (14 to 18 a run in the
   seeds tried).
-- Under fragment-only traffic front end B drains about 20% less than A,
-  because the reassembly match port serves A first when both wait. The
-  interface leaves that order free.
+- Under fragment-only traffic front end B drains less than A, because the
+  reassembly match port serves A first when both wait. The interface leaves
+  that order free. The gap was about 20% at run E and is about 8% on commit
+  dbf174b (0.560 against 0.610 words a cycle).
 - The static IR figure feeds the block at every TopMetal1 pin, as a chip's
   TopMetal2 grid would, so it leaves out the chip's own drop.
 - The Liberty models use the nominal parasitics at every corner, so their
