@@ -23,3 +23,5 @@ scan_order_run_e,idle gates (78877 cells),clock tree,105304,2355614,67.21,0.456,
 scan_by_branch,idle gates (78877 cells),clock tree,101352,2324718,66.76,0.473,0.000,0.100,not routed,not routed,hold_buffers.rst
 scan_by_branch_tile_100,idle gates (78877 cells),clock tree,102397,2331069,66.86,0.377,0.000,0.100,not routed,not routed,hold_buffers.rst
 scan_by_branch_tile_50,idle gates (78877 cells),clock tree,104349,2365978,67.36,0.361,0.000,0.092,not routed,not routed,hold_buffers.rst
+stored_state_staging,staging depth 11 (75836 cells),synthesis only,not placed,1686117,not placed,not timed,not timed,not timed,not routed,not routed,area_stored_state.rst
+stored_state_ticks,opening time in ticks (74679 cells),synthesis only,not placed,1642177,not placed,not timed,not timed,not timed,not routed,not routed,area_stored_state.rst
