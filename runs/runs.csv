@@ -25,3 +25,6 @@ scan_by_branch_tile_100,idle gates (78877 cells),clock tree,102397,2331069,66.86
 scan_by_branch_tile_50,idle gates (78877 cells),clock tree,104349,2365978,67.36,0.361,0.000,0.092,not routed,not routed,hold_buffers.rst
 stored_state_staging,staging depth 11 (75836 cells),synthesis only,not placed,1686117,not placed,not timed,not timed,not timed,not routed,not routed,area_stored_state.rst
 stored_state_ticks,opening time in ticks (74679 cells),synthesis only,not placed,1642177,not placed,not timed,not timed,not timed,not routed,not routed,area_stored_state.rst
+area_implementation,idle gates at high synthesis effort (77778 cells),detailed placement,93904,2197852,64.93,0.518,0.000,-0.651,0.0987,not routed,area_attempts.rst
+area_structure,two key copies (76696 cells),detailed placement,92724,2170812,64.54,0.415,0.000,-0.526,0.0994,not routed,area_attempts.rst
+area_stored_state,staging 11 words; ticks; VL bits 9:0 (70066 cells),detailed placement,85192,1979260,61.78,0.096,0.000,-0.510,0.0993,not routed,area_attempts.rst
