@@ -153,14 +153,17 @@ cycle. Contexts store and compare VL bits 9:0 only, 58 bits in all. Every
 frame that reaches the engine has passed the link-context tag check on VL
 bits 15:10, and receive VLs differ in their low 10 bits (review case R7), so
 the upper six bits are set by the lower ten. This saves 6 x 128 flops and
-their comparators. The two fragment streams share the one match port. A fragment whose
-key matches no open context opens the first free one and takes the lowest
+their comparators.
+
+The two fragment streams share the one match port. A fragment whose key matches no open context opens the first free one and takes the lowest
 free extent. The contexts are arranged in groups of 8 to 16, and each group
 has a clock gate, enabled when a context of the group is written. The key
 register is loaded into two copies, one for each half of the groups, and
-every context compares against the copy of its half. Two copies hold 128
-flops where a copy for each group held 512, and the wire from a copy to
-the far end of its half fits in the compare cycle.
+every context compares against the copy of its half. Two copies hold 116
+flops where a copy for each group held 512. The path from a copy to the hit
+register of the farthest context of its half must fit in one cycle at the
+slow corner. At placement it kept 3.46 ns (run record of the area attempts),
+and the sign-off run times it with the rest of ``core_clk``.
 
 The fragment buffer holds 512 blocks of 64 bytes. Block ``b`` is in bank
 ``b mod 4`` at bank address ``(b / 4) * 8`` plus the word in the block. A
@@ -824,8 +827,8 @@ before.
 
 With ``L = floor(age_limit / 64)``, a context is freed once ``L + 1`` tick
 boundaries have passed since it opened. That happens between ``64 L + 1``
-and ``64 L + 64`` us after the opening, so the age-out lies within 63 us of
-``age_limit`` in either direction. At the reset value of 10000 us a context is
+and ``64 L + 64`` us after the opening, so the age-out comes between 62 us
+before and 64 us after ``age_limit``. At the reset value of 10000 us a context is
 freed between 9985 and 10048 us after it opened, plus the time the sweep
 takes to reach it. A host that needs every context to live at least ``T`` us
 writes ``age_limit`` of at least ``T + 63``. A limit below 64 frees a

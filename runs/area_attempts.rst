@@ -175,7 +175,7 @@ Each field was held against what the specification needs:
   and lookup latency in the specification (Front end) needs eleven, which saves 654 flops.
 - Context opening time: the requirements ask only that stalled datagrams age out. The stamp is
   kept in 64 us ticks (``time_us[15:6]``, 10 bits) and compared against ``age_limit[15:6]``, which
-  ages a datagram out within 63 us of its limit and saves 780 flops. The interface states the
+  ages a datagram out between 62 us before and 64 us after its limit and saves 780 flops. The interface states the
   rule.
 - Context key: every frame that reaches the reassembly engine has passed the link-context tag
   check on VL bits 15:10, and receive VLs differ in their low 10 bits (review case R7). The

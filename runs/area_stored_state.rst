@@ -79,7 +79,7 @@ The requirements ask only that stalled messages age out. The 16-bit opening
 time in microseconds is replaced by ``time_us[15:6]``, a 10-bit count of
 64 us ticks, and the sweep compares ``(time_us[15:6] - opening tick) mod
 1024`` with ``age_limit[15:6]`` (interface, Reassembly). A context is then
-freed within 63 us of ``age_limit`` in either direction, plus the sweep
+freed between 62 us before and 64 us after ``age_limit``, plus the sweep
 (specification, Sizes and margins, Age-out resolution). The register keeps
 all 16 bits. The top's copy of the time for the reassembly engine keeps only
 the 10 bits it uses.
