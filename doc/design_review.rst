@@ -7,7 +7,10 @@ to R9 come from the review of the plan, which worked from the requirements
 and the plan alone and showed each finding by a concrete failing case; the
 plan was fixed before the RTL was written. A second reading of the plan gave
 cases S1 to S4, which the plan still contained and which were fixed in the
-design. M1 was found by the message model. The severity is one of blocks
+design. M1 was found by the message model. Cases A1 to A6 come from a
+review of the plan's area changes after the freeze (two key copies, staging
+depth, opening time in ticks, VL bits 9:0 in the key), which again worked from
+the requirements and the changed plan alone. The severity is one of blocks
 sign-off, breaks function, area risk, schedule risk, power risk and test
 escape risk.
 
@@ -222,3 +225,51 @@ escape risk.
        copy"), "ports" (phase "queue overflow") and "fragments" (phase
        "fragment drain rate", for ``decider_busy``). The other counters
        reach odd totals at the counter checks already in the runs.
+   * - A1
+     - Eleven staging words leave no slack. A front end's port-table lookup
+       that waits one cycle behind a host read, a publish or a register
+       access holds the second staging word one cycle longer, and the frame
+       FIFO read then stalls for a cycle.
+     - breaks function
+     - No depth change. The interface now counts a lookup that waits at the
+       port table as the port manager not keeping up, which may hold the
+       read for a few cycles. The receive rate that the requirements set
+       (7.9 bytes a cycle) is measured with host reads running.
+     - bench run "workload", figure ``rx_bytes_per_cycle``
+   * - A2
+     - On the plan's own figures the changes reach about 62.2%, not 62%.
+     - area risk
+     - The placed figure of the changed design is measured rather than
+       estimated: 1.980 mm2 of standard cells, 61.78% of the core.
+     - ``make place``, ``make check-floorplan``; run record of the area
+       attempts
+   * - A3
+     - The contexts need more of the band than the plan gives them, so a
+       key copy may stand over 1 mm of wire from its farthest context, and
+       the plan gives that path no budget.
+     - schedule risk
+     - The path from a copy to the farthest context's hit register is
+       budgeted at one cycle at the slow corner. It kept 3.46 ns at
+       placement.
+     - placement run of the area attempts; sign-off ``slack``
+   * - A4
+     - With ``age_limit`` below 64 the sweep can free a context at the next
+       tick boundary while its first fragment is still written, and the plan
+       gave no outcome. The freed extent can be taken by a new datagram.
+     - test escape risk
+     - The interface states the outcome: the rest of the fragment is
+       discarded, and none of it is written into the extent after a new
+       datagram can take it.
+     - bench run "review", case "age limit below one tick"
+   * - A5
+     - The stated window of 63 us either side of ``age_limit`` is wrong. The
+       age-out comes between 62 us before and 64 us after it.
+     - test escape risk
+     - The window is corrected, and the exact tick rule stays the reference.
+     - bench run "review", case "age-out boundaries"
+   * - A6
+     - The alias rule for a rewritten tag left out a fragment accepted under
+       the old tag that opens its datagram after the rewrite.
+     - test escape risk
+     - The interface rule covers that fragment too.
+     - bench run "review", case "tag rewrite with a fragment in flight"
