@@ -17,6 +17,21 @@ open_stage 5_detail
 buffer_ports -inputs -outputs
 insert_buffer -net scan_mode -buffer_cell sg13g2_buf_2 -buffer_name scan_mode_buffer -net_name scan_mode_buffered
 
+# Timing repair removed the buffer of reg_addr[4] as redundant, which sign-off's electrical check
+# fails. The port buffers are kept out of the repairs.
+foreach port [[block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+            $inst setDoNotTouch 1
+        }
+    }
+}
+
 # tie cells
 puts "buffers and inverters removed from constant nets: [collapse_constant_trees]"
 puts "tie cells added: [split_tie_nets 8]"
