@@ -706,7 +706,13 @@ front end was cut from 16 to 11 words (see `Staging depth`_), which removes
 654 flops, and synthesis then gives 75,836 cells (23,685 flops) and 1.686 mm2
 of cell area. The opening time of each context was then kept in 64 us ticks
 (see `Age-out resolution`_), which removes 780 more flops and gives 74,679
-cells (22,905 flops) and 1.642 mm2.
+cells (22,905 flops) and 1.642 mm2. With two key copies instead of one a
+group and the contexts keeping VL bits 9:0 of the key (see `Reassembly
+engine`_), and synthesis at high effort, the design synthesizes to 70,066
+cells (21,729 flops) and 1.566 mm2. Placed and scan-inserted, it holds
+1.980 mm2 of standard cells and fills 61.78% of the core before the clock
+tree, within the budget. The three steps are in the run record of the area
+attempts.
 
 SRAM timing
 ~~~~~~~~~~~
