@@ -129,7 +129,7 @@ ci:
 	$(MAKE) equiv-final
 	$(MAKE) own-checks
 	$(MAKE) hold-classes
-	$(MAKE) test-checks test-check-floorplan test-check-route test-check-pin-order test-own-checks test-hold-classes
+	$(MAKE) test-checks test-check-floorplan test-check-route test-check-pin-order test-own-checks test-hold-classes test-compare-timing
 
 tool-versions:
 	@$(TOOL_VERSIONS)
