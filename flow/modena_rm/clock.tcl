@@ -18,11 +18,17 @@ buffer_ports -inputs -outputs
 insert_buffer -net scan_mode -buffer_cell sg13g2_buf_2 -buffer_name scan_mode_buffer -net_name scan_mode_buffered
 
 # Timing repair removed the buffer of reg_addr[4] as redundant, which sign-off's electrical check
-# fails. The buffers that buffer_ports adds are kept out of the repairs. The scan_en tree's root
-# buffers are not, so that the port's own net can still be repaired for slew.
-foreach inst [[block] getInsts] {
-    if {[regexp {^(input|output)[0-9]+$} [$inst getName]] && [is_buffer $inst]} {
-        $inst setDoNotTouch 1
+# fails. The buffer on each port, from buffer_ports or from placement, is kept out of the repairs.
+# The scan_en tree's root buffers are not, so that the port's own net can still be repaired for slew.
+foreach port [[block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getName] eq $scan_enable_port} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[is_buffer [$iterm getInst]]} {
+            [$iterm getInst] setDoNotTouch 1
+        }
     }
 }
 
