@@ -128,6 +128,7 @@ module modena_rm_tb;
   int core_reset_events;
   bit resets_applied;
   int net_reset_events;
+  bit odd_read[COUNTERS];
 
   function automatic int keep_bytes(bit [3:0] keep);
     return int'(keep[0]) + int'(keep[1]) + int'(keep[2]) + int'(keep[3]);
@@ -196,14 +197,23 @@ module modena_rm_tb;
     time_us = value;
   endtask
 
-  // hold the new time until the sweep and the age scan have visited every entry, then let the model follow
-  task automatic advance_time(int delta);
+  // Hold the new time until the sweep and the age scan have visited every entry, then let the model
+  // follow. odd names the one of the two counters that the caller expects at an odd total.
+  task automatic advance_time(int delta, int odd = -1);
     set_time(time_us + delta);
     repeat (6000) @(posedge core_clk);
     model.sweep(time_us);
     model.age(time_us);
-    reg_check(16'h0c00 + AGE_OUT);
-    reg_check(16'h0c00 + CONTEXT_EXPIRED);
+    if (odd == AGE_OUT) begin
+      check_odd(AGE_OUT);
+    end else begin
+      reg_check(16'h0c00 + AGE_OUT);
+    end
+    if (odd == CONTEXT_EXPIRED) begin
+      check_odd(CONTEXT_EXPIRED);
+    end else begin
+      reg_check(16'h0c00 + CONTEXT_EXPIRED);
+    end
   endtask
 
   // receive stream driver
@@ -444,6 +454,20 @@ module modena_rm_tb;
     if (!model.adopt_counter(index, value, why)) begin
       fail(why);
     end
+  endtask
+
+  // A read placed where the model holds an exact odd total, which a counter that flips a high bit on
+  // every count cannot match. Traffic that moves the total off an odd value fails here, so the
+  // comparison is never lost unnoticed.
+  task automatic check_odd(int index);
+    if (model.slack[index] != 0 || model.counter[index] % 2 == 0
+        || (index == CONTEXT_EXPIRED && !model.link_table_complete)) begin
+      fail($sformatf("counter %s is not at a known odd total here (model %0d, slack %0d)", counter_name(index),
+                     model.counter[index], model.slack[index]));
+      return;
+    end
+    reg_check(16'h0c00 + index);
+    odd_read[index] = 1'b1;
   endtask
 
   task automatic check_counters();
@@ -761,13 +785,60 @@ module modena_rm_tb;
 
   function automatic void report_odd_totals();
     string names;
+    string placed;
     names = "";
+    placed = "";
     for (int i = 0; i < COUNTERS; i++) begin
       if (model.odd_compared[i]) begin
         names = {names, " ", counter_name(i)};
       end
+      if (odd_read[i]) begin
+        placed = {placed, " ", counter_name(i)};
+      end
     end
     $display("counters compared at an odd total:%s", names == "" ? " none" : names);
+    $display("counters read on purpose at an odd total:%s", placed == "" ? " none" : placed);
+  endfunction
+
+  // counters that each run reads on purpose at an odd total
+  function automatic void odd_read_plan(string run, ref int indexes[$]);
+    case (run)
+      "errors": indexes = '{FRAME_GOOD_A, FRAME_GOOD_B, FCS_ERROR_A, FCS_ERROR_B, OVERSIZE_A, OVERSIZE_B,
+                            HEADER_ERROR_A, HEADER_ERROR_B, VL_MISS, INTEGRITY_ERROR_A, INTEGRITY_ERROR_B, TWIN,
+                            ACCEPTED, DECIDED, PUBLISHED, HOST_READS, CONTEXT_EXPIRED};
+      "fragments": indexes = '{CONTEXT_FULL, BLOCKS_FULL, FRAGMENT_TOO_LONG, AGE_OUT};
+      "ports": indexes = '{PORT_MISS, PORT_BUSY, MESSAGE_TOO_LONG, QUEUE_OVERFLOW, REASSEMBLED};
+      "registers": indexes = '{DECIDER_BUSY};
+      "reset_net": indexes = '{ABORTED};
+      default: indexes = {};
+    endcase
+  endfunction
+
+  // every counter must stand in the plan of some run, and this run must have made its own reads
+  function automatic void check_odd_reads();
+    string runs[$];
+    int indexes[$];
+    bit planned[COUNTERS];
+    runs = '{"workload", "errors", "fragments", "ports", "registers", "reset_net", "reset_core", "reset_host",
+             "reset_min", "timewrap", "held_request"};
+    planned = '{default: 1'b0};
+    foreach (runs[r]) begin
+      odd_read_plan(runs[r], indexes);
+      foreach (indexes[i]) begin
+        planned[indexes[i]] = 1'b1;
+      end
+    end
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (!planned[i]) begin
+        fail($sformatf("no run plans to read counter %s at an odd total", counter_name(i)));
+      end
+    end
+    odd_read_plan(test_name, indexes);
+    foreach (indexes[i]) begin
+      if (!odd_read[indexes[i]]) begin
+        fail($sformatf("counter %s was not read on purpose at an odd total", counter_name(indexes[i])));
+      end
+    end
   endfunction
 
   task automatic finish_run();
@@ -776,6 +847,7 @@ module modena_rm_tb;
     check_counters();
     reg_check(16'h0c42);
     report_odd_totals();
+    check_odd_reads();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -926,9 +998,16 @@ module modena_rm_tb;
     phase = "twin from the other network";
     frame = message_frame(16'h0011, 'h011, 100, 8'd1);
     send_serial(0, frame);
+    check_odd(FRAME_GOOD_A);
+    check_odd(DECIDED);
+    check_odd(ACCEPTED);
     send_serial(1, frame);
+    check_odd(FRAME_GOOD_B);
+    check_odd(TWIN);
     drain();
+    check_odd(PUBLISHED);
     read_port('h011);
+    check_odd(HOST_READS);
 
     phase = "fcs errors between good frames";
     frame = message_frame(16'h0011, 'h011, 61, 8'd2);
@@ -944,8 +1023,8 @@ module modena_rm_tb;
     read_port('h011);
     // a third on B, so that both counts are read at odd totals
     send_serial(1, copy_frame(frame, 1'b1, 0));
-    reg_check(16'h0c00 + FCS_ERROR_A);
-    reg_check(16'h0c00 + FCS_ERROR_B);
+    check_odd(FCS_ERROR_A);
+    check_odd(FCS_ERROR_B);
 
     phase = "oversize frames";
     bad = make_long_frame(16'h0011, 1515);
@@ -956,8 +1035,8 @@ module modena_rm_tb;
     send(1, bad);
     wait_rx_idle();
     repeat (100) @(posedge core_clk);
-    reg_check(16'h0c00 + OVERSIZE_A);
-    reg_check(16'h0c00 + OVERSIZE_B);
+    check_odd(OVERSIZE_A);
+    check_odd(OVERSIZE_B);
     send_serial(1, frame);
     send_serial(0, message_frame(16'h0011, 'h011, 1471, 8'd4));
     send_serial(0, make_long_frame(16'h0011, 4000));
@@ -973,7 +1052,7 @@ module modena_rm_tb;
       send_serial(i % 2, make_frame(16'h0011, 8'd6, 16'h4000 + i, 32'h0a000011, 13'd0, 1'b0, payload,
                                     kinds[i]));
       if (i < 2) begin
-        reg_check(16'h0c00 + HEADER_ERROR_A + i);
+        check_odd(HEADER_ERROR_A + i);
       end
     end
     payload = {8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07};
@@ -988,15 +1067,19 @@ module modena_rm_tb;
     send_serial(0, bad);
     payload = udp_datagram('h033, make_message(0, 0));
     send_serial(0, make_frame(16'h0011, 8'd6, 16'h4102, 32'h0a000011, 13'd0, 1'b0, payload));
+    // a valid one-byte fragment, but B's last number was 3, so it fails the integrity check
     payload = {8'h5a};
     send_serial(1, make_frame(16'h0011, 8'd7, 16'h4103, 32'h0a000011, 13'd0, 1'b1, payload));
+    check_odd(INTEGRITY_ERROR_B);
     send_serial(0, message_frame(16'h0011, 'h011, 33, 8'd8));
     drain();
     read_port('h011);
     check_link(16'h0011);
 
     phase = "integrity window";
-    send_sequence(0, 16'h0012, 'h012, '{8'd250, 8'd252, 8'd254, 8'd255, 8'd2, 8'd0, 8'd2, 8'd9, 8'd10});
+    send_sequence(0, 16'h0012, 'h012, '{8'd250, 8'd252, 8'd254, 8'd255, 8'd2, 8'd0, 8'd2, 8'd9});
+    check_odd(INTEGRITY_ERROR_A);
+    send_sequence(0, 16'h0012, 'h012, '{8'd10});
     send_sequence(1, 16'h0012, 'h012, '{8'd10, 8'd8, 8'd9, 8'd11});
     send_sequence(0, 16'h0012, 'h012, '{8'd11});
     check_link(16'h0012);
@@ -1028,7 +1111,7 @@ module modena_rm_tb;
 
     // protocol model counterexample: a late copy of a restart must not be taken again
     phase = "late reset copy";
-    advance_time(40);
+    advance_time(40, CONTEXT_EXPIRED);
     send_sequence(1, 16'h0012, 'h012, '{8'd0, 8'd1});
     send_sequence(0, 16'h0012, 'h012, '{8'd0, 8'd1});
     drain();
@@ -1049,7 +1132,7 @@ module modena_rm_tb;
     // the counter is read after each miss, so that an odd count is compared too
     phase = "vl miss";
     send_serial(0, message_frame(16'h0411, 'h011, 20, 8'd1));
-    reg_check(16'h0c00 + VL_MISS);
+    check_odd(VL_MISS);
     send_serial(1, message_frame(16'h0033, 'h033, 20, 8'd1));
     reg_check(16'h0c00 + VL_MISS);
 
@@ -1235,7 +1318,7 @@ module modena_rm_tb;
     send_fragments(0, 16'h0021, 16'h0300, pieces, '{0, 1});
     datagram_pieces('h021, 1017, 512, pieces);
     send_fragments(1, 16'h0021, 16'h0302, pieces, '{0, 1});
-    reg_check(16'h0c00 + FRAGMENT_TOO_LONG);
+    check_odd(FRAGMENT_TOO_LONG);
     datagram_pieces('h021, 1016, 512, pieces);
     send_fragments(0, 16'h0021, 16'h0301, pieces, '{1, 0});
     drain();
@@ -1251,7 +1334,7 @@ module modena_rm_tb;
     send_fragments(0, 16'h0021, 16'h0401, other, '{0});
     drain();
     read_port('h021);
-    advance_time(1);
+    advance_time(1, AGE_OUT);
     send_fragments(0, 16'h0021, 16'h0400, pieces, '{1});
     drain();
     read_port('h021);
@@ -1271,13 +1354,13 @@ module modena_rm_tb;
     reg_write(16'h0c40, 32'd0);
     reg_check(16'h0c40);
     find_contexts(16'h0024, 131, 16'h1000);
-    reg_check(16'h0c00 + CONTEXT_FULL);
+    check_odd(CONTEXT_FULL);
     advance_time(51);
 
     phase = "extents exhausted";
     reg_write(16'h0c40, 32'd5);
     open_datagrams(16'h0024, 17, 16'h2000, frames);
-    reg_check(16'h0c00 + BLOCKS_FULL);
+    check_odd(BLOCKS_FULL);
     reg_check(16'h0c00 + CONTEXT_FULL);
     advance_time(51);
     reg_write(16'h0c40, 32'd4);
@@ -1437,6 +1520,7 @@ module modena_rm_tb;
       drain(200);
       read_port('h104);
     end
+    check_odd(MESSAGE_TOO_LONG);
     for (int length = 1; length <= 9; length++) begin
       send_message(0, 16'h0104, 'h104, length);
       drain(200);
@@ -1473,7 +1557,7 @@ module modena_rm_tb;
     send_message(0, 16'h0102, 'h102, 16);
     send_message(0, 16'h0102, 'h102, 1);
     drain();
-    reg_check(16'h0c00 + QUEUE_OVERFLOW);
+    check_odd(QUEUE_OVERFLOW);
     check_port_entry('h102);
     read_port('h102);
     read_port('h102);
@@ -1497,6 +1581,8 @@ module modena_rm_tb;
 
     phase = "port miss and message too long";
     send_message(0, 16'h0105, 'h105, 30);
+    drain(200);
+    check_odd(PORT_MISS);
     send_message(0, 16'h0106, 'h106, 30);
     send_message(0, 16'h0101, 'h105, 30);
     drain();
@@ -1559,6 +1645,22 @@ module modena_rm_tb;
     end
     check_port_entry('h103);
 
+    // B's short message starts while A's long one is still being written to the same port, so it is
+    // dropped and counted in port_busy, and A's is stored
+    begin
+      rm_frame dropped;
+      phase = "message to a port being written";
+      send(0, message_frame(16'h0107, 'h107, 1400, next_sn(16'h0107)));
+      wait_last_beat(0);
+      dropped = message_frame(16'h0207, 'h107, 20, next_sn(16'h0207));
+      dropped.payload_lost = 1'b1;
+      send(1, dropped);
+      model.counter[PORT_BUSY]++;
+      drain();
+      check_odd(PORT_BUSY);
+      read_port('h107);
+    end
+
     phase = "two messages to one port at once";
     for (int k = 0; k < 3; k++) begin
       send(0, message_frame(16'h0107, 'h107, 1000 + k, next_sn(16'h0107)));
@@ -1613,6 +1715,7 @@ module modena_rm_tb;
       send(1, message_frame(16'h0105, 'h105, 5, next_sn(16'h0105)));
       send(1, message_frame(16'h0104, 'h104, 6, next_sn(16'h0104)));
       drain(1500);
+      check_odd(REASSEMBLED);
       read_port('h104);
       read_port('h109);
       for (int d = 2; d < 4; d++) begin
@@ -1757,6 +1860,88 @@ module modena_rm_tb;
     read_port(port);
   endtask
 
+  // One read of decider_busy, launched on the given host edge after a lone frame is queued, as an
+  // offset from four times the frames decided before. Each host cycle of lead moves the core clock's
+  // phase at the start by 2.14 ns.
+  task automatic busy_read_against_frame(int host_edge, int lead, output int offset);
+    bit [31:0] value;
+    longint low;
+    low = 4 * longint'(model.counter[DECIDED]);
+    repeat (1 + lead) @(posedge host_clk);
+    fork
+      send(0, message_frame(16'h0031, 'h031, 12, next_sn(16'h0031)));
+      begin
+        repeat (host_edge - 1) @(posedge host_clk);
+        reg_read(16'h0c00 + DECIDER_BUSY, value);
+      end
+    join
+    drain(60);
+    offset = $isunknown(value) ? -1 : int'(longint'(value) - low);
+    if (offset < 0 || offset > 4) begin
+      fail($sformatf("decider_busy read %0d on host edge %0d after a lone frame, expected %0d to %0d",
+                     value, host_edge, low, low + 4));
+    end
+  endtask
+
+  // decider_busy counts the core cycles in which a slot holds a frame, so across the slot of a lone
+  // frame it must step through every value from 4 d to 4 d + 4, d being the frames decided before.
+  // The first host edge whose read sees the slot begun is found, and reads on the five edges
+  // around it follow until all five values are read: 4 d and 4 d + 4 outside the slot and the odd
+  // ones inside it. A slot is longer than a host period, so every five reads land in it at least
+  // once, and the lead of 0 to 6 host cycles spreads the core clock's phase against the host edges.
+  task automatic check_busy_slot();
+    bit seen[5];
+    int offset;
+    int found;
+    int reads;
+    string values;
+
+    phase = "decider_busy across a slot";
+    configure_link(16'h0031, 255);
+    drain();
+    if (model.slack[DECIDED] != 0) begin
+      fail("decided is not known exactly before the slot reads");
+    end
+    reg_check(16'h0c00 + DECIDER_BUSY);
+
+    found = 0;
+    for (int host_edge = 1; host_edge <= 100 && found == 0; host_edge++) begin
+      busy_read_against_frame(host_edge, 0, offset);
+      if (offset > 0) begin
+        found = host_edge;
+      end
+    end
+    if (found == 0) begin
+      fail("decider_busy did not count a lone frame within 100 host cycles");
+      return;
+    end
+
+    seen = '{default: 1'b0};
+    reads = 0;
+    while (reads < 150 && !(seen[0] && seen[1] && seen[2] && seen[3] && seen[4])) begin
+      busy_read_against_frame(found - 2 + reads % 5, reads % 7, offset);
+      if (offset >= 0 && offset <= 4) begin
+        seen[offset] = 1'b1;
+      end
+      reads++;
+    end
+    values = "";
+    for (int i = 0; i < 5; i++) begin
+      if (!seen[i]) begin
+        values = {values, $sformatf(" 4d+%0d", i)};
+      end
+    end
+    if (values != "") begin
+      fail($sformatf("decider_busy never read at%s in %0d reads across the slot of a lone frame", values, reads));
+    end else begin
+      odd_read[DECIDER_BUSY] = 1'b1;
+    end
+    $display("decider_busy across a slot: first counted by a read on host edge %0d, %0d reads around it", found,
+             reads);
+    reg_check(16'h0c00 + DECIDER_BUSY);
+    read_port('h031);
+  endtask
+
   task automatic test_registers();
     bit [31:0] value;
     bit [15:0] unmapped[$];
@@ -1863,6 +2048,8 @@ module modena_rm_tb;
       race_port_once(20.0 * k + 1.3 * (k % 7), 1'b1, k, orders);
     end
     $display("queue state race: %0d before, %0d after", orders[0], orders[1]);
+
+    check_busy_slot();
   endtask
 
   // resets
@@ -1917,6 +2104,25 @@ module modena_rm_tb;
     reset_setup(vls);
     fresh_traffic(16'h0043, 'h043);
 
+    // A lone long frame is read one word a cycle once it is stored, so 1.5 us after its last beat
+    // its message has passed the port checks and is half written: the reset must abort exactly it.
+    // This comes first, while no earlier reset has left the count open, so that the total is 1.
+    phase = "net reset cuts a message at its port";
+    drain();
+    earlier = model.copy();
+    send(0, message_frame(16'h0041, 'h041, 1300, next_sn(16'h0041)));
+    wait_last_beat(0);
+    #1500.0;
+    pulse_net_reset(400.0);
+    rx_queue[0] = {};
+    repeat (60) @(posedge core_clk);
+    model.counter[ABORTED]++;
+    check_odd(ABORTED);
+    resync_counters(earlier, 0);
+    forget_scratch(vls[0:1]);
+    read_port('h041);
+    fresh_traffic(16'h0043, 'h043);
+
     // across the descriptor crossing of a short frame
     for (int k = 0; k < 24; k++) begin
       phase = $sformatf("net reset at the frame crossing, step %0d", k);
@@ -1957,31 +2163,6 @@ module modena_rm_tb;
       read_port('h042);
       send_message(0, 16'h0041, 'h041, 90);
       drain();
-      read_port('h041);
-      fresh_traffic(16'h0043, 'h043);
-    end
-
-    // A lone long frame is read one word a cycle once it is stored, so 1.5 us after its last beat
-    // its message has passed the port checks and is half written: the reset must abort exactly it.
-    begin
-      bit [31:0] aborted_before;
-      bit [31:0] aborted_after;
-      phase = "net reset cuts a message at its port";
-      drain();
-      reg_read(16'h0c00 + ABORTED, aborted_before);
-      earlier = model.copy();
-      send(0, message_frame(16'h0041, 'h041, 1300, next_sn(16'h0041)));
-      wait_last_beat(0);
-      #1500.0;
-      pulse_net_reset(400.0);
-      rx_queue[0] = {};
-      repeat (60) @(posedge core_clk);
-      reg_read(16'h0c00 + ABORTED, aborted_after);
-      if (aborted_after != aborted_before + 1) begin
-        fail($sformatf("aborted went from %0d to %0d, expected one more", aborted_before, aborted_after));
-      end
-      resync_counters(earlier, 1);
-      forget_scratch(vls[0:1]);
       read_port('h041);
       fresh_traffic(16'h0043, 'h043);
     end
@@ -2586,6 +2767,7 @@ module modena_rm_tb;
     core_reset_events = 0;
     resets_applied = 1'b0;
     net_reset_events = 0;
+    odd_read = '{default: 1'b0};
     for (int n = 0; n < 2; n++) begin
       rx_tdata[n] = 32'd0;
       rx_tkeep[n] = 4'd0;
