@@ -207,16 +207,20 @@ design. M1 was found by the message model.
        every increment reads right. Mutant 100 of the control draw survived
        that way on ``vl_miss``.
      - weakens the bench
-     - Every counter but ``decider_busy`` is now compared exactly at an odd
-       total in some run, and each run ends by listing the counters it
-       compared so. The error counters are read right after the error frame
-       that makes them odd. ``decider_busy`` is four times ``decided``
-       whenever no slot runs, so no total that the bench knows is odd. It
-       is read instead while slots run, and held to at most four times the
-       frames stored. With bit 31 inverted on every increment of any one of
-       the 28 counters, some run fails.
-     - bench runs "errors" (phases "fcs errors between good frames",
-       "oversize frames", "header errors", "vl miss" and "late reset
-       copy"), "ports" (phase "queue overflow") and "fragments" (phase
-       "fragment drain rate", for ``decider_busy``). The other counters
-       reach odd totals at the counter checks already in the runs.
+     - Every counter is read on purpose right after the events that leave
+       it at a known odd total, and the read fails when the model's total
+       there is not odd, so a change of traffic cannot lose the comparison.
+       Each run checks that it made the reads planned for it, and that the
+       plans of all runs name all 28 counters. ``decider_busy`` counts the
+       cycles in which a slot holds a frame, so it is 4 times ``decided``
+       outside a slot. It is read on chosen host edges around the slot of a
+       lone frame until every value from 4d to 4d + 4 has been read, each
+       within those bounds. With bit 31 inverted on every increment of any
+       one of the 28 counters, the run planned for it fails at that read.
+     - bench runs "errors" (17 counters, from phase "twin from the other
+       network" to "late reset copy"), "fragments" (``context_full``,
+       ``blocks_full``, ``fragment_too_long``, ``age_out``), "ports"
+       (``port_miss``, ``port_busy``, ``message_too_long``,
+       ``queue_overflow``, ``reassembled``), "reset_net" (``aborted``) and
+       "registers" (phase "decider_busy across a slot"), with the failing
+       line of each counter in the run record "Counters at odd totals"

@@ -113,9 +113,16 @@ are in `runs/`, with the run table in `runs/runs.csv`.
   spread (0.367 ns), no TopMetal2 shape, and one-bit Gray steps in every
   bench run.
 - The port manager's idle clock gates of the plan are built (review case
-  B3). Every counter but `decider_busy` is compared at an odd total, and
-  `decider_busy` is bounded during traffic (B4). The bench measures the
-  fragment drain rate.
+  B3). The bench measures the fragment drain rate.
+- Each of the 28 counters is read on purpose at an exact odd total in a
+  named run (review case B4): runs `errors`, `fragments`, `ports` and
+  `reset_net`, with a check that fails the run if its traffic no longer
+  leaves the planned total odd. `decider_busy` is read on chosen host edges
+  inside and outside the slot of a lone frame, in run `registers`, phase
+  "decider_busy across a slot", until every value from 4d to 4d + 4 has
+  been read (d frames decided before). A counter copy that inverts bit 31 on
+  every increment fails the named run for each counter, as listed in
+  [runs/counter_odd_totals.rst](runs/counter_odd_totals.rst).
 - `make handoff` writes the hand-off views.
 
 ## Open
@@ -129,11 +136,6 @@ are in `runs/`, with the run table in `runs/runs.csv`.
   within the bars. Each one's reason is listed in `signoff/pending`.
 - Hold at sign-off keeps only +0.028 ns beyond the 50 ps uncertainty, on a
   scan shift path between two context key registers at the fast corner.
-- Weaknesses of the bench: the odd-total comparison of the counters that no
-  phase reads on purpose rests on where the existing counter checks land,
-  and nothing fails if a change of traffic loses it; the `decider_busy`
-  bound depends on reads that land while a slot runs (14 to 18 a run in the
-  seeds tried).
 - Under fragment-only traffic front end B drains about 20% less than A,
   because the reassembly match port serves A first when both wait. The
   interface leaves that order free.
