@@ -170,6 +170,22 @@ side. At the fast corner the flow therefore reads the register-port and
 host-read outputs about 0.10 ns worse than sign-off, in setup and in hold.
 Register endpoints are not affected.
 
+Sign-off on the kit's library
+-----------------------------
+
+The library difference was then settled the other way round: sign-off's
+corners now read the kit's own cell library (revision 0.1.4), the release
+that synthesis and layout read, through ``[[corner]]`` entries in the
+project's sign-off configuration. The older copy of the layout platform is
+5 to 7% faster on logic cells and would sign off a margin that the kit does
+not give. ``signoff run --only slack`` on run E's layout with the kit's
+library read setup +0.153 ns (func, slow) and hold −0.004 ns (func and
+shift, fast, one endpoint between two context key registers), against
++0.307 and +0.028 ns with the platform's copy. Run E's layout would
+therefore have failed hold by 4 ps on the kit's library. The flow now
+closes against the same library as sign-off, and what is left between the
+two is the extractor.
+
 Margins
 -------
 
