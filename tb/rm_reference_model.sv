@@ -364,9 +364,10 @@ package rm_reference_model;
       int finish;
       byte_queue_t whole;
 
+      // contexts keep VL bits 9:0 only, so a fragment of a retagged VL joins the old VL's datagram
       found = -1;
       foreach (open[i]) begin
-        if (open[i].vl == vl && open[i].ip_id == ip_id && open[i].source_ip == source_ip) begin
+        if (open[i].vl[9:0] == vl[9:0] && open[i].ip_id == ip_id && open[i].source_ip == source_ip) begin
           found = i;
         end
       end
