@@ -83,7 +83,8 @@
       "+test=reset_host",
       "+test=reset_min",
       "+test=timewrap",
-      "+test=held_request"
+      "+test=held_request",
+      "+test=review"
     ]
   },
   "spec": "doc/specification.rst",

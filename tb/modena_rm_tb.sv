@@ -2549,6 +2549,278 @@ module modena_rm_tb;
     end
   endtask
 
+  // review run
+
+  function automatic rm_frame piece_frame(bit [15:0] vl, bit [7:0] sn, bit [15:0] ip_id, bit [31:0] source_ip,
+                                          rm_fragment piece);
+    return make_frame(vl, sn, ip_id, source_ip, piece.offset, piece.more, piece.data);
+  endfunction
+
+  function automatic bit [31:0] next_tick(bit [31:0] now);
+    return {now[31:6] + 26'd1, 6'd0};
+  endfunction
+
+  // Long spans are stepped 16 us a cycle, so that every tick on the way is seen, and the last step
+  // lands exactly on the target.
+  task automatic run_time_to(bit [31:0] target);
+    if (target - time_us > 32'd256) begin
+      time_step = 16;
+      time_mode = 2;
+      while (time_us + 32'd64 < target) begin
+        @(posedge core_clk);
+      end
+      time_mode = 0;
+    end
+    set_time(target);
+  endtask
+
+  // every context still open is freed at the next tick boundary
+  task automatic review_age_all();
+    reg_write(16'h0c41, 32'd0);
+    set_time(next_tick(time_us));
+    model.age(time_us);
+    repeat (200) @(posedge core_clk);
+    reg_check(16'h0c00 + AGE_OUT);
+  endtask
+
+  // The entry of VL 0441 is retagged to 0841 while a first fragment of 0441 is decided, with the write
+  // swept across the fragment's slot. A write that lands first makes the fragment a VL miss. One that
+  // lands after it leaves a datagram opened under the old VL, which the last fragment, sent under the
+  // new VL, must join.
+  task automatic review_tag_rewrite(real delay, int index, ref int orders[2]);
+    bit [15:0] old_vl;
+    bit [15:0] new_vl;
+    bit [15:0] ip_id;
+    bit [31:0] source_ip;
+    bit [31:0] retag;
+    bit [31:0] unused;
+    bit [31:0] read_counter[2];
+    bit [7:0] sn;
+    bit done;
+    int indexes[2];
+    int chosen;
+    string why;
+    rm_fragment pieces[$];
+    rm_model candidates[2];
+
+    old_vl = 16'h0441;
+    new_vl = 16'h0841;
+    ip_id = 16'h0d00 + 16'(index);
+    source_ip = 32'h0a00_0441;
+    configure_link(old_vl, 255);
+    datagram_pieces('h041, 300, 160, pieces);
+    retag = {1'b1, new_vl[15:10], 8'd255, 17'd0};
+    sn = next_sn(old_vl);
+
+    candidates[0] = model.copy();
+    candidates[0].register_write({5'd0, old_vl[9:0], 1'b1}, retag);
+    candidates[1] = model.copy();
+    shadow = '{candidates[0], candidates[1]};
+    fork
+      begin
+        send(0, piece_frame(old_vl, sn, ip_id, source_ip, pieces[0]));
+        wait_rx_idle();
+      end
+      begin
+        wait_last_beat(0);
+        #(delay);
+        reg_access(1'b1, {5'd0, old_vl[9:0], 1'b1}, retag, unused, done);
+      end
+    join
+    candidates[1].register_write({5'd0, old_vl[9:0], 1'b1}, retag);
+    drain(300);
+    shadow = {};
+
+    indexes = '{ACCEPTED, VL_MISS};
+    for (int i = 0; i < 2; i++) begin
+      reg_read(16'h0c00 + indexes[i], read_counter[i]);
+    end
+    chosen = -1;
+    for (int c = 1; c >= 0; c--) begin
+      bit ok;
+      ok = 1;
+      for (int i = 0; i < 2; i++) begin
+        ok = ok && candidates[c].check_counter(indexes[i], read_counter[i], why);
+      end
+      if (ok) begin
+        chosen = c;
+      end
+    end
+    if (chosen < 0) begin
+      fail($sformatf("tag rewrite %0.1f ns after the last beat: accepted %0d, vl_miss %0d fit neither order",
+                     delay, read_counter[0], read_counter[1]));
+      chosen = 1;
+    end
+    orders[chosen]++;
+    model = candidates[chosen];
+
+    // after a VL miss the whole datagram is sent again under the new VL
+    sn = next_sequence(sn);
+    send_serial(1, piece_frame(new_vl, sn, ip_id, source_ip, pieces[1]));
+    if (chosen == 0) begin
+      sn = next_sequence(sn);
+      send_serial(0, piece_frame(new_vl, sn, ip_id, source_ip, pieces[0]));
+    end
+    sequence_state[old_vl] = sn;
+    drain(300);
+    read_port('h041);
+    reg_check(16'h0c00 + REASSEMBLED);
+    reg_check(16'h0c00 + VL_MISS);
+  endtask
+
+  // A 1514-byte fragment on A opens a context at phase 62 with age_limit below one tick, and the tick
+  // boundary passes while it is written. Once age_out shows the free, B opens a datagram with its last
+  // fragment, which lands in the freed extent where A's payload would still be written.
+  task automatic review_age_while_written();
+    rm_frame long_frame;
+    rm_fragment pieces[$];
+    bit [31:0] opened;
+    bit [31:0] value;
+    bit [31:0] start_count;
+    longint last_beat;
+    longint boundary;
+    longint freed;
+    longint issued;
+
+    phase = "age-out while the opening fragment is written";
+    reg_write(16'h0c40, 32'd5);
+    reg_write(16'h0c41, 32'd50);
+    serial_counter++;
+    long_frame = make_frame(16'h0011, next_sn(16'h0011), 16'h0c00, 32'h0a00_0011, 13'd0, 1'b1,
+                            make_message(serial_counter, 1479));
+    if (long_frame.data.size() != MAX_FRAME) begin
+      fail($sformatf("bench: long fragment of %0d bytes", long_frame.data.size()));
+    end
+    datagram_pieces('h012, 1456, 704, pieces);
+    opened = next_tick(time_us) + 32'd62;
+    set_time(opened);
+    reg_read(16'h0c00 + AGE_OUT, start_count);
+
+    send(0, long_frame);
+    wait_last_beat(0);
+    last_beat = core_cycle;
+    repeat (40) @(posedge core_clk);
+    set_time(opened + 32'd1);
+    repeat (20) @(posedge core_clk);
+    set_time(opened + 32'd2);
+    boundary = core_cycle;
+    model.age(time_us);
+
+    // the sweep visits 128 contexts within 128 cycles
+    do begin
+      issued = core_cycle;
+      reg_read(16'h0c00 + AGE_OUT, value);
+    end while (value == start_count && issued - boundary < 136);
+    freed = core_cycle;
+    if (value != start_count + 1) begin
+      fail($sformatf("age_out %0d, expected %0d from a read issued %0d cycles after the tick boundary",
+                     value, start_count + 1, issued - boundary));
+    end
+
+    send(1, piece_frame(16'h0012, next_sn(16'h0012), 16'h0c01, 32'h0a00_0012, pieces[2]));
+    wait_last_beat(1);
+    $display("long fragment's last beat at cycle %0d: boundary +%0d, free seen +%0d, B's last beat +%0d",
+             last_beat, boundary - last_beat, freed - last_beat, core_cycle - last_beat);
+
+    // A's 379 words take at least 379 cycles to read, and B's 23 words must arrive well inside them
+    if (core_cycle - last_beat > 300) begin
+      fail($sformatf("B's fragment ended %0d cycles after A's, too late to meet A's write",
+                     core_cycle - last_beat));
+    end
+    wait_rx_idle();
+    repeat (100) @(posedge core_clk);
+    send_serial(1, piece_frame(16'h0012, next_sn(16'h0012), 16'h0c01, 32'h0a00_0012, pieces[0]));
+    send_serial(1, piece_frame(16'h0012, next_sn(16'h0012), 16'h0c01, 32'h0a00_0012, pieces[1]));
+    drain();
+    read_port('h012);
+    reg_check(16'h0c00 + AGE_OUT);
+    reg_check(16'h0c00 + REASSEMBLED);
+    reg_write(16'h0c40, 32'd4);
+  endtask
+
+  // Two datagrams open together at the phase given. Just before the rule holds neither has aged and the
+  // second still completes. One sweep after it holds the first is freed, and its last fragment then
+  // opens a new context instead of completing it.
+  task automatic review_age_limit(bit [15:0] limit, int opening_phase, int index);
+    rm_fragment first[$];
+    rm_fragment second[$];
+    bit [15:0] ip_id;
+    bit [31:0] opened;
+    bit [31:0] rule;
+
+    phase = $sformatf("age limit %0d, opened at phase %0d", limit, opening_phase);
+    ip_id = 16'h0e00 + 16'(index);
+    datagram_pieces('h031, 40, 24, first);
+    datagram_pieces('h032, 40, 24, second);
+    reg_write(16'h0c41, {16'd0, limit});
+    opened = next_tick(time_us) + 32'(opening_phase);
+    set_time(opened);
+    send(0, piece_frame(16'h0031, next_sn(16'h0031), ip_id, 32'h0a00_0031, first[0]));
+    send(1, piece_frame(16'h0032, next_sn(16'h0032), ip_id, 32'h0a00_0032, second[0]));
+    wait_rx_idle();
+    repeat (100) @(posedge core_clk);
+
+    rule = {opened[31:6] + 26'(limit[15:6]) + 26'd1, 6'd0};
+    run_time_to(rule - 32'd1);
+    model.age(time_us);
+    repeat (300) @(posedge core_clk);
+    reg_check(16'h0c00 + AGE_OUT);
+    send_serial(1, piece_frame(16'h0032, next_sn(16'h0032), ip_id, 32'h0a00_0032, second[1]));
+    drain(300);
+    read_port('h032);
+    reg_check(16'h0c00 + REASSEMBLED);
+
+    set_time(rule);
+    model.age(time_us);
+    repeat (136) @(posedge core_clk);
+    reg_check(16'h0c00 + AGE_OUT);
+    $display("age limit %0d, opened at phase %0d: open %0d us after opening, freed by %0d us",
+             limit, opening_phase, rule - 1 - opened, rule - opened);
+    if (int'(rule - opened) < int'(limit) - 62 || int'(rule - opened) > int'(limit) + 64) begin
+      fail($sformatf("freed %0d us after opening, outside %0d - 62 to + 64", rule - opened, limit));
+    end
+    send_serial(0, piece_frame(16'h0031, next_sn(16'h0031), ip_id, 32'h0a00_0031, first[1]));
+    drain(300);
+    reg_check(16'h0c00 + REASSEMBLED);
+    review_age_all();
+  endtask
+
+  task automatic test_review();
+    int orders[2];
+    bit [15:0] limits[$];
+
+    phase = "review setup";
+    configure_link(16'h0011, 255);
+    configure_link(16'h0012, 255);
+    configure_link(16'h0031, 255);
+    configure_link(16'h0032, 255);
+    configure_port('h012, 1'b0, 8'h12, 0, 23);
+    configure_port('h032, 1'b0, 8'h32, 70, 4);
+    configure_port('h041, 1'b0, 8'h41, 90, 8);
+
+    phase = "tag rewritten while a fragment is decided";
+    orders = '{0, 0};
+    for (int k = 0; k < 10; k++) begin
+      review_tag_rewrite(60.0 + 10.0 * k, k, orders);
+    end
+    $display("tag rewrite: %0d before the fragment's decision, %0d after", orders[0], orders[1]);
+    if (orders[1] == 0) begin
+      fail("no tag rewrite was ordered after the fragment");
+    end
+    check_counters();
+
+    review_age_while_written();
+    check_counters();
+
+    limits = '{16'd0, 16'd63, 16'd64, 16'd9984, 16'd10047, 16'd65471};
+    foreach (limits[i]) begin
+      review_age_limit(limits[i], 0, 2 * i);
+      review_age_limit(limits[i], 63, 2 * i + 1);
+    end
+    reg_write(16'h0c41, 32'd10000);
+    check_counters();
+  endtask
+
   task automatic run_test();
     start_block();
     case (test_name)
@@ -2563,6 +2835,7 @@ module modena_rm_tb;
       "reset_min": test_reset_min();
       "timewrap": test_timewrap();
       "held_request": test_held_request();
+      "review": test_review();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
