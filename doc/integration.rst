@@ -9,8 +9,8 @@ interface leaves on the east edge. The block routes its signals on Metal1 to
 Metal5 and its supply on TopMetal1. TopMetal2 is left to the chip, which
 can route over the block only on that layer.
 
-The figures of the layout in this chapter come from run E, the sign-off run
-on the layout of commit 19a3b67. Each table that holds such figures names
+The figures of the layout in this chapter come from run F, the sign-off run
+on the layout of commit 4614d20. Each table that holds such figures names
 the run, and those tables are renewed after a later run.
 
 Outline and abutment
@@ -153,7 +153,7 @@ difference out of the budget. The Liberty models give the insertion delay
 of each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs, at the nominal parasitics.
 
-.. list-table:: Clock arrival at the registers, run E layout (own clock check, no on-chip variation)
+.. list-table:: Clock arrival at the registers, run F layout (own clock check, no on-chip variation)
    :header-rows: 1
    :widths: 12 10 17 17 44
 
@@ -163,20 +163,20 @@ arcs, at the nominal parasitics.
      - Fast: min, mean, max (ns)
      - Reference register of the hand-off SDC
    * - ``core_clk``
-     - 23,894
-     - 2.875, 3.060, 3.242
-     - 1.236, 1.316, 1.393
-     - ``u_reassembly.group[6].u_group.entry[14].u_context.total[6]$_DFF_P_``
+     - 21,284
+     - 2.518, 2.667, 2.895
+     - 1.064, 1.124, 1.240
+     - ``u_reassembly.group[3].u_group.entry[15].u_context.total[13]$_DFF_P_``
    * - ``net_clk``
      - 406
-     - 0.778, 0.796, 0.805
-     - 0.336, 0.346, 0.350
-     - ``u_rx_b.u_net_side.write_pointer[0]$_DFFE_PP0P_``
+     - 0.898, 0.916, 0.922
+     - 0.401, 0.409, 0.416
+     - ``u_rx_a.u_net_side.descriptors[26]$_DFFE_PP_``
    * - ``host_clk``
      - 39
-     - 0.991, 1.004, 1.021
-     - 0.452, 0.453, 0.456
-     - ``u_reg_port.reg_rdata[31]$_DFFE_PP0P_``
+     - 0.984, 1.013, 1.018
+     - 0.458, 0.481, 0.485
+     - ``u_reg_port.reg_rdata[5]$_DFFE_PP0P_``
 
 Port timing
 -----------
@@ -296,7 +296,7 @@ While ``scan_en`` is 1 every scan multiplexer selects its chain and every
 clock gate is open. While ``scan_mode`` is 1 every reset synchronizer
 passes its reset port through to the registers.
 
-.. list-table:: Scan chains, run E layout
+.. list-table:: Scan chains, run F layout
    :header-rows: 1
    :widths: 20 20 30 30
 
@@ -304,14 +304,14 @@ passes its reset port through to the registers.
      - Clock
      - Ports
      - Flops in each chain
-   * - 0, 4
+   * - 0, 2, 4, 6
      - ``core_clk``
      - ``scan_in[n]``, ``scan_out[n]``
-     - 2,986
-   * - 1 to 3, 5 to 7
+     - 2,660
+   * - 1, 3, 5, 7
      - ``core_clk``
      - ``scan_in[n]``, ``scan_out[n]``
-     - 2,987
+     - 2,661
    * - 8
      - ``net_clk``
      - ``scan_in[8]``, ``scan_out[8]``
@@ -323,7 +323,7 @@ passes its reset port through to the registers.
    * - 0 to 9
      -
      -
-     - 24,339 in all
+     - 21,729 in all
 
 ``make own-checks`` shifts a pattern through every chain of the routed
 netlist in simulation.
