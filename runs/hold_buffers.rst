@@ -282,14 +282,82 @@ Most of those that this stage adds serve register inputs (537) and SRAM inputs (
 serve scan shifts. The scan shift simulation (``check-scan-shift``) passed on all ten chains of
 the tile 0 netlist written from the clock stage.
 
+Routed result
+-------------
+
+The order by clock branch (tile 0) went into the flow, together with the
+area changes of the run record of the area attempts, the per-corner
+parasitics of the ECO and sign-off on the kit's cell library. The run F
+layout (commit 4614d20) was routed through the ECO, and ``make hold-classes``
+on it gives the classes below (fast corner, own extraction of that corner).
+
+.. list-table:: Hold buffers of the run F layout by class
+   :header-rows: 1
+
+   * - Class
+     - Buffers
+     - Endpoints
+     - Check skew, mean and largest (ns)
+   * - Scan shift across clock-gate branches
+     - 357
+     - 281
+     - 0.124, 0.226
+   * - Scan shift within one branch
+     - 113
+     - 95
+     - 0.133, 0.203
+   * - Scan shift from a scan-in port
+     - 4
+     - 4
+     - -
+   * - SRAM inputs
+     - 696
+     - 477
+     - 0.058, 0.169
+   * - Register D inputs
+     - 163
+     - 1,470
+     - 0.153, 0.210
+   * - Output ports
+     - 87
+     - 66
+     - 0.139, 0.141
+   * - Other
+     - 41
+     - 1,617
+     - -
+   * - Total
+     - 1,461
+     - 4,010
+     -
+
+.. list-table:: Run E against run F
+   :header-rows: 1
+
+   * - Figure
+     - Run E
+     - Run F
+   * - Hold buffers in the final layout
+     - 8,585
+     - 1,461
+   * - Their area (um2)
+     - 81,216
+     - 15,631
+   * - Final cell area (um2)
+     - 2,388,864
+     - 2,084,096
+   * - Worst hold slack at sign-off (fast corner)
+     - +0.028 ns
+     - +0.082 ns
+
+The hold buffers fell by 83%. The largest class is now the SRAM inputs,
+whose hold time the macros set. The final cell area also fell by the area
+changes, so the two figures of area are not the hold repair's alone, and
+neither is the power (see the run record of the third sign-off).
+
 Not run
 -------
 
-The new order has not been taken through detailed routing, the ECO, fill and extraction, so the
-hold buffers of the ECO, the router's violations, the final hold slack and every sign-off check
-on it are unknown. The global route ends with 17 overflowing tracks against 8 for run E, and it is
-not known whether the detailed router clears them. Should it not, ``scan_branch_tile`` = 100
-keeps 2.2 times the clock stage's hold buffers for about half the extra wire. The equivalence
-proof, the own checks other than scan shift, and sign-off were not run on the new layout, and the
-make stages were not used for these trials, because the library change reruns every stage from
-the floorplan.
+The trials above stopped at global routing. The routed result comes from
+the run F layout, where the order was taken through detailed routing, the
+ECO, extraction and sign-off together with the other changes of that run.
