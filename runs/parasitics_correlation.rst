@@ -262,11 +262,17 @@ corner in ``func``, where the flow reads 0.106 ns worse on its worst path,
 from the match stage to the indexed read of the contexts
 (``u_reassembly.u_match.read_extent[2]``). That path crosses the context
 band on long wires, where the layout tool's extractor reads more
-capacitance than sign-off's and the slow corner scales it by 1.12. Of the
-526 setup endpoints within 0.5 ns of the worst, none reads better in the
-flow than at sign-off by more than the 0.05 ns margin, and the largest
-difference is 0.151 ns worse. The slow-corner setup target of about 20 ps
-is therefore missed by the extractor, on the safe side.
+capacitance than sign-off's and the slow corner scales it by 1.12. The
+slow-corner setup target of about 20 ps is therefore missed by the
+extractor, on the safe side.
+
+Endpoint by endpoint (``--optimistic``, every endpoint within 0.5 ns of
+the worst), the flow reads setup at most 0.013 ns better than sign-off at
+the slow corner (``u_reassembly.u_copy.capture[63]``, +0.607 ns at
+sign-off), below the ECO's 0.05 ns margin, and at most 0.151 ns worse.
+Hold at the fast corner reads at most 0.021 ns better, on an SRAM address
+pin with 0.436 ns of slack, and no register's hold reads better by more
+than the ECO's 0.02 ns hold margin.
 
 Margins
 -------
