@@ -293,16 +293,35 @@ the new per-corner SPEF files, was not run.
 Hand-off views
 --------------
 
-The three Liberty views were built with the changed scripts into
-``build/handoff-corr`` from run E's final database and the per-corner SPEF
-files, one corner a session, and each was written without error. The
-figures below are read from them at a clock and input transition of 0.1 ns
-and a load of 20 fF, taking the larger of rise and fall. Sign-off's figure
-is derived from its slack for the port, with the mean register clock
-arrival of its ``sta.tsv`` as the reference, so it is an estimate that
-leaves out the spread of early and late clock arrival (about 5% of the
-insertion delay). The SRAM views behind ``rd_rsp_tdata`` are the kit's
-characterized views at each corner.
+The hand-off Liberty views of the run F layout (commit 4614d20) were
+written from its final database, one corner a session, each with its own
+corner's SPEF and with constraints that leave out the input driver. Each
+log carries a single warning, that path exceptions with ``-through`` or
+``-to`` are left out of the model. Every port below has arcs to its own
+clock only, so the clock-crossing bounds that are left out do not reach
+these figures.
+
+The figures were read with ``scripts/liberty_ports.py``, which takes a
+view and a list of ports, reads each port's setup and clock-to-output
+tables at a clock and input transition of 0.1 ns and a load of 20 fF by
+linear interpolation, and keeps the larger of rise and fall. Clock to
+output is read from the late groups, because the groups with an
+``sdf_cond`` hold the early times. With ``--signoff`` and sign-off's
+``timing/func/CORNER/sta.tsv`` of the same corner, the script also derives
+sign-off's figure from the port's worst listed slack, taking the mean
+register clock arrival in that table as the reference of the port budget
+and removing the setup uncertainty, which the views leave out. The slow
+corner was read with::
+
+    python3 scripts/liberty_ports.py build/handoff/modena_rm_slow.lib \
+        rd_req_valid reg_req rxa_tvalid 'reg_rdata[0]' 'rd_rsp_tdata[0]' \
+        --signoff build/signoff/modena_rm/timing/func/slow_1p08V_125C/sta.tsv
+
+Sign-off's figures are estimates. The reference register is reached late,
+not at the mean arrival, and sign-off lists only each endpoint's worst
+path, so an input is counted only at the endpoints where it is the worst
+start. The table gives the figures in ns, against sign-off run F at
+``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
 
 .. list-table::
    :header-rows: 1
@@ -319,43 +338,141 @@ characterized views at each corner.
    * - ``rd_req_valid``
      - ``core_clk``
      - setup
-     - −0.911
-     - −0.989
-     - −0.609
-     - −0.665
-     - −0.429
-     - −0.466
+     - +0.810
+     - +0.794
+     - +0.374
+     - +0.389
+     - +0.132
+     - +0.164
    * - ``reg_req``
      - ``host_clk``
      - setup
-     - +0.209
-     - +0.222
-     - +0.063
-     - +0.065
-     - −0.008
-     - +0.011
+     - +0.840
+     - +1.060
+     - +0.458
+     - +0.589
+     - +0.256
+     - +0.334
+   * - ``rxa_tvalid``
+     - ``net_clk``
+     - setup
+     - +1.247
+     - +1.263
+     - +0.754
+     - +0.769
+     - +0.458
+     - +0.473
    * - ``reg_rdata[0]``
      - ``host_clk``
      - clock to output
-     - 2.403
-     - 2.489
-     - 1.520
-     - 1.558
-     - 1.015
-     - 1.011
+     - 2.660
+     - 2.766
+     - 1.776
+     - 1.829
+     - 1.265
+     - 1.294
    * - ``rd_rsp_tdata[0]``
      - ``core_clk``
      - clock to output
-     - 4.459
-     - 4.603
-     - 2.809
-     - 2.871
-     - 1.867
-     - 1.884
+     - 3.502
+     - 3.620
+     - 2.209
+     - 2.249
+     - 1.477
+     - 1.478
 
-No input on ``net_clk`` was compared. Sign-off lists only each endpoint's
-worst path, and no receive input is the worst start of any register's
-path.
+Setup agrees within 0.032 ns except on ``reg_req``. That port presents
+61 fF (``capacitance`` 0.0613 pF in the views), and sign-off drives it
+through its ``sg13g2_buf_2`` input driver, which the views leave to the
+parent. From the kit's tables, and with no transition at its input, the driver adds 0.143, 0.092 and 0.059 ns
+at the slow, typical and fast corners into that load, with a 0.21 ns edge
+at the slow corner. The view read at that edge, with the driver's delay
+added, gives +1.029, +0.561 and +0.310 ns, within 0.031 ns of sign-off.
+
+The net_clk input is ``rxa_tvalid``. It is the worst start of 41
+endpoints in every corner's ``sta.tsv``, and ``setup.rpt`` lists its worst
+path in full. The same reports list ``reg_rdata[25]`` in full at every
+corner and ``reg_rdata[0]`` at the fast corner, so the estimate and the
+views can be checked against sign-off's own arrival times. The
+view is read there at the transitions and load of sign-off's path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Figure
+     - Corner
+     - Sign-off path
+     - Estimate from slack
+     - View
+   * - ``rxa_tvalid``
+     - setup
+     - slow
+     - +1.206
+     - +1.263
+     - +1.239
+   * - ``rxa_tvalid``
+     - setup
+     - typ
+     - +0.731
+     - +0.769
+     - +0.751
+   * - ``rxa_tvalid``
+     - setup
+     - fast
+     - +0.446
+     - +0.473
+     - +0.458
+   * - ``reg_rdata[25]``
+     - clock to output
+     - slow
+     - 3.420
+     - 3.360
+     - 3.219
+   * - ``reg_rdata[25]``
+     - clock to output
+     - typ
+     - 2.175
+     - 2.134
+     - 2.041
+   * - ``reg_rdata[25]``
+     - clock to output
+     - fast
+     - 1.470
+     - 1.439
+     - 1.382
+   * - ``reg_rdata[0]``
+     - clock to output
+     - fast
+     - 1.325
+     - 1.294
+     - 1.239
+
+The estimate is off by the gap between the mean and the late arrival at
+the reference register, 0.03 to 0.06 ns. It reads setup high and clock to
+output low by that amount, so the sign-off columns of the first table
+understate the clock-to-output times by as much. Against sign-off's paths
+the views read input setup 0.012 to 0.033 ns pessimistic, but clock to
+output 0.086 to 0.201 ns short, which is optimistic for the parent. On
+``reg_rdata[25]`` at the slow corner, 0.08 ns of the 0.201 ns lies in the
+launch clock. The view's ``max_clock_tree_path`` of ``host_clk`` is
+0.951 ns at that clock transition, and sign-off's path reaches the
+launching register at 1.030 ns.
+
+In run F, ``rd_rsp_tdata[0]`` is driven from the register
+``u_host_read.out_data[0]`` through two hold buffers and the output
+buffer, so neither its view figure nor sign-off's passes through an SRAM
+view. Both read the kit's characterized SRAM views of each corner (slow at
+1.08 V and 125 °C, typical at 1.20 V and 25 °C, fast at 1.32 V and
+−55 °C). Sign-off's copies of the ``RM_IHPSG13_1P_1024x64`` and
+``RM_IHPSG13_1P_512x64`` views are the kit's files byte for byte, so no
+figure here rests on a typical-only or abstract SRAM model.
+
+The four figures that run E also gave have moved, for example
+``rd_req_valid`` from −0.911 to +0.810 ns of setup at the slow corner and
+``rd_rsp_tdata[0]`` from 4.459 to 3.502 ns. Sign-off's figures moved with
+them, so the views still follow sign-off, and run E's figures no longer
+apply.
 
 Not run
 -------
@@ -365,3 +482,9 @@ new margins give is not yet built or signed off. The make targets
 ``corner-timing`` and ``handoff`` were not run either. Their scripts were
 run directly with the same settings. The route check and the clock skew
 check on the per-corner SPEF files were not run.
+
+The run F views were read as they were built and not rebuilt. No timing
+session was run on the views themselves, so the figures above are table
+reads and not a parent's timing, and hold was not compared. The short
+clock-to-output of the views against sign-off was not traced beyond the
+launch clock.
