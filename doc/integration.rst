@@ -48,7 +48,7 @@ Pins
 
 North and south pins are on Metal4, east and west pins on Metal3. The
 planned stretch of each group along its edge is given in the Specification,
-section Pins, and every pin of run E lies inside its stretch.
+section Pins, and every pin of the run F layout lies inside its stretch.
 
 The LEF lists its pins in the order written in
 ``constraints/pin_order.txt``, the only record of that order. The
@@ -85,7 +85,7 @@ chip's TopMetal2 grid, whose drop adds to the block's (see the run record
 Power grid strap pitch). The sign-off limit of 3% is applied to the block's
 own drop, computed with every TopMetal1 pin as an ideal source.
 
-.. list-table:: Static IR drop, run E (sign-off ``ir``)
+.. list-table:: Static IR drop, run F (sign-off ``ir``)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -99,11 +99,11 @@ own drop, computed with every TopMetal1 pin as an ideal source.
      - about 1.5%
      - about 1.5%
    * - Measured drop of the block
-     - 0.079%
-     - 0.057%
+     - 0.063%
+     - 0.046%
    * - Left to the chip grid after the measured drop
-     - 2.921%
-     - 2.943%
+     - 2.937%
+     - 2.954%
 
 Clocks
 ------
@@ -164,18 +164,18 @@ arcs, at the nominal parasitics.
      - Reference register of the hand-off SDC
    * - ``core_clk``
      - 21,284
-     - 2.518, 2.667, 2.895
-     - 1.064, 1.124, 1.240
+     - 2.505, 2.661, 2.855
+     - 1.053, 1.120, 1.232
      - ``u_reassembly.group[3].u_group.entry[15].u_context.total[13]$_DFF_P_``
    * - ``net_clk``
      - 406
-     - 0.898, 0.916, 0.922
-     - 0.401, 0.409, 0.416
+     - 0.900, 0.917, 0.923
+     - 0.402, 0.409, 0.416
      - ``u_rx_a.u_net_side.descriptors[26]$_DFFE_PP_``
    * - ``host_clk``
      - 39
-     - 0.984, 1.013, 1.018
-     - 0.458, 0.481, 0.485
+     - 0.960, 0.980, 0.984
+     - 0.441, 0.457, 0.461
      - ``u_reg_port.reg_rdata[5]$_DFFE_PP0P_``
 
 Port timing
@@ -331,14 +331,14 @@ netlist in simulation.
 Power
 -----
 
-.. list-table:: Power, run E (sign-off ``power``)
+.. list-table:: Power, run F (sign-off ``power``)
    :header-rows: 1
    :widths: 50 50
 
    * - Condition
      - Power
    * - sustained workload of the bench, typical corner
-     - 82.585 mW
+     - 76.92 mW
 
 The figure comes from the workload run without cell delays, so glitch
 power is left out.
@@ -432,51 +432,45 @@ takes messages from every VL whose bits 7:0 equal its ``vl_low``.
 Known limits
 ------------
 
-.. list-table:: Known limits of this release, run E layout (commit 19a3b67)
+.. list-table:: Known limits of this release, run F layout (commit 4614d20)
    :header-rows: 1
    :widths: 34 40 26
 
    * - Limit
      - Figure
      - Source
-   * - Utilization above the 62% target, with the outline kept at the
-       plan's 5290 x 1322 um
-     - 65.28% before the clock tree, with 2.222 mm2 of placed cells
-       against the 1.99 mm2 budget
-     - ``make place``
-   * - Thin hold margin, on a scan shift path between two context key
-       registers at the fast corner
-     - +0.028 ns beyond the 50 ps uncertainty
-     - sign-off ``slack``, run E
-   * - Setup slack of the layout's own extraction, which takes the RC
-       unscaled, is better than sign-off's. The ECO's 0.5 ns setup margin
-       covers the difference
-     - +0.430 ns on the layout against +0.307 ns at sign-off
-     - ``make gds`` and sign-off ``slack``, run E
-   * - The Liberty models use the nominal parasitics at every corner, so
-       their slow-corner figures are a little better than sign-off's
-     - sign-off takes the RC 1.12 times over at the slow corner
-     - hand-off views of the run E layout
+   * - The flow reads setup worse than sign-off at the slow corner, where
+       the layout tool's extractor gives long wires more capacitance. The
+       ECO therefore repairs more than sign-off needs, on the safe side
+     - +0.131 ns in the flow against +0.236 ns at sign-off; hold within
+       2 ps at the fast corner
+     - ``make corner-timing`` and sign-off ``slack``, run F
+   * - A frame's port-table lookup that waits behind a host read, a
+       publish, a register access or a reassembled datagram's lookup can
+       hold the receive read for a few cycles (review case A1)
+     - receive rate 7.994 bytes a cycle with host reads running, against
+       7.9
+     - bench run "workload", run F
+   * - An ``age_limit`` below 64 us frees a datagram at the next 64 us tick,
+       which can come before its first fragment is written in full
+     - age-out between 62 us before and 64 us after ``age_limit``
+     - bench run "review", run F
    * - The static IR figure feeds the block at every TopMetal1 pin and
        leaves out the chip's own drop
-     - 0.079% ``VDD``, 0.057% ``VSS``
-     - sign-off ``ir``, run E
-   * - Under fragment-only traffic front end B drains about 20% less than
-       A, because the reassembly match port serves A first when both wait.
-       The interface leaves that order free
-     - 0.535 frame-FIFO words a core cycle on B, 0.664 on A
-     - bench run "fragments", run E
+     - 0.063% ``VDD``, 0.046% ``VSS``
+     - sign-off ``ir``, run F
+   * - Under fragment-only traffic front end B drains less than A, because
+       the reassembly match port serves A first when both wait. The
+       interface leaves that order free
+     - 0.560 frame-FIFO words a core cycle on B
+     - bench run "fragments", run F
    * - Mutants that survive, each with its reason in the pending list of
        the sign-off
-     - 28 of 30 caught, 18 of 20 in control logic
-     - sign-off ``mutants``, run E
-   * - The ``decider_busy`` bound of the bench depends on reads that land
-       while a slot runs, and the odd-total comparison of the counters that
-       no phase reads on purpose rests on where the existing checks land
-     - 14 to 18 such reads a run
-     - bench, in the seeds tried
-   * - The hand-off LEF of run E was written in the port order of the RTL.
-       Its pins match the written order only after ``make handoff`` is run
-       again
-     - same pin shapes, 257 of the 366 pins at another place in the list
-     - ``make check-pin-order`` on the run E LEF
+     - 27 of 30 caught, 18 of 20 in control logic
+     - sign-off ``mutants``, run F
+   * - The hand-off Liberty views give a shorter clock to output than
+       sign-off times for the same ports, so a parent that times the block
+       by its views reads its outputs too early
+     - 0.086 to 0.201 ns shorter on ``reg_rdata[0]`` and
+       ``rd_rsp_tdata[0]`` at the three corners
+     - run record of the parasitics correlation, Hand-off views, run F
