@@ -28,3 +28,4 @@ stored_state_ticks,opening time in ticks (74679 cells),synthesis only,not placed
 area_implementation,idle gates at high synthesis effort (77778 cells),detailed placement,93904,2197852,64.93,0.518,0.000,-0.651,0.0987,not routed,area_attempts.rst
 area_structure,two key copies (76696 cells),detailed placement,92724,2170812,64.54,0.415,0.000,-0.526,0.0994,not routed,area_attempts.rst
 area_stored_state,staging 11 words; ticks; VL bits 9:0 (70066 cells),detailed placement,85192,1979260,61.78,0.096,0.000,-0.510,0.0993,not routed,area_attempts.rst
+signoff_run_f,area changes (70066 cells),sign-off (SIGNOFF PASS),91376,2084096,63.29,0.131,0.000,0.084,0,0 in the kit deck (862 rules),third_signoff.rst
