@@ -20,56 +20,61 @@ The placed design before the clock tree is in
 ## Status
 
 The RTL is frozen, and the outline stays at 5290 x 1322 um (see the
-specification, Floorplan). Three changes followed the freeze, each with its
+specification, Floorplan). The changes after the freeze each have their
 reason: the register port's request level (review case B1), the counters'
-clock-gate test enable (B2) and the port manager's idle clock gates (B3).
-The layout is routed to GDS with a setup and hold ECO after detailed
-routing. On that layout the whole sign-off command (run E) gives **SIGNOFF
-PASS** in both modes, `func` and `shift`, at the slow, typical and fast
-corners, and the project's own checks pass. One target of the requirements
-is missed and listed: utilization, at 65.28% against 62%, which the
-specification's area section foresees. The runs, their failures and the
-fixes are in [runs/first_signoff.rst](runs/first_signoff.rst) and
-[runs/second_signoff.rst](runs/second_signoff.rst), and every open item,
-with its figure, is in `signoff/pending`.
+clock-gate test enable (B2), the port manager's idle clock gates (B3), and
+four changes that bring the placed standard cells under their budget, each
+from the area report of the last layout: two copies of the reassembly key
+register instead of one a group, eleven staging words a front end instead
+of sixteen, the contexts' opening time in 64 us ticks, and VL bits 9:0 in
+the contexts' key (see [runs/area_attempts.rst](runs/area_attempts.rst) and
+review cases A1 to A6).
 
-Figures below come from commit 19a3b67 (RTL, flow and layout) and its
-whole sign-off run (run E), whose figures are in `runs/signoff.csv`. The
-layout's own figures come from `make gds` and `make place` on the same
-commit. The hand-off commits that followed left the layout as it is (a clean
-build of the hand-off commit gave the same DEF). The scan chains have since
-been ordered by clock branch, which changes the layout from the stitch stage
-on. That layout has been built through the clock tree and global routing
-only, in [runs/hold_buffers.rst](runs/hold_buffers.rst), and is neither
-routed nor signed off.
+The layout is routed to GDS with a setup and hold ECO after detailed
+routing. On that layout the whole sign-off command, run F, from a clean
+checkout with an empty build folder, gives **SIGNOFF PASS** in both modes,
+`func` and `shift`, at the slow, typical and fast corners, on the kit's own
+cell library, and the project's own checks pass. Every target of the
+requirements is met, utilization at 61.78% of the core against 62%. The
+runs, their failures and the fixes are in
+[runs/first_signoff.rst](runs/first_signoff.rst),
+[runs/second_signoff.rst](runs/second_signoff.rst) and
+[runs/third_signoff.rst](runs/third_signoff.rst), and every open item, with
+its figure, is in `signoff/pending`.
+
+Figures below come from commit 4614d20 (RTL, flow and layout) and its whole
+sign-off run (run F), whose figures are in `runs/signoff.csv`. The layout's
+own figures come from `make place` and `make gds` on the same commit. Later
+commits change only documents, run records, the open items' reasons and a
+script that reads the hand-off Liberty views.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, every clock and mode, slow corner | 0 ns slack | +0.307 ns (`core_clk`, link-context operation register to the register port's read data) | sign-off `slack` | met |
-| Hold, every clock and mode, every corner | 0 ns slack | +0.028 ns (fast corner, a shift path between two context key registers) | sign-off `slack` | met |
-| Setup by clock, slow corner | 0 ns slack | `core_clk` +0.430, `net_clk` +2.434, `host_clk` +6.332 ns | layout's own nominal extraction, `make gds` | met |
-| Port register skew | 0.5 ns (0.6 ns on `host_clk`) | 0.155 ns | sign-off `clocks` | met |
-| Clock slew | 150 ps | 70 ps | sign-off `clocks` | met |
-| Clock spread over all sinks (own check) | 0.5 ns | 0.367 ns on `core_clk`, slow corner | `make check-clock-skew` | met |
-| Static IR drop | 3% a rail | 0.079% VDD, 0.057% VSS, fed at every TopMetal1 pin (estimate of the block's own share) | sign-off `ir` | met |
-| Power, sustained workload, typical corner | none | 82.6 mW | sign-off `power` | figure |
+| Setup, every clock and mode, slow corner | 0 ns slack | +0.236 ns (`core_clk`, func) | sign-off `slack` | met |
+| Hold, every clock and mode, every corner | 0 ns slack | +0.082 ns (fast corner) | sign-off `slack` | met |
+| Setup by clock, slow corner | 0 ns slack | `core_clk` +0.131, `net_clk` +1.962, `host_clk` +6.988 ns | layout's own extraction scaled per corner, `make gds` | met |
+| Port register skew | 0.5 ns (0.6 ns on `host_clk`) | 0.130 ns | sign-off `clocks` | met |
+| Clock slew | 150 ps | 72 ps | sign-off `clocks` | met |
+| Clock spread over all sinks (own check) | 0.5 ns | 0.351 ns on `core_clk`, slow corner | `make check-clock-skew` | met |
+| Static IR drop | 3% a rail | 0.063% VDD, 0.046% VSS, fed at every TopMetal1 pin (estimate of the block's own share) | sign-off `ir` | met |
+| Power, sustained workload, typical corner | none | 76.9 mW | sign-off `power` | figure |
 | Router violations, antennas, opens, shorts | none | none | sign-off `routing`, `antenna`; `make check-route` | met |
 | DRC, kit deck, no waiver | no violation | no violation (862 rules) | sign-off `drc` | met |
 | LVS | every pin and port on its net | clean, with the kit's SRAMs as black boxes | sign-off `lvs` | met |
 | Equivalence with the RTL, scan held off | proved | proved | sign-off `equiv`, `rtl`; `make equiv-final` | met |
 | Gate-level simulation, both netlists | every bench run passes | passes | sign-off `gatesim` | met |
 | Clock-domain crossings | every one listed, with its structure | crossings under listed schemes; Gray steps held to one bit in every bench run | sign-off `crossings`; `make check-gray` | met |
-| Utilization before the clock tree | 62% | 65.28% | `make place` | miss, listed |
-| Standard cells at placement | 1.99 mm2 budget | 2.222 mm2 | `make place` | miss, listed |
-| Cells | about 105,000 | 78,877 synthesized (24,339 flops, 295 clock gates) at 128 contexts, the largest accepted; 108,865 routed | `make synth`, `make gds` | size set |
+| Utilization before the clock tree | 62% | 61.78% | `make place` | met |
+| Standard cells at placement | 1.995 mm2 budget | 1.980 mm2 | `make place` | met |
+| Cells | about 105,000 | 70,066 synthesized (21,729 flops, 295 clock gates) at 128 contexts, the largest accepted; 91,376 routed | `make synth`, `make gds` | size set |
 | Receive rate | at least 7.9 bytes a core cycle | 7.994 | bench `workload` | met |
 | Port read, first reply word | at most 8 cycles | 6 | bench `workload` | met |
 | Link-context read-modify-write | at most 4 cycles | 4.000 | bench `workload` | met |
-| Fragment drain rate, every frame a fragment | none | 0.535 frame-FIFO words a core cycle (front end B), against 0.28 for one network at 1 Gb/s | bench `fragments` | figure |
-| Line and branch coverage | 90% | 99.1% lines, 98.4% branches | sign-off `coverage` | met |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30, 18 of 20 | sign-off `mutants` | met |
+| Fragment drain rate, every frame a fragment | none | 0.560 frame-FIFO words a core cycle (front end B), against 0.28 for one network at 1 Gb/s | bench `fragments` | figure |
+| Line and branch coverage | 90% | 99.5% lines, 98.9% branches | sign-off `coverage` | met |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 27 of 30, 18 of 20 | sign-off `mutants` | met |
 | Withdrawn 2048x64 shape | none in any netlist or DEF | none | `make check-withdrawn` | met |
-| Scan shift through every chain, unknowns after reset, no TopMetal2 | pass | pass | `make own-checks` | met |
+| Scan shift through every chain, unknowns after reset, no TopMetal2, pin order of the LEF | pass | pass | `make own-checks`, `make check-pin-order` | met |
 
 ## Building
 
@@ -88,6 +93,7 @@ the project's sign-off. `make` rebuilds every result from this checkout.
 | `make handoff` | the hand-off views of the routed block (GDS, LEF abstract in the written pin order, Liberty and SPEF at each corner, netlist, SDC of each mode) into `build/handoff` |
 | `make corner-timing` | every endpoint's slack in each mode at each corner, one session each on that corner's parasitics, into `build/timing`, for `scripts/compare_timing.py` against a sign-off run |
 | `make hold-classes` | the hold buffers of the clock stage, global routing and the final layout, counted by the endpoint each one serves, with the clock skew behind each class, into `build/hold-classes` |
+| `make check-pin-order` | the hand-off LEF held to the pin order written in `constraints/pin_order.txt`, each pin on its planned edge and layer |
 | `make check-route` | the routed design held to legal placement, fixed macros, connected supplies, routed nets, no router violation, no unmatched constraint or unconstrained endpoint, and no unlisted negative slack |
 | `make own-checks` | scan shift through every chain, unknown outputs after reset, clock skew and insertion delay, no TopMetal2 shape, and every bench run in the project simulator with the Gray-step monitor |
 | `make model` | the two Murphi models of the redundancy protocol (needs `rumur`; outside CI) |
@@ -107,65 +113,70 @@ are in `runs/`, with the run table in `runs/runs.csv`.
 
 ## Closed
 
-- Run E, the whole sign-off run on the layout of commit 19a3b67, gave
-  SIGNOFF PASS in both modes at every corner, with the kit's DRC deck
-  (862 rules, no violation), LVS, setup and hold, clocks, power,
-  static IR drop, coverage and the mutant check among its checks. The three
-  throughput goals are met.
+- Run F, the whole sign-off run on commit 4614d20 from a clean checkout,
+  gave SIGNOFF PASS in both modes at every corner, with the kit's DRC deck
+  (862 rules, no violation), LVS, setup and hold on the kit's own cell
+  library, clocks, power, static IR drop, coverage and the mutant check
+  among its checks. The three throughput goals are met
+  ([runs/third_signoff.rst](runs/third_signoff.rst)).
 - The project's own checks pass on that layout: the routed-design gate, the
-  floorplan and scan check (with the listed utilization miss below), the
-  withdrawn-shape check, the equivalence proof of the routed netlist, scan
-  shift through every chain, no unknown output after reset, the clock
-  spread (0.367 ns), no TopMetal2 shape, and one-bit Gray steps in every
-  bench run.
-- The port manager's idle clock gates of the plan are built (review case
-  B3). The bench measures the fragment drain rate.
+  floorplan and scan check, the withdrawn-shape check, the equivalence proof
+  of the routed netlist, scan shift through every chain, no unknown output
+  after reset, the clock spread (0.351 ns), no TopMetal2 shape, one-bit Gray
+  steps in every bench run, and the pin order of the hand-off LEF.
+- Utilization is 61.78% of the core before the clock tree, within the 62%
+  target, after three recorded attempts on the area report of run E:
+  implementation, structure and stored state
+  ([runs/area_attempts.rst](runs/area_attempts.rst)). The changed plan was
+  reviewed again from the requirements, and cases A1 to A6 each have their
+  fix and a directed bench case in run `review`
+  ([runs/review_cases.rst](runs/review_cases.rst)).
+- Hold buffers were classified by the endpoint they serve. Scan shift
+  across clock-gate branches was the largest class, and the chains are now
+  ordered by clock branch: the final layout holds 1,461 hold buffers
+  against 8,585, and hold at sign-off has +0.082 ns against +0.028 ns
+  ([runs/hold_buffers.rst](runs/hold_buffers.rst)).
+- The flow times each corner on its own parasitics, scaled as sign-off
+  scales them, and sign-off reads the same cell library as the flow. On the
+  run F layout, hold agrees within 13 ps at every corner and setup within
+  20 ps everywhere except the slow corner. The ECO keeps a 0.05 ns setup
+  margin ([runs/parasitics_correlation.rst](runs/parasitics_correlation.rst)).
 - Each of the 28 counters is read on purpose at an exact odd total in a
-  named run (review case B4): runs `errors`, `fragments`, `ports` and
-  `reset_net`, with a check that fails the run if its traffic no longer
-  leaves the planned total odd. `decider_busy` is read on chosen host edges
-  inside and outside the slot of a lone frame, in run `registers`, phase
-  "decider_busy across a slot", until every value from 4d to 4d + 4 has
-  been read (d frames decided before). A counter copy that inverts bit 31 on
-  every increment fails the named run for each counter, as listed in
-  [runs/counter_odd_totals.rst](runs/counter_odd_totals.rst).
-- `make handoff` writes the hand-off views.
+  named run, with a check that fails the run if its traffic no longer leaves
+  the planned total odd, and `decider_busy` is read on chosen host edges
+  inside and outside the slot of a lone frame
+  ([runs/counter_odd_totals.rst](runs/counter_odd_totals.rst)).
+- `make handoff` writes the GDS, a LEF abstract in the pin order written in
+  `constraints/pin_order.txt`, a Liberty view and a SPEF for each corner,
+  the netlist and the SDC of each mode. `make check-pin-order` holds the LEF
+  to the written order, edges and layers.
 
 ## Open
 
-- Utilization is 65.28% against 62%, because 128 contexts are needed to
-  come nearest the planned cell count, and 62% would need a core of 7.29
-  mm2, above the planned outline. The outline stays at 5290 x 1322 um, as
-  the specification's area section provides. This target is missed and
-  listed.
-- Two changes to the stored state after run E, a staging depth of 11 words
-  and reassembly opening times in 64 us ticks, remove 1,434 flops and cut
-  the synthesized cell area from 1.742 to 1.642 mm2. The layout has not been
-  rebuilt with them, so the figures above are still those of commit 19a3b67.
-  At about 74 um2 a flop the placed design would fill an estimated 63.7% of
-  the core, which still misses 62% (see
-  [runs/area_stored_state.rst](runs/area_stored_state.rst)).
-- Four mutants survive (two of the 30, two of the 20 in control logic),
-  within the bars. Each one's reason is listed in `signoff/pending`.
-- Hold at sign-off keeps only +0.028 ns beyond the 50 ps uncertainty, on a
-  scan shift path between two context key registers at the fast corner.
-  That path runs between two context entries' clock gates, like 81% of run
-  E's 8,585 hold buffers. The chains are now ordered by clock branch, which
-  took the clock stage from 5,031 hold buffers to 900 for 641 mm more chain
-  wire, but the new layout is not routed, and its hold slack, router
-  violations and sign-off are unknown.
-- Under fragment-only traffic front end B drains less than A, because the
-  reassembly match port serves A first when both wait. The interface leaves
-  that order free. The gap was about 20% at run E and is about 8% on commit
-  dbf174b (0.560 against 0.610 words a cycle).
+- Five mutants survive (three of the 30, two of the 20 in control logic),
+  within the bars. Each one's reason is listed in `signoff/pending`. Mutant 0
+  changes no output, and the proof did not decide it.
+- At the slow corner the flow reads setup 0.106 ns worse than sign-off on
+  its worst path, because the layout tool's extractor gives long wires more
+  capacitance. The 20 ps agreement is met at the typical and fast corners
+  and for hold, and missed here on the safe side.
+- The hand-off Liberty views give a clock to output 0.09 to 0.20 ns shorter
+  than sign-off times for the same ports, which a parent timing the block by
+  its views would read as early outputs.
+- A frame's port-table lookup that waits behind a host read, a publish, a
+  register access or a reassembled datagram's lookup can hold the receive
+  read for a few cycles (review case A1). The receive rate, 7.994 bytes a
+  cycle with host reads running, stays above its 7.9.
+- Under fragment-only traffic front end B drains less than A (0.560 words a
+  cycle on B), because the reassembly match port serves A first when both
+  wait. The interface leaves that order free. The drain-rate figure also
+  moves with the bench's random seed (0.535 to 0.583 on run E's RTL).
+- The odd-total read of `integrity_error_b` rests on one fragment of the
+  run `errors` failing B's integrity check; if that traffic changes, the
+  run fails rather than losing the read.
+- Case 3 of the run `review` covers a tag rewrite right after a fragment's
+  acceptance, the nearest that the ports allow to a rewrite before the
+  fragment reaches the reassembly engine.
 - The static IR figure feeds the block at every TopMetal1 pin, as a chip's
   TopMetal2 grid would, so it leaves out the chip's own drop.
-- The flow now times each corner on its own parasitics, scaled as
-  sign-off scales them, and the ECO's setup margin is 0.05 ns. On run E's
-  layout it reads worst setup +0.088 ns against sign-off's +0.307 ns and
-  fast-corner hold −0.005 ns against +0.028 ns. Most of the gap is the
-  standard-cell Liberty revision (the kit's 0.1.4 in the flow, the flow
-  platform's 0.1.3 at sign-off), and the rest the layout tool's extractor.
-  No near-critical endpoint reads better in the flow than at sign-off by
-  more than 0.012 ns. A layout with the new margin is not yet built; see
-  [runs/parasitics_correlation.rst](runs/parasitics_correlation.rst).
+
