@@ -123,13 +123,13 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) gds
 	$(MAKE) handoff
-	$(MAKE) check-pin-order
+	$(MAKE) check-pin-order check-views
 	$(MAKE) check-route
 	$(MAKE) check-withdrawn
 	$(MAKE) equiv-final
 	$(MAKE) own-checks
 	$(MAKE) hold-classes
-	$(MAKE) test-checks test-check-floorplan test-check-route test-check-pin-order test-own-checks test-hold-classes test-compare-timing
+	$(MAKE) test-checks test-check-floorplan test-check-route test-check-pin-order test-own-checks test-hold-classes test-compare-timing test-check-views
 
 tool-versions:
 	@$(TOOL_VERSIONS)

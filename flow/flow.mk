@@ -166,13 +166,63 @@ $(HANDOFF_DIR)/model.sdc: $(FUNC_SDC)
 	mkdir -p $(HANDOFF_DIR)
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(FINAL_DIR)/9_final.odb $(HANDOFF_DIR)/model.sdc $(FLOW_DIR)/timing_model.tcl \
+$(HANDOFF_DIR)/model/$(DESIGN)_%.lib: $(FINAL_DIR)/9_final.odb $(HANDOFF_DIR)/model.sdc $(FLOW_DIR)/timing_model.tcl \
   $(FLOW_DIR)/setup.tcl
-	HANDOFF_DIR=$(HANDOFF_DIR) CORNER=$* MODEL_SDC=$(HANDOFF_DIR)/model.sdc $(call run_stage,$(FLOW_DIR)/timing_model.tcl,timing_model_$*,$(HANDOFF_DIR))
+	mkdir -p $(HANDOFF_DIR)/model
+	MODEL_FILE=$@ CORNER=$* MODEL_SDC=$(HANDOFF_DIR)/model.sdc $(call run_stage,$(FLOW_DIR)/timing_model.tcl,timing_model_$*,$(HANDOFF_DIR))
+
+# kept for the view check's failing case
+.SECONDARY: $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/model/$(DESIGN)_%.lib)
+
+# the model's clock-to-output arcs take the constraints' derates, as sign-off's paths do
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/model/$(DESIGN)_%.lib $(FUNC_SDC) scripts/derate_view.py
+	python3 scripts/derate_view.py $< $(FUNC_SDC) --out $@
 
 $(HANDOFF_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc $(FINAL_DIR)/9_final.odb $(FLOW_DIR)/constraints_view.tcl
 	mkdir -p $(HANDOFF_DIR)
 	HANDOFF_DIR=$(HANDOFF_DIR) MODE=$* MODE_SDC=$< $(call run_stage,$(FLOW_DIR)/constraints_view.tcl,constraints_$*,$(HANDOFF_DIR))
+
+# a parent that holds a corner's view against the block on that corner's parasitics, port by port
+VIEW_DIR := $(HANDOFF_DIR)/check
+VIEW_TIMING = $(LAYOUT_ENV) CORNER=$$corner PORT_SDC=scripts/view_ports.sdc taskset -c $(PNR_CPUS) $(PNR) scripts/view_timing.tcl
+VIEW_OPTIMISTIC ?= 0.020
+
+.PHONY: check-views test-check-views
+
+$(VIEW_DIR)/parent.v: $(HANDOFF_DIR)/$(DESIGN).v scripts/view_wrapper.py
+	mkdir -p $(VIEW_DIR)
+	python3 scripts/view_wrapper.py $< --module $(DESIGN) --top $(DESIGN)_parent --out $@
+
+$(VIEW_DIR)/block_%.tsv: $(FINAL_DIR)/9_final.odb $(HANDOFF_DIR)/$(DESIGN)_%.spef scripts/view_timing.tcl scripts/view_ports.sdc
+	mkdir -p $(VIEW_DIR)
+	corner=$*; ODB_FILE=$< SPEF_FILE=$(HANDOFF_DIR)/$(DESIGN)_$*.spef PORTS_TSV=$@.new $(VIEW_TIMING) \
+	  > $(VIEW_DIR)/block_$*.log 2>&1 || { tail -n 20 $(VIEW_DIR)/block_$*.log; exit 1; }
+	mv $@.new $@
+
+$(VIEW_DIR)/view_%.tsv: $(HANDOFF_DIR)/$(DESIGN)_%.lib $(VIEW_DIR)/parent.v scripts/view_timing.tcl scripts/view_ports.sdc
+	corner=$*; VIEW_LIB=$(HANDOFF_DIR)/$(DESIGN)_$*.lib PARENT_NETLIST=$(VIEW_DIR)/parent.v PARENT_TOP=$(DESIGN)_parent \
+	  PORTS_TSV=$@.new $(VIEW_TIMING) > $(VIEW_DIR)/view_$*.log 2>&1 || { tail -n 20 $(VIEW_DIR)/view_$*.log; exit 1; }
+	mv $@.new $@
+
+$(VIEW_DIR)/model_%.tsv: $(HANDOFF_DIR)/model/$(DESIGN)_%.lib $(VIEW_DIR)/parent.v scripts/view_timing.tcl scripts/view_ports.sdc
+	corner=$*; VIEW_LIB=$< PARENT_NETLIST=$(VIEW_DIR)/parent.v PARENT_TOP=$(DESIGN)_parent \
+	  PORTS_TSV=$@.new $(VIEW_TIMING) > $(VIEW_DIR)/model_$*.log 2>&1 || { tail -n 20 $(VIEW_DIR)/model_$*.log; exit 1; }
+	mv $@.new $@
+
+check-views: $(HANDOFF_CORNERS:%=$(VIEW_DIR)/view_%.tsv) $(HANDOFF_CORNERS:%=$(VIEW_DIR)/block_%.tsv)
+	status=0; for corner in $(HANDOFF_CORNERS); do echo "$$corner:"; \
+	  python3 scripts/compare_ports.py --optimistic $(VIEW_OPTIMISTIC) $(VIEW_DIR)/view_$$corner.tsv $(VIEW_DIR)/block_$$corner.tsv \
+	    || status=1; done; exit $$status
+
+# the model as written, before its derates, reads clock to output short and must fail
+test-check-views: $(VIEW_DIR)/model_slow.tsv $(VIEW_DIR)/block_slow.tsv
+	if python3 scripts/compare_ports.py --optimistic $(VIEW_OPTIMISTIC) $^ > $(VIEW_DIR)/test.log; then \
+	  cat $(VIEW_DIR)/test.log; echo "compare_ports passed the model without derates"; exit 1; fi
+	grep -q '^FAIL max outputs' $(VIEW_DIR)/test.log
+	if python3 scripts/derate_view.py $(HANDOFF_DIR)/model/$(DESIGN)_slow.lib tests/cases/no_derate.sdc --out $(VIEW_DIR)/test.lib \
+	  > $(VIEW_DIR)/test.log 2>&1; then echo "derate_view passed constraints without derates"; exit 1; fi
+	grep -q 'no early derate' $(VIEW_DIR)/test.log
+	@echo "compare_ports fails on the model without derates and derate_view on tests/cases/no_derate.sdc as expected"
 
 # layout picture
 # save_image draws headless with the offscreen platform. Under -gui it wrote no file here.

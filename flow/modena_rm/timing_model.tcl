@@ -13,4 +13,5 @@ read_spef $::env(FINAL_DIR)/${design}_$corner.spef
 # The constraints have no driving cell on the inputs, so that the chip's own drivers apply.
 set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
-write_timing_model -library_name ${design}_$corner $::env(HANDOFF_DIR)/${design}_$corner.lib
+# clock-to-output arcs come out without the derates, which scripts/derate_view.py applies after
+write_timing_model -library_name ${design}_$corner $::env(MODEL_FILE)
