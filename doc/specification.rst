@@ -69,18 +69,20 @@ The network side of each front end registers the incoming beat and writes
 the frame into its frame FIFO (512 words of 32 bits). The FIFO works store
 and forward. At the last beat of a good frame the write is committed, and a
 descriptor with the byte length and the sequence number (the last byte of
-the frame) is pushed into a small descriptor FIFO of flip-flops. A frame
-that ends with ``rx*_tuser`` set, or that passes 1514 bytes, is rewound to
-its first word, and only a descriptor of its kind is pushed so that the core
-side counts it. The rest of an oversize frame is taken with ``tready`` high
+the frame) is pushed into a descriptor FIFO of four entries in flip-flops. A
+frame that ends with ``rx*_tuser`` set, or that passes 1514 bytes, is rewound
+to its first word, and only a descriptor of its kind is pushed so that the
+core side counts it. The rest of an oversize frame is taken with ``tready`` high
 and discarded through ``tlast``.
 
 The frame FIFO's write pointer never leaves ``net_clk``, because a rewind
 moves it by a whole frame and a Gray code can carry only one step at a time.
-Two other pointers cross instead, both in Gray code through ``rm_sync``. The
-write pointer of the descriptor FIFO goes to ``core_clk`` one step per frame,
-and the read pointer of the frame FIFO returns to ``net_clk`` one step per
-word for the free-space check. The core side reads only committed frames, by
+Three other pointers cross instead, each in Gray code through ``rm_sync``.
+The write pointer of the descriptor FIFO goes to ``core_clk`` one step per
+frame, and the read pointers of the frame FIFO and of the descriptor FIFO
+return to ``net_clk``, one step per word and one per frame, for the
+free-space check. A level that shows the core side out of reset crosses to
+``net_clk`` the same way. The core side reads only committed frames, by
 their descriptors, and the network side writes only words that the returned
 read pointer has freed. The two ports of the FIFO macro therefore do not meet
 on one address.
@@ -92,9 +94,10 @@ header record to the redundancy manager. In parallel it packs the IP payload
 into 64-bit words and holds them in a staging buffer until the decision on
 the frame returns. The buffer holds 11 words (parameter ``STAGE_WORDS``),
 which cover the decision and the port-table lookup of the first word (see
-`Staging depth`_). An accepted payload then streams to the port manager, or to the
-reassembly engine when the frame is a fragment. A dropped payload is
-discarded. The FIFO read stalls only when the staging buffer is full.
+`Staging depth`_). The header records wait beside it in a FIFO of four. An
+accepted payload then streams to the port manager, or to the reassembly
+engine when the frame is a fragment. A dropped payload is discarded. The FIFO
+read stalls only when the staging buffer is full or four records are held.
 
 Redundancy manager
 ~~~~~~~~~~~~~~~~~~
@@ -155,15 +158,19 @@ bits 15:10, and receive VLs differ in their low 10 bits (review case R7), so
 the upper six bits are set by the lower ten. This saves 6 x 128 flops and
 their comparators.
 
-The two fragment streams share the one match port. A fragment whose key matches no open context opens the first free one and takes the lowest
-free extent. The contexts are arranged in groups of 8 to 16, and each group
-has a clock gate, enabled when a context of the group is written. The key
-register is loaded into two copies, one for each half of the groups, and
-every context compares against the copy of its half. Two copies hold 116
-flops where a copy for each group held 512. The path from a copy to the hit
-register of the farthest context of its half must fit in one cycle at the
-slow corner. At placement it kept 3.46 ns (run record of the area attempts),
-and the sign-off run times it with the rest of ``core_clk``.
+The two fragment streams share the one match port. A fragment whose key
+matches no open context opens the first free one and takes the lowest free
+extent. The contexts are arranged in groups of 16, eight groups at 128
+contexts, with any remainder in the last group. Each group has a clock gate,
+enabled when a context of the group is written. Below it each context has two
+gates of its own, one for its key, extent and opening time, enabled when the
+context opens, and one for its byte counts. The key register is loaded into
+two copies, one for each half of the groups, and every context compares
+against the copy of its half. Two copies hold 116 flops where a copy for each
+group held 512. The path from a copy to the hit register of the farthest
+context of its half must fit in one cycle at the slow corner. In the
+placement of the structure attempt it kept 3.46 ns of slack (run record
+"Utilization at 62%"), and run F timed it with the rest of ``core_clk``.
 
 The fragment buffer holds 512 blocks of 64 bytes. Block ``b`` is in bank
 ``b mod 4`` at bank address ``(b / 4) * 8`` plus the word in the block. A
@@ -172,10 +179,12 @@ one register stage in the middle of the reassembly region on its way to the
 banks. Writes take priority at each bank, and the copy-out of a complete
 datagram waits. The copy-out reads one word per cycle in order into a
 capture register at the bank pins and feeds the port manager through a
-small skid buffer. A sweep visits one context per cycle for age-out. Each
-context keeps its opening time as ``time_us[15:6]``, in ticks of 64 us, and
-the sweep compares the ticks elapsed with ``age_limit[15:6]`` (see
-`Age-out resolution`_).
+skid buffer of four words. For age-out a sweep reads one context in every
+cycle in which no fragment needs the context read port, so an idle engine
+visits all 128 in 128 cycles. Each context keeps its opening time as
+``time_us[15:6]``, in ticks of 64 us, and the sweep compares the ticks
+elapsed with ``age_limit[15:6]`` (see `Age-out resolution`_). A new
+``extent_log2`` takes effect only while no extent is in use.
 
 Port manager
 ~~~~~~~~~~~~
@@ -189,9 +198,10 @@ is written last, and the message is published by a masked write of ``slot`` or
 ``tail`` into the port table.
 
 The two message banks are interleaved on word address bit 0. Host reads have
-priority at each bank, and message writes wait in a short write queue for
-each bank. The ready of a stream falls only when the queue of its bank is
-full.
+priority at each bank, and the three streams take turns at a bank when more
+than one waits. Each stream holds one word for each bank until the bank takes
+it, and its ready falls only while the word for the bank it writes next still
+waits.
 
 A sampling port has three slots. A new message goes into a slot that is
 neither named by the entry nor held by a host read, and while a read of the
@@ -230,10 +240,9 @@ end.
      - first reply word on ``rd_rsp_tdata`` with ``rd_rsp_tvalid``
 
 The data words follow at one word per cycle while ``rd_rsp_tready`` is high.
-A small prefetch FIFO absorbs ``tready`` stalls, so that no word is lost or
-repeated. The hold on the port is
-released when the last word is taken, and for a queuing port ``head`` is
-moved past the message then.
+A prefetch FIFO of three words absorbs ``tready`` stalls, so that no word is
+lost or repeated. The hold on the port is released when the last word is
+taken, and for a queuing port ``head`` is moved past the message then.
 
 Register port
 ~~~~~~~~~~~~~
@@ -267,7 +276,7 @@ Memories
      - Clock
      - Clock to output, slow (ns)
      - Area (mm2)
-   * - link context
+   * - link-context table
      - RM_IHPSG13_1P_1024x64_c2_bm_bist
      - ``u_redundancy/u_ctx_ram``
      - ``core_clk``
@@ -348,9 +357,10 @@ Setup uncertainty is 3% of each period, which is 1.200 ns in ``shift``. Hold
 uncertainty is 0.050 ns in both modes. The three clocks are asynchronous to
 each other in both modes.
 
-Setup is timed at slow_1p08V_125C. Hold is timed at slow_1p08V_125C and
-fast_1p32V_m40C. Cells and nets carry 5% on-chip variation (0.95 early,
-1.05 late).
+Sign-off times both modes at the slow (slow_1p08V_125C), typical
+(typ_1p20V_25C) and fast (fast_1p32V_m40C) corners. Setup must be met at the
+slow corner and hold at every corner. Cells and nets carry 5% on-chip
+variation (0.95 early, 1.05 late).
 
 In ``func``, ``scan_en`` and ``scan_mode`` are held at 0 by case analysis.
 In ``shift`` both are 1, and the tester drives each clock port at 25 MHz.
@@ -369,7 +379,8 @@ without clock latency, and is not checked for hold.
    * - Gray write pointer and entries of the descriptor FIFO
      - ``net_clk`` to ``core_clk``
      - 8.0 ns
-   * - Gray read pointer of the frame FIFO
+   * - Gray read pointers of the frame FIFO and the descriptor FIFO, and
+       the core side's out-of-reset level
      - ``core_clk`` to ``net_clk``
      - 8.0 ns
    * - ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
@@ -380,7 +391,7 @@ without clock latency, and is not checked for hold.
      - 20.0 ns
    * - each reset port
      - its own clock
-     - one period
+     - one period in ``func``, 40 ns in ``shift``
 
 A Gray pointer is bounded by one network period so that only one bit is in
 flight at the receiver. The register port crossings are bounded by one host
@@ -408,11 +419,9 @@ its receiver discards it. The decision for a record already taken still
 arrives and is absorbed.
 
 ``core_rst_n`` reaches the core units through ``u_core_reset_sync``, or
-through an ``rm_reset_sync`` in the unit. It clears the counters,
-``extent_log2``, ``age_limit``, the open reassembly contexts and the messages
-being written. The SRAM tables keep their contents. The network side keeps an
-in-frame flag that only ``net_rst_n`` clears, so the rest of a frame cut by a
-core reset is discarded through ``tlast`` instead of being stored as a new
+through an ``rm_reset_sync`` in the unit. The network side keeps an in-frame
+flag that only ``net_rst_n`` clears, so the rest of a frame cut by a core
+reset is discarded through ``tlast`` instead of being stored as a new
 frame.
 
 ``host_rst_n`` clears the host side of the register port. The core side sees
@@ -454,13 +463,13 @@ Floorplan
 The RTL is frozen, and the outline below is the frozen outline. At RTL freeze
 the outline was to be set so that standard cells and macros fill 62% of the
 core on the placed, scan-inserted design before the clock tree, capped at the
-plan's 5290 x 1322 um. At ``RM_CONTEXTS`` = 128 the placed cells take 2.228
-mm2 and the macros 2.299 mm2 (``make place``), which would need a core of
+plan's 5290 x 1322 um. The frozen RTL placed 2.228 mm2 of standard cells
+beside the 2.299 mm2 of macros, which would have needed a core of
 (2.228 + 2.299) / 0.62 = 7.30 mm2 at 62%. That is above the cap, so the
-outline stays at the cap (die area 6,993,380 um2, core 6,925,565 um2) and
-fills 65.37% of its core, a miss that is listed. The outline never grows from here. Every later
-RTL change needs a reason from a report, a review finding or a failing
-test.
+outline stays at the cap (die area 6,993,380 um2, core rows 6,925,565 um2).
+The released design places 1.979 mm2 of standard cells and fills 61.78% of
+the core (see `Size`_). The outline never grows from here. Every later RTL
+change needs a reason from a report, a review finding or a failing test.
 
 The die is a 4:1 strip of 5290 x 1322 um (6.993 mm2), whose long edges abut
 the transmit path on the north and the host bridge on the south. The core
@@ -506,10 +515,12 @@ halo. Between two 1024x64 macros the band is 1312 - 2 x 336.46 - 2 x 20 =
 599 um high.
 
 The reassembly contexts take the band from x = 1585 to about 3600 um, about
-1.2 mm2 against about 0.75 mm2 of context cells at 96 contexts (about 1.0
-mm2 at 128). The key broadcast has a register stage in the middle of each
-half of that region, and the 64-bit fragment write data one in its middle. The port manager
-takes the band from 3600 to 4845 um, and the host read logic the east end.
+1.2 mm2 against about 0.75 mm2 of context cells at 96 contexts. At 128
+contexts they need more than that, and placement spreads them further
+(review case A3). The key broadcast has a register stage in the middle of
+each half of that region, and the 64-bit fragment write data one in its
+middle. The port manager takes the band from 3600 to 4845 um, and the host
+read logic the east end.
 The front ends sit beside their FIFOs and the redundancy manager beside the
 link context.
 
@@ -575,7 +586,8 @@ grid, and take at most a fifth of the Metal5 tracks over a macro (160 of the
 there. TopMetal1 vertical straps run over the whole block and are its supply
 pins. TopMetal2 belongs to the chip and carries no shape of the block. The
 static IR drop stays within 3% of the supply on each rail, with the TopMetal1
-straps taken as the source.
+straps taken as the source. Run F measured it, and Integration, section
+Supply, gives the figures.
 
 Clock structure
 ---------------
@@ -589,14 +601,17 @@ capture register, which the 0.40 ns read margin below needs, and it saves hold
 buffers at the macro inputs.
 
 Clock gates are instantiated through ``rm_clock_gate`` (sg13g2_slgcp_1, with
-``scan_en`` on the test enable). They gate each reassembly context group,
-the counters and the capture and decision registers of the port manager. The
-port manager's registers load only in the cycle after a read of the port
-table or a message bank and in the data cycle of a lookup, so their clocks
-stop while the port manager is idle. Because a macro's output changes only
-after a read, the gated capture registers still hold its latest word. Each of
-the three macros has its own gate, so that each gated branch of the tree
-stays beside its macro.
+``scan_en`` on the test enable). The released RTL has 295 of them: one for
+each of the 8 reassembly context groups, two for each of the 128 contexts
+below their group's gate, one for each of the 28 counters, and three for the
+capture and decision registers of the port manager. The counters' gates are
+also held open while the core reset is asserted, so that the counters clear
+even where the reset has no falling edge. The port manager's registers load
+only in the cycle after a read of the port table or a message bank and in the
+data cycle of a lookup, so their clocks stop while the port manager is idle.
+Because a macro's output changes only after a read, the gated capture
+registers still hold its latest word. Each of the three macros has its own
+gate, so that each gated branch of the tree stays beside its macro.
 ``net_clk`` enters on the
 west edge and feeds the two receive registers and the FIFO write ports.
 ``host_clk`` enters on the south edge beside the register port.
@@ -624,8 +639,12 @@ mix clocks, and no lockup latch is needed.
      - ``scan_in[9]``, ``scan_out[9]``
 
 Flops are swapped for their scan versions after the floorplan and stitched
-by location after the first global placement, with the chains of each clock
-balanced. A core chain holds about 2,000 flops. No chain ends on the first
+after the first global placement. The flops of each clock are split by x
+into chains of equal length, and each chain runs through the flops of one
+clock branch (their nearest clock gate) before it moves to the next, which
+keeps most shift paths inside one branch and saves hold buffers (run record
+"Hold buffers"). The chain lengths of the run F layout are given in
+Integration, section Scan and test mode. No chain ends on the first
 stage of a synchronizer, since that stage can be metastable and would drive
 ``scan_out`` directly. While ``scan_mode`` is 1 the reset synchronizers pass
 the reset port through, and while ``scan_en`` is 1 the clock gates are open.
@@ -644,31 +663,36 @@ Area
 
    * - Item
      - Figure
-   * - core, 5280 x 1312 um
-     - 6.927 mm2
+   * - core rows, in the 5280 x 1312 um core
+     - 6.926 mm2
    * - 62% of the core
-     - 4.295 mm2
+     - 4.294 mm2
    * - ten macros
      - 2.299 mm2
    * - standard cells at placement, at most
-     - 1.996 mm2
-   * - estimate: 16,000 scan flops x 63.5 um2 + 89,000 cells x 11 um2
      - 1.995 mm2
+   * - plan estimate: 16,000 scan flops x 63.5 um2 + 89,000 cells x 11 um2
+     - 1.995 mm2
+   * - released design, placed and scan-inserted (``make place`` on commit
+       4614d20)
+     - 1.979 mm2, 61.78% of the core
 
 The estimate leaves no margin, and the flop count is watched from the first
 synthesis. With all flops as sg13g2_sdfrbp_1 (68.9 um2) the same count
 would fill 63.2%. If the placed cells exceed the budget at the
 ``RM_CONTEXTS`` nearest 105,000 cells, utilization goes above 62% rather than
-the outline above 7 mm2, and the figure is listed as a miss.
+the outline above 7 mm2, and the figure is listed as a miss. The released
+design is within the budget.
 
 Size
 ~~~~
 
 The first synthesis of the whole RTL gave fewer cells than planned, mainly
 because the context registers are clock-gated in small groups instead of
-holding their value through a multiplexer. Each context adds about 300 cells,
-123 flops and 8,100 um2, so 105,000 cells would need about 215 contexts.
-``RM_CONTEXTS`` is therefore set to 128, the top of the accepted range.
+holding their value through a multiplexer. On the frozen RTL each context
+added about 300 cells, 123 flops and 8,100 um2, so 105,000 cells would have
+needed about 215 contexts. ``RM_CONTEXTS`` is therefore set to 128, the
+largest that the 7-bit context index allows.
 
 .. list-table::
    :header-rows: 1
@@ -693,26 +717,31 @@ holding their value through a multiplexer. Each context adds about 300 cells,
      - 79,047
      - 24,336
      - 1.742 mm2
+   * - 128, released RTL
+     - 70,066
+     - 21,729
+     - 1.566 mm2
 
-These are synthesis figures before scan insertion, the row for 128 from the
-RTL as frozen (``make synth``). At 128 contexts the placed, scan-inserted
-design held 2.228 mm2 of standard cells, above the 1.99 mm2 budget, and
-filled 65.37% of the core before the clock tree. With the port manager's
-idle clock gates, added after the freeze, synthesis gives 78,877 cells
-(24,339 flops, 295 clock gates), and the placed design holds 2.222 mm2 and
-fills 65.28% (``make place``). The utilization is listed as a miss, and the
-outline stays at the plan's. Against that miss the staging buffer of each
-front end was cut from 16 to 11 words (see `Staging depth`_), which removes
-654 flops, and synthesis then gives 75,836 cells (23,685 flops) and 1.686 mm2
-of cell area. The opening time of each context was then kept in 64 us ticks
-(see `Age-out resolution`_), which removes 780 more flops and gives 74,679
-cells (22,905 flops) and 1.642 mm2. With two key copies instead of one a
-group and the contexts keeping VL bits 9:0 of the key (see `Reassembly
-engine`_), and synthesis at high effort, the design synthesizes to 70,066
-cells (21,729 flops) and 1.566 mm2. Placed and scan-inserted, it holds
-1.980 mm2 of standard cells and fills 61.78% of the core before the clock
-tree, within the budget. The three steps are in the run record of the area
-attempts.
+These are synthesis figures before scan insertion (``make synth``), the
+first four rows on the RTL as frozen and the last on the released RTL of
+commit 4614d20, as run F built it. The released design has 295 clock gates
+(see `Clock structure`_), and each context holds 106 flops of its own: 58 key
+bits, a 9-bit extent, a 10-bit opening tick, two 14-bit byte counts and its
+valid flag.
+
+The frozen RTL missed the budget of `Area`_. Placed and scan-inserted it held
+2.228 mm2 of standard cells and filled 65.37% of the core, and with the port
+manager's idle clock gates (review case B3) run E's placement held 2.222 mm2
+and filled 65.28%. Three recorded attempts brought the placed cells within
+the budget (run record "Utilization at 62%"). The first ran synthesis at high
+effort and put the leaves of the ``scan_en`` tree on the smallest buffer, and
+the second left two copies of the key register where each group had one (see
+`Reassembly engine`_). The third cut stored state: the staging buffer of each
+front end went from 16 to 11 words (see `Staging depth`_, 654 flops), the
+opening time of each context is kept in 64 us ticks (see `Age-out
+resolution`_, 780 flops), and the contexts keep VL bits 9:0 of the key. The
+synthesis figures of the first two cuts are in the run record "Stored state
+against the utilization miss".
 
 SRAM timing
 ~~~~~~~~~~~
@@ -726,9 +755,10 @@ clock to output and the setup of the scan flop. The capture register
 therefore stands at the macro pins with no logic before it.
 
 The input hold times of the macros are up to about 1.0 ns at the slow corner
-and 0.36 ns at the fast corner for the expected slews. About 1,300 macro input
-pins (address, data, mask and enables) need hold delay cells, which are placed
-next to the macro.
+and 0.36 ns at the fast corner for the expected slews. The plan budgeted hold
+delay cells at about 1,300 macro input pins (address, data, mask and
+enables), placed next to the macro. On the run F layout 696 hold buffers
+serve 477 macro input pins (run record "Hold buffers").
 
 Decision rate
 ~~~~~~~~~~~~~
@@ -752,7 +782,8 @@ that is 896 MB/s, against 250 MB/s for two networks at line rate. A frame of
 whose length is not a multiple of 4. A 1514-byte frame takes 379 words
 (7.99 bytes per cycle for both FIFOs), and a 61-byte frame takes 16 words
 (7.63). The sustained workload must therefore use lengths for which the
-average stays above its goal.
+average stays above the goal of 7.9 bytes per cycle. Run F measured 7.994
+(bench figure ``rx_bytes_per_cycle``).
 
 The FIFOs carry whole frames, headers included. The payload share is what
 continues past the front end:
@@ -764,8 +795,8 @@ continues past the front end:
      - IP payload, to ports or reassembly
      - Message (UDP payload)
    * - 1514 bytes
-     - 1479 bytes, 7.82 bytes per cycle
-     - 1471 bytes, 7.77 bytes per cycle
+     - 1479 bytes, 7.80 bytes per cycle
+     - 1471 bytes, 7.76 bytes per cycle
    * - 60 bytes
      - 25 bytes, 3.33 bytes per cycle
      - 17 bytes, 2.27 bytes per cycle
@@ -774,9 +805,10 @@ When every frame is a fragment, the reassembly engine holds the front ends
 below one word a cycle. The bench measures this in run "fragments", phase
 "fragment drain rate". Both networks send fragments of 1108 to 1528 byte
 datagrams back to back, and once both ports push back, the beats taken per
-core cycle are the frame-FIFO words that each front end drains. Front end A
-drains about 0.61 words a cycle and B about 0.56 (figure
-``fragment_words_per_cycle`` is the lower of the two). One network at
+core cycle are the frame-FIFO words that each front end drains. In run F
+front end A drained 0.610 words a cycle and B 0.560 (figure
+``fragment_words_per_cycle`` is the lower of the two). B drains less because
+the match port serves A first when both wait. One network at
 1 Gb/s delivers at most 125 MB/s, which is 1.12 bytes or 0.28 words per core
 cycle, so each front end drains about twice what its network can send. No
 rate is required for fragmented traffic.
@@ -848,15 +880,17 @@ Context sweep against the time wrap
 whose last acceptance lies one wrap in the past would look recent again, so
 the sweep must clear ``acc_valid`` within 65.536 - 8.16 = 57.4 ms of expiry,
 where 8.16 ms is the longest skew-max. With 60-byte frames on both networks,
-8 of 15 slots carry a frame and the sweep passes all 1024 entries in
-78 us. With the shortest fragments that the checks accept, one slot in 9 is
-free and a pass takes 329 us. Either is far inside the limit.
+two frames take 8 of every 15 core cycles (see `Decision rate`_), and the
+sweep passes all 1024 entries in 78 us. With the shortest fragments that the
+checks accept, one slot in 9 is free and a pass takes 329 us. Either is far
+inside the limit.
 
 Host-read latency
 ~~~~~~~~~~~~~~~~~
 
 The first reply word leaves in cycle 6 of the host read pipeline, against
-the goal of 8. The goal was planned on one 2048x64 message RAM. The two
+the goal of 8 (6 in run F, bench figure ``port_read_cycles``). The goal was
+planned on a message buffer of one 2048x64 macro. The two
 banks add the bank select in cycle 5, and the table and bank reads each take
 a whole cycle to their capture registers because of the SRAM read margin.
 Host reads have priority at the table and at each bank, and message writes
