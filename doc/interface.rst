@@ -42,7 +42,7 @@ Ports
    * - ``host_clk``
      - in
      -
-     - 50 MHz register-port clock
+     - 50 MHz host clock of the register port
    * - ``host_rst_n``
      - in
      - async
@@ -188,11 +188,12 @@ goes to the port manager when it is unfragmented, and to the reassembly
 engine when it is a fragment.
 
 A stream keeps ``tready`` low while either the network or the core domain is
-in reset. Each frame FIFO holds 2048 bytes, so ``tready`` also falls while
-the FIFO holds no room for the next beat. The core side reads one 32-bit
-word from each FIFO per core cycle, with no idle cycle between frames, while
-the decisions and downstream units keep up. A frame's port-table lookup that
-waits for a host read, a publish, a register access or the lookup of a
+in reset. Each frame FIFO holds 2048 bytes and four frames that the core side
+has not begun to read, so ``tready`` also falls while the FIFO has no room
+for the next beat or already holds four such frames. The core side reads one
+32-bit word from each FIFO per core cycle, with no idle cycle between frames,
+while the decisions and downstream units keep up. A frame's port-table lookup
+that waits for a host read, a publish, a register access or the lookup of a
 reassembled datagram is the port manager not keeping up, and can hold the
 read for a few cycles.
 
@@ -201,8 +202,9 @@ Integrity and redundancy
 
 The link-context table holds one entry per virtual link, at index VL bits
 9:0. Receive virtual links must therefore differ in their low 10 bits.
-Each accepted or dropped frame is decided in one 4-cycle slot. Frames of
-networks A and B take slots in turn when both are waiting.
+Each frame that passes the header checks is decided, accepted or dropped, in
+one 4-cycle slot. Frames of networks A and B take slots in turn when both are
+waiting.
 
 For a frame with sequence number ``s`` from network ``n``, define
 ``next(x) = 1`` when ``x`` is 0 or 255, else ``x + 1``. Using the entry's
@@ -232,12 +234,11 @@ or it is taken for a twin.
 ``t_acc`` holds 16 bits of time and wraps every 65.536 ms. To keep an old
 entry from looking recent, slots that carry no frame sweep the table, one
 entry a slot, and clear ``acc_valid`` of every enabled entry whose skew-max
-has expired (counter ``context_expired``). With at most two frames in every
-15 core cycles, the sweep visits every entry within 150 us, well inside the
-wrap time less the longest skew-max (8.16 ms). The bound assumes frames of
-at least 60 bytes. With the shortest frames that the header checks accept
-(43 bytes unfragmented, 36 bytes for a fragment) a pass takes at most 0.33
-ms, which is still far inside that margin.
+has expired (counter ``context_expired``). A pass over the table takes at
+most 0.33 ms, with the shortest frames that the header checks accept (43
+bytes unfragmented, 36 bytes for a fragment) on both networks, which is far
+inside the wrap time less the longest skew-max (Specification, section
+Context sweep against the time wrap).
 
 Reassembly
 ----------
@@ -250,10 +251,13 @@ entry is rewritten, a datagram of the old VL that is open at the rewrite, or
 that a fragment accepted under the old tag opens later, is joined by a
 fragment of the new VL with the same IP identification and source.
 
-The reassembly engine holds ``RM_CONTEXTS`` contexts (128 in this build). A fragment whose key matches no open context opens one
-and takes an extent of the fragment buffer: ``2^extent_log2`` blocks of 64
-bytes, so at most ``512 >> extent_log2`` datagrams can be open at once. The
-fragment's payload is written at byte ``8 * fragment offset`` of the
+The reassembly engine holds ``RM_CONTEXTS`` contexts (128 in this build). A
+fragment whose key matches no open context opens one and takes an extent of
+the fragment buffer: ``2^extent_log2`` blocks of 64 bytes. At most
+``RM_CONTEXTS`` datagrams, and at most ``512 >> extent_log2``, can be open at
+once. A new value of ``extent_log2`` takes effect only at a moment when no
+extent is in use, and until then new datagrams still open with the old size.
+The fragment's payload is written at byte ``8 * fragment offset`` of the
 extent. Fragments may arrive in any order and interleaved with those of
 other datagrams, on either network.
 
@@ -276,7 +280,8 @@ datagram content, but the context still completes or ages out.
      - fragment dropped, no context opened
      - ``blocks_full``
    * - a fragment ends beyond its extent
-     - fragment dropped, context and extent freed
+     - fragment dropped, context and extent freed (none is opened for a
+       fragment that would open its datagram)
      - ``fragment_too_long``
    * - ``(time_us[15:6] - opening tick) mod 1024`` exceeds ``age_limit[15:6]``
      - context and extent freed
@@ -301,8 +306,8 @@ freed extent after a new datagram can take it.
 When two fragments that each open a datagram arrive together, they take
 contexts one after the other. Which of the two is served first is free.
 
-Ports
------
+Message ports
+-------------
 
 A message is the UDP payload of an accepted datagram. Its port is the port
 table entry at index UDP destination port bits 8:0. The message is dropped
@@ -571,7 +576,7 @@ cannot be written.
      - fragments dropped for want of an extent
    * - ``0C11``
      - ``fragment_too_long``
-     - datagrams dropped for a fragment beyond the extent
+     - fragments dropped for ending beyond the extent
    * - ``0C12``
      - ``age_out``
      - datagrams aged out
@@ -643,9 +648,9 @@ Resets
 ------
 
 Each reset is asynchronous in assertion and synchronous in release, and must
-stay low for at least 400 ns, with all three clocks running. That covers 20 host cycles, 44 core cycles and
-50 network cycles, which is longer than every synchronizer, pipeline and
-handshake that a reset must clear. After a reset, every port accepts a
+stay low for at least 400 ns, with all three clocks running. That is longer
+than every synchronizer, pipeline and handshake that a reset must clear
+(Specification, section Resets). After a reset, every port accepts a
 transfer in the first cycle in which its ready signal is high.
 
 .. list-table::

@@ -8,7 +8,10 @@ cross clocks take the raw reset ports and synchronize them through
 ``rm_reset_sync`` themselves. Every macro, clock gate and synchronizer is
 instantiated only through ``rm_sram_1p_1024x64``, ``rm_sram_1p_512x64``,
 ``rm_sram_2p_512x32``, ``rm_clock_gate``, ``rm_sync`` and ``rm_reset_sync``.
-``time_us`` inside the block is the registered copy of the port.
+Each unit that reads the time takes its own copy of ``time_us``, registered
+in the top one core cycle after the port: bits 15:0 for the redundancy
+manager, bits 15:6 for the reassembly engine and all 32 bits for the port
+manager.
 
 Events
 ------
@@ -51,8 +54,8 @@ checks, on ``header_*`` with ``header_valid`` and ``header_ready``. It is
 taken in a cycle where both are high. ``header_payload_length`` is the IP
 payload length (IP total length less 20). The redundancy manager returns one
 ``decision_valid`` pulse for every record taken, in the order taken, with
-``decision_accept`` high for an accepted frame. A front end may have several
-records outstanding.
+``decision_accept`` high for an accepted frame. A front end may have up to
+four records outstanding.
 
 Payload stream
 --------------
@@ -121,10 +124,8 @@ arbitration:
    * - ``host_hold_slot_valid``, ``host_hold_slot``
      - the sampling slot that the read holds, once known
 
-With the request accepted on the edge that ends cycle 0, the table read is
-in cycle 1, the entry is in its register in cycle 3, the header word's read
-is in cycle 3, the word is selected in cycle 5 and leaves the reply register
-in cycle 6.
+The cycle of each of these accesses within a read is given by the host read
+pipeline (Specification, section Host read).
 
 The host read raises ``host_hold_valid`` in the cycle of its table read and
 keeps it until the reply's last word is taken. The port manager never starts
