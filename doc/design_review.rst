@@ -7,12 +7,13 @@ to R9 come from the review of the plan, which worked from the requirements
 and the plan alone and showed each finding by a concrete failing case; the
 plan was fixed before the RTL was written. A second reading of the plan gave
 cases S1 to S4, which the plan still contained and which were fixed in the
-design. M1 was found by the message model. Cases A1 to A6 come from a
-review of the plan's area changes after the freeze (two key copies, staging
-depth, opening time in ticks, VL bits 9:0 in the key), which again worked from
-the requirements and the changed plan alone. The severity is one of blocks
-sign-off, breaks function, area risk, schedule risk, power risk and test
-escape risk.
+design. M1 was found by the message model. Cases B1 to B4 were found in the
+design after the RTL freeze, B1 by the bench and B4 by the mutant check. Cases
+A1 to A6 come from a review of the plan's area changes after the freeze (two
+key copies, staging depth, opening time in ticks, VL bits 9:0 in the key),
+which again worked from the requirements and the changed plan alone. The
+severity is one of blocks sign-off, breaks function, area risk, schedule
+risk, power risk and test escape risk.
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +88,8 @@ escape risk.
    * - R6
      - The core port of each frame FIFO reads 4 bytes per cycle of the whole
        frame, headers included. The buffered payload alone can therefore not
-       reach 8 bytes per cycle (7.75 at 1518-byte frames).
+       reach 8 bytes per cycle (7.80 at 1514-byte frames, see the
+       Specification, section Receive rate).
      - schedule risk
      - The 8 bytes per cycle are the receive rate, one word from each FIFO
        in each core cycle with no idle cycle between frames, measured at
@@ -112,7 +114,7 @@ escape risk.
      - The contexts take the band from x = 1585 to about 3600 um. The key
        broadcast and the fragment write data each get a register stage.
      - placement picture and placed worst paths of the key broadcast and
-       fragment write, trial run record
+       fragment write, run record "Trial placement"
    * - R9
      - With the 0.30 ns setup of the scan flop and the worst clock to output of
        7.58 ns, an SRAM read keeps 0.40 ns, not 0.63. The macros' input hold
@@ -121,8 +123,8 @@ escape risk.
      - schedule risk
      - Budgets corrected. Capture registers stand at the macro pins, and
        hold delay cells are budgeted next to the macros.
-     - routed timing of every SRAM read and input path at the slow and fast
-       corners, run records
+     - routed timing of every SRAM read and input path at every corner,
+       sign-off ``slack`` of run F
    * - S1
      - With two sampling slots, the table names slot 0 with message M0, and
        a slow read latches slot 0 and stalls on ``tready``. M1 is written
@@ -244,18 +246,19 @@ escape risk.
      - On the plan's own figures the changes reach about 62.2%, not 62%.
      - area risk
      - The placed figure of the changed design is measured rather than
-       estimated: 1.980 mm2 of standard cells, 61.78% of the core.
-     - ``make place``, ``make check-floorplan``; run record of the area
-       attempts
+       estimated: 1.979 mm2 of standard cells, 61.78% of the core.
+     - ``make place``, ``make check-floorplan``; run record "Utilization at
+       62%"
    * - A3
      - The contexts need more of the band than the plan gives them, so a
        key copy may stand over 1 mm of wire from its farthest context, and
        the plan gives that path no budget.
      - schedule risk
      - The path from a copy to the farthest context's hit register is
-       budgeted at one cycle at the slow corner. It kept 3.46 ns at
-       placement.
-     - placement run of the area attempts; sign-off ``slack``
+       budgeted at one cycle at the slow corner. It kept 3.46 ns of slack
+       at placement.
+     - placement of the structure attempt (run record "Utilization at
+       62%"); sign-off ``slack`` of run F
    * - A4
      - With ``age_limit`` below 64 the sweep can free a context at the next
        tick boundary while its first fragment is still written, and the plan
@@ -264,16 +267,19 @@ escape risk.
      - The interface states the outcome: the rest of the fragment is
        discarded, and none of it is written into the extent after a new
        datagram can take it.
-     - bench run "review", case "age limit below one tick"
+     - bench run "review", phase "age-out while the opening fragment is
+       written"
    * - A5
      - The stated window of 63 us either side of ``age_limit`` is wrong. The
        age-out comes between 62 us before and 64 us after it.
      - test escape risk
      - The window is corrected, and the exact tick rule stays the reference.
-     - bench run "review", case "age-out boundaries"
+     - bench run "review", phases "age limit L, opened at phase P" for
+       limits 0 to 65471 and phases 0 and 63
    * - A6
      - The alias rule for a rewritten tag left out a fragment accepted under
        the old tag that opens its datagram after the rewrite.
      - test escape risk
      - The interface rule covers that fragment too.
-     - bench run "review", case "tag rewrite with a fragment in flight"
+     - bench run "review", phase "tag rewritten while a fragment is
+       decided"

@@ -22,15 +22,19 @@ run longer than five minutes. It is not part of CI.
      - 37 s
      - no error
 
+The results come from ``make model`` on commit c08f72a. Neither model nor
+``rm_redundancy`` has changed since, and the models were not run again on
+the released design.
+
 Message model
 -------------
 
 ``messages.m`` follows one virtual link. The sender sends each message on
 networks A and B with the next sequence number, and either copy can be lost.
 Each network delivers in order, and the two networks interleave freely. The
-receiver applies the integrity and acceptance rules of the interface chapter
-(section "Integrity and redundancy") to one link-context entry, and the sweep
-is a rule that clears an expired entry.
+receiver applies the integrity and acceptance rules of the Interface,
+section Integrity and redundancy, to one link-context entry, and the sweep is
+a rule that clears an expired entry.
 
 Time advances in ticks of one bandwidth allocation gap. The sender sends at
 most one message per tick, skew-max is 2 ticks, and every copy arrives or is
@@ -68,7 +72,7 @@ Slot pipeline model
 -------------------
 
 ``slot_pipeline.m`` follows ``rm_redundancy`` cycle by cycle. It holds a
-link-context RAM of two entries with the single-port macro's behaviour, both
+link-context table of two entries that behaves as the single-port RAM, both
 front ends offering records, the free-running 4-cycle slot, the round robin,
 the sweep, and register-port reads and writes of either half that meet a
 frame or a sweep on one entry. The RAM's read data is usable only in the
