@@ -97,9 +97,9 @@ risk, power risk and test escape risk.
        the payload share.
      - bench run "workload", figure ``rx_bytes_per_cycle`` of at least 7.9
    * - R7
-     - The link context was indexed by VL bits 9:0 alone, so VL ``0x0064``
-       and ``0x0464`` shared an entry. One of them was dropped, or the two
-       overwrote the state of the other.
+     - The link-context table was indexed by VL bits 9:0 alone, so VL
+       ``0x0064`` and ``0x0464`` shared an entry. One of them was dropped, or
+       the two overwrote the state of the other.
      - breaks function
      - Receive VLs must differ in their low 10 bits. The entry holds VL bits
        15:10 as a tag, and a frame that misses the tag or finds the entry
@@ -158,8 +158,8 @@ risk, power risk and test escape risk.
        frame) and "reset_core" (a core reset in the middle of a received
        frame)
    * - S4
-     - The link context had no room for a full arrival time. Once the 16-bit
-       time had wrapped, an entry accepted one wrap earlier looked recent,
+     - A link-context entry had no room for a full arrival time. Once the
+       16-bit time had wrapped, an entry accepted one wrap earlier looked recent,
        and a new frame of that VL was dropped as a twin.
      - breaks function
      - The tag holds only VL bits 15:10, which leaves room for a 16-bit

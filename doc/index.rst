@@ -4,12 +4,16 @@ MODENA-RM
 MODENA-RM is the receive redundancy manager of a dual-network ARINC 664 end
 system, built as one flat block in IHP SG13G2 at 112 MHz.
 
+This manual describes release 1.0, the design of commit 4614d20. Its figures
+come from run F, the whole sign-off run of that commit, unless a figure names
+another run.
+
 .. toctree::
    :maxdepth: 2
 
    specification
    interface
    units
+   integration
    models
    design_review
-   integration

@@ -176,7 +176,7 @@ Frames are dropped and counted, with no further effect, in these cases:
      - ``oversize_a`` or ``_b``
    * - any check of the table above fails
      - ``header_error_a`` or ``_b``
-   * - the VL's link context is not enabled or its tag differs from VL bits 15:10
+   * - the VL's link-context entry is not enabled or its tag differs from VL bits 15:10
      - ``vl_miss``
    * - the integrity check fails
      - ``integrity_error_a`` or ``_b``
@@ -234,11 +234,11 @@ or it is taken for a twin.
 ``t_acc`` holds 16 bits of time and wraps every 65.536 ms. To keep an old
 entry from looking recent, slots that carry no frame sweep the table, one
 entry a slot, and clear ``acc_valid`` of every enabled entry whose skew-max
-has expired (counter ``context_expired``). A pass over the table takes at
-most 0.33 ms, with the shortest frames that the header checks accept (43
-bytes unfragmented, 36 bytes for a fragment) on both networks, which is far
-inside the wrap time less the longest skew-max (Specification, section
-Context sweep against the time wrap).
+has expired (counter ``context_expired``). A pass over the table stays far
+inside the wrap time less the longest skew-max, even with the shortest frames
+that the header checks accept (43 bytes unfragmented, 36 bytes for a
+fragment) on both networks (Specification, section Context sweep against the
+time wrap).
 
 Reassembly
 ----------
@@ -552,7 +552,7 @@ cannot be written.
      - frames failing a header check
    * - ``0C08``
      - ``vl_miss``
-     - frames whose link context is disabled or whose tag differs
+     - frames whose link-context entry is disabled or whose tag differs
    * - ``0C09``, ``0C0A``
      - ``integrity_error_a``, ``_b``
      - frames failing the integrity check
@@ -606,7 +606,7 @@ cannot be written.
      - host read requests taken
    * - ``0C1B``
      - ``context_expired``
-     - link contexts cleared by the sweep
+     - link-context entries cleared by the sweep
 
 The sweep reads entries that may not have been written since power-up, so
 ``context_expired`` has no meaning until the whole table has been written.

@@ -5,59 +5,65 @@ MODENA-RM is the receive redundancy manager of a dual-network ARINC 664 end
 system. It takes frames from networks A and B, keeps the first valid copy of
 each frame, reassembles fragmented datagrams and stores each message in a
 sampling or queuing port that the host reads. The block is one flat level,
-``modena_rm``, in IHP SG13G2. It is closed at 112 MHz at the slow corner on
-the release memory list, with ten SRAM macros. The plan sized it at about
-105,000 synthesized cells with 96 reassembly contexts. ``RM_CONTEXTS`` is set
-to 128, the accepted value nearest that count (see `Size`_).
+``modena_rm``, in IHP SG13G2, with ten SRAM macros from the release memory
+list. Run F closed it at 112 MHz at the slow corner. The plan sized it at
+about 105,000 synthesized cells with 96 reassembly contexts. ``RM_CONTEXTS``
+is set to 128, the accepted value nearest that count (see `Size`_).
 
-What is seen at the ports and registers is specified in :doc:`interface`,
-and the boundaries and handshakes between units in :doc:`units`. Neither is
-repeated here. The protocol models and what they decided are in
-:doc:`models`.
+What is seen at the ports and registers is specified in the Interface, and
+the boundaries and handshakes between units in Unit interfaces. Neither is
+repeated here. The notes for the chip are in Integration, and the protocol
+models and what they decided in Protocol models.
 
 Units
 -----
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 18 20 44
+   :widths: 14 17 15 16 38
 
    * - Unit
+     - Module
      - Instance
      - Clock
      - Function
-   * - ``rm_rx_front``
+   * - front end
+     - ``rm_rx_front``
      - ``u_rx_a``, ``u_rx_b``
      - ``net_clk``, ``core_clk``
      - receive register, frame FIFO, descriptor FIFO, header parser, IP
        checksum, payload staging
-   * - ``rm_redundancy``
+   * - redundancy manager
+     - ``rm_redundancy``
      - ``u_redundancy``
      - ``core_clk``
      - link-context read-modify-write, integrity and redundancy decision,
        context sweep
-   * - ``rm_reassembly``
+   * - reassembly engine
+     - ``rm_reassembly``
      - ``u_reassembly``
      - ``core_clk``
      - fragment contexts matched in one cycle, extent allocation, age-out,
        copy-out of complete datagrams
-   * - ``rm_port_manager``
+   * - port manager
+     - ``rm_port_manager``
      - ``u_ports``
      - ``core_clk``
      - sampling and queuing ports, message-buffer writes, port table
-   * - ``rm_host_read``
+   * - host read
+     - ``rm_host_read``
      - ``u_host_read``
      - ``core_clk``
      - read request, table and message reads, bank select, reply stream
-   * - ``rm_reg_port``
+   * - register port
+     - ``rm_reg_port``
      - ``u_reg_port``
      - ``host_clk``, ``core_clk``
      - request and acknowledge handshake, table access, counters
 
-Every macro, clock gate and synchronizer is instantiated through one of the
-wrappers ``rm_sram_1p_1024x64``, ``rm_sram_1p_512x64``,
-``rm_sram_2p_512x32``, ``rm_clock_gate``, ``rm_sync`` and ``rm_reset_sync``.
-``rm_sync`` and ``rm_reset_sync`` have two stages.
+Every macro, clock gate and synchronizer is instantiated through its wrapper
+(Unit interfaces). The synchronizers ``rm_sync`` and ``rm_reset_sync`` have
+two stages.
 
 Data flow
 ---------
@@ -103,8 +109,8 @@ Redundancy manager
 ~~~~~~~~~~~~~~~~~~
 
 Header records from the two front ends are taken in turn when both wait.
-Each record owns one 4-cycle slot on the link-context RAM, which is indexed
-by VL bits 9:0 and holds VL bits 15:10 as its tag.
+Each record owns one 4-cycle slot on the link-context table, which is
+indexed by VL bits 9:0 and holds VL bits 15:10 as its tag.
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +119,7 @@ by VL bits 9:0 and holds VL bits 15:10 as its tag.
    * - Slot cycle
      - Action
    * - 0
-     - address to the link-context RAM, read
+     - address to the link-context table, read
    * - 1
      - RAM access, read data registered at the RAM's pins
    * - 2
@@ -403,8 +409,8 @@ Resets
 
 Each clock domain can be reset alone. Every reset asserts asynchronously and
 is released through ``rm_reset_sync`` two cycles after the port rises. What
-each reset clears and what the other domains see is given under Resets in
-:doc:`interface`. Inside the block it works as follows.
+each reset clears and what the other domains see is given in the Interface,
+section Resets. Inside the block it works as follows.
 
 Each front end combines ``net_rst_n`` and ``core_rst_n`` and releases the
 combination through ``rm_reset_sync`` on each of its two clocks. Either
@@ -467,8 +473,8 @@ plan's 5290 x 1322 um. The frozen RTL placed 2.228 mm2 of standard cells
 beside the 2.299 mm2 of macros, which would have needed a core of
 (2.228 + 2.299) / 0.62 = 7.30 mm2 at 62%. That is above the cap, so the
 outline stays at the cap (die area 6,993,380 um2, core rows 6,925,565 um2).
-The released design places 1.979 mm2 of standard cells and fills 61.78% of
-the core (see `Size`_). The outline never grows from here. Every later RTL
+The released design meets the 62% target within that outline (see
+`Area`_). The outline never grows from here. Every later RTL
 change needs a reason from a report, a review finding or a failing test.
 
 The die is a 4:1 strip of 5290 x 1322 um (6.993 mm2), whose long edges abut
@@ -487,7 +493,7 @@ rows along the long edges, in the order of the data flow from west to east.
      - frame FIFO A
      - frame FIFO B
    * - 740 to 1525
-     - link context
+     - link-context table
      - register port logic, no macro
    * - 1585 to 2370
      - fragment bank 0
@@ -508,11 +514,11 @@ rows along the long edges, in the order of the data flow from west to east.
 Every macro has its signal pins on the bottom edge, on Metal2. The north row
 is placed R0, flush with the north core edge, with its pins facing south.
 The south row is placed MX, flush with the south core edge, with its pins
-facing north. All pin edges thus face the logic band between the rows. Macros
-stand 40 um apart, and the channel between the link context and fragment
-bank 0 is 60 um wide for the time base. Each macro has a 20 um placement
-halo. Between two 1024x64 macros the band is 1312 - 2 x 336.46 - 2 x 20 =
-599 um high.
+facing north. All pin edges thus face the logic band between the rows.
+Macros stand 40 um apart, and the channel between the link-context table and
+fragment bank 0 is 60 um wide for the time base. Each macro has a 20 um
+placement halo. Between two 1024x64 macros the band is
+1312 - 2 x 336.46 - 2 x 20 = 599 um high.
 
 The reassembly contexts take the band from x = 1585 to about 3600 um, about
 1.2 mm2 against about 0.75 mm2 of context cells at 96 contexts. At 128
@@ -522,7 +528,7 @@ each half of that region, and the 64-bit fragment write data one in its
 middle. The port manager takes the band from 3600 to 4845 um, and the host
 read logic the east end.
 The front ends sit beside their FIFOs and the redundancy manager beside the
-link context.
+link-context table.
 
 Pins
 ~~~~
