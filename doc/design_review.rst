@@ -46,7 +46,8 @@ risk, power risk and test escape risk.
      - Bypass removed. A write in cycle 1 is merged into the captured
        context and ordered before the frame, and a write in cycle 2 replaces
        its half in the write-back and is ordered after it. The port table
-       follows the same rule.
+       serves one access at a time, so a register write there is ordered
+       wholly before or after a publish.
      - slot pipeline model, bench run "registers" (writes to a link-context
        and a port-table entry at each cycle offset of a frame of that
        entry)

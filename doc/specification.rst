@@ -143,9 +143,9 @@ keep the outcome serial:
   32-bit half in the write-back. The write is ordered after the frame.
 
 A register read in either cycle returns the RAM contents and is ordered
-before the frame. An acknowledged write is not lost. The port manager
-applies the same rule to register writes into the port table against its
-publish writes.
+before the frame. An acknowledged write is not lost. The port table needs no
+merge, because it serves one access at a time and a publish writes only
+``slot`` or ``tail`` (Interface, section Requests that meet).
 
 A slot that carries no frame advances the sweep by one entry. The entry is
 read in cycle 0 and checked in cycle 2, and it is written back in cycle 3
@@ -156,9 +156,9 @@ runs whether or not frames arrive.
 Reassembly engine
 ~~~~~~~~~~~~~~~~~
 
-The key of a fragment (VL, IP identification, IP source address) is
-registered once and broadcast to all contexts, where it is compared in one
-cycle. Contexts store and compare VL bits 9:0 only, 58 bits in all. Every
+The key of a fragment (VL, IP identification, IP source address) is loaded
+into the key register and broadcast to all contexts, where it is compared in
+one cycle. Contexts store and compare VL bits 9:0 only, 58 bits in all. Every
 frame that reaches the engine has passed the link-context tag check on VL
 bits 15:10, and receive VLs differ in their low 10 bits (review case R7), so
 the upper six bits are set by the lower ten. This saves 6 x 128 flops and
@@ -474,8 +474,8 @@ beside the 2.299 mm2 of macros, which would have needed a core of
 (2.228 + 2.299) / 0.62 = 7.30 mm2 at 62%. That is above the cap, so the
 outline stays at the cap (die area 6,993,380 um2, core rows 6,925,565 um2).
 The released design meets the 62% target within that outline (see
-`Area`_). The outline never grows from here. Every later RTL
-change needs a reason from a report, a review finding or a failing test.
+`Area`_). The outline never grows from here. Every later RTL change needs a
+reason from a report, a review finding or a failing test.
 
 The die is a 4:1 strip of 5290 x 1322 um (6.993 mm2), whose long edges abut
 the transmit path on the north and the host bridge on the south. The core
@@ -526,9 +526,8 @@ contexts they need more than that, and placement spreads them further
 (review case A3). The key broadcast has a register stage in the middle of
 each half of that region, and the 64-bit fragment write data one in its
 middle. The port manager takes the band from 3600 to 4845 um, and the host
-read logic the east end.
-The front ends sit beside their FIFOs and the redundancy manager beside the
-link-context table.
+read logic the east end. The front ends sit beside their FIFOs and the
+redundancy manager beside the link-context table.
 
 Pins
 ~~~~
@@ -618,9 +617,10 @@ data cycle of a lookup, so their clocks stop while the port manager is idle.
 Because a macro's output changes only after a read, the gated capture
 registers still hold its latest word. Each of the three macros has its own
 gate, so that each gated branch of the tree stays beside its macro.
-``net_clk`` enters on the
-west edge and feeds the two receive registers and the FIFO write ports.
-``host_clk`` enters on the south edge beside the register port.
+
+``net_clk`` enters on the west edge and feeds the two receive registers and
+the FIFO write ports. ``host_clk`` enters on the south edge beside the
+register port.
 
 Scan
 ----
@@ -728,9 +728,10 @@ largest that the 7-bit context index allows.
      - 21,729
      - 1.566 mm2
 
-These are synthesis figures before scan insertion (``make synth``), the
-first four rows on the RTL as frozen and the last on the released RTL of
-commit 4614d20, as run F built it. The released design has 295 clock gates
+These are synthesis figures before scan insertion (``make synth``). The rows
+for 32 to 96 contexts come from the first synthesis of the whole RTL, the
+first row for 128 from the RTL as frozen, and the last from the released RTL
+of commit 4614d20, as run F built it. The released design has 295 clock gates
 (see `Clock structure`_), and each context holds 106 flops of its own: 58 key
 bits, a 9-bit extent, a 10-bit opening tick, two 14-bit byte counts and its
 valid flag.
