@@ -17,6 +17,34 @@ open_stage 5_detail
 buffer_ports -inputs -outputs
 insert_buffer -net scan_mode -buffer_cell sg13g2_buf_2 -buffer_name scan_mode_buffer -net_name scan_mode_buffered
 
+# An input that already drove one buffer from placement's repairs gets none from buffer_ports, and
+# that buffer sat up to 1.7 mm from the pin, so the neighbour's driver saw up to 0.3 pF of wire.
+# Such a buffer is moved to its pin, and the repairs below buffer the wire behind it.
+set core [[block] getCoreArea]
+set margin [ord::microns_to_dbu 2.0]
+set moved 0
+foreach port [[block] getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+        || [$port getName] eq $scan_enable_port} {
+        continue
+    }
+    set loads [net_loads $net]
+    if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
+        continue
+    }
+    set inst [[lindex $loads 0] getInst]
+    set pin [$port getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin)}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $margin), [$core yMax] - $margin)}]
+    lassign [$inst getLocation] inst_x inst_y
+    if {abs($inst_x - $x) + abs($inst_y - $y) > [ord::microns_to_dbu 20.0]} {
+        $inst setLocation $x $y
+        incr moved
+    }
+}
+puts "port buffers moved to their pins: $moved"
+
 # Timing repair removed the buffer of reg_addr[4] as redundant, which sign-off's electrical check
 # fails. The buffer on each port, from buffer_ports or from placement, is kept out of the repairs.
 # The scan_en tree's root buffers are not, so that the port's own net can still be repaired for slew.
