@@ -43,6 +43,11 @@ foreach net [[block] getNets] {
 # most 0.012 ns better, which the 0.02 ns hold margin covers. The cells that both repairs add are
 # legalized beside the routed ones.
 global_route -start_incremental
+
+# Capacitance and slew are repaired on the extracted routes too, since the estimate before routing
+# left one inverter at 303.5 fF against the 300 fF limit, as sign-off reads it. The 5% margin
+# covers that difference.
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.02
 detailed_placement
