@@ -14,8 +14,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# each interface on its own clock, with its budget counted from the clock port
-foreach {clock pattern} {net_clk {rxa_* rxb_* net_rst_n} core_clk {rd_* time_us* core_rst_n} host_clk {reg_* host_rst_n}} {
+# Each interface is on its own clock, with its budget counted from the clock port. The resets are
+# left out, because the block bounds them by a delay from the port and takes no hold check.
+foreach {clock pattern} {net_clk {rxa_* rxb_*} core_clk {rd_* time_us*} host_clk reg_*} {
     set inputs [get_ports -filter "direction == input" $pattern]
     set outputs [get_ports -filter "direction == output" $pattern]
     set_input_delay -clock $clock 0.0 $inputs
