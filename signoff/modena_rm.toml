@@ -74,7 +74,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the ten chains are stitched by location after global placement"
 
-# Clock-domain crossings (specification, Clocking and resets). Each front end's frame FIFO is a
+# Clock-domain crossings (specification, Clocks and modes). Each front end's frame FIFO is a
 # two-port SRAM written on net_clk and read on core_clk; its pointers and descriptor counts cross as
 # Gray codes through two-flop synchronisers. The register port crosses host_clk and core_clk by a
 # four-phase request and done handshake.
