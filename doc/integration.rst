@@ -109,9 +109,10 @@ Clocks
 ------
 
 The three clocks are asynchronous to each other, and the chip needs no
-phase relation between them. Setup is timed at slow_1p08V_125C, and hold
-at slow_1p08V_125C and fast_1p32V_m40C, with 5% on-chip variation on cells
-and nets.
+phase relation between them. Sign-off times both modes at
+slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, with 5% on-chip
+variation on cells and nets. Setup must be met at the slow corner and hold
+at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -368,8 +369,11 @@ Hand-off views
      - ``modena_rm_slow.lib``, ``modena_rm_typ.lib``, ``modena_rm_fast.lib``
      - timing model at each corner, each written in a session of its own
        from the functional constraints without the input driver, so that
-       the drivers of the chip apply, and on that corner's SPEF. Path
-       exceptions with ``-through`` or ``-to`` are left out of the models
+       the drivers of the chip apply, and on that corner's SPEF. The
+       clock-to-output arcs and clock tree paths carry the block's 5%
+       derates (1.05 late, 0.95 early), as do the setup and hold figures.
+       Path exceptions with ``-through`` or ``-to`` are left out of the
+       models
    * - netlist
      - ``modena_rm.v``
      - routed netlist with the scan chains stitched
@@ -387,6 +391,23 @@ Hand-off views
 
 The views are written by the make target from a clean checkout and the
 installed tools. None of them is kept in the repository.
+
+Because the views already hold the block's on-chip variation, a parent
+that derates its cells must hold the block's instance at 1.0, for example
+``set_timing_derate -early 1.0 -cell_delay [get_cells u_modena_rm]`` and the
+same with ``-late``. The register port's data inputs (``reg_we``,
+``reg_addr``, ``reg_wdata``) have their arcs on ``core_clk``, which
+captures them once the request has crossed. The views leave out the
+bounds between the clocks, so the parent bounds these inputs from
+``host_clk`` by one host period, as the block's own constraints do, and
+takes no hold check between the clocks. The reset ports carry setup arcs
+only, and each is bounded by one period of its clock (section Resets).
+
+``make check-views`` times a parent that holds each corner's view against
+the routed block on the same corner's SPEF, port by port, under the same
+constraints, with the block's instance at a derate of 1.0. On the release
+layout every port's setup and hold slack in the parent lies within
+0.007 ns of the block's at each corner (run record of the hand-off views).
 
 Configuration after power-up
 ----------------------------
@@ -468,9 +489,9 @@ Known limits
        the sign-off
      - 27 of 30 caught, 18 of 20 in control logic
      - sign-off ``mutants``, run F
-   * - The hand-off Liberty views give a shorter clock to output than
-       sign-off times for the same ports, so a parent that times the block
-       by its views reads its outputs too early
-     - 0.086 to 0.201 ns shorter on ``reg_rdata[0]`` and
-       ``rd_rsp_tdata[0]`` at the three corners
-     - run record of the parasitics correlation, Hand-off views, run F
+   * - ``core_rst_n`` reaches its first buffer over a wire of 368 um,
+       since its net had more than one load when the clock stage moved the
+       port buffers to their pins
+     - 42 fF at the pin, against 43 fF on ``core_clk`` and a median input
+       of 3.8 fF
+     - hand-off views, release layout
