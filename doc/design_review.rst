@@ -125,7 +125,7 @@ risk, power risk and test escape risk.
      - Budgets corrected. Capture registers stand at the macro pins, and
        hold delay cells are budgeted next to the macros.
      - routed timing of every SRAM read and input path at every corner,
-       sign-off ``slack`` of run F
+       sign-off ``slack`` of run G
    * - S1
      - With two sampling slots, the table names slot 0 with message M0, and
        a slow read latches slot 0 and stalls on ``tready``. M1 is written
@@ -259,7 +259,7 @@ risk, power risk and test escape risk.
        budgeted at one cycle at the slow corner. It kept 3.46 ns of slack
        at placement.
      - placement of the structure attempt (run record "Utilization at
-       62%"); sign-off ``slack`` of run F
+       62%"); sign-off ``slack`` of run G
    * - A4
      - With ``age_limit`` below 64 the sweep can free a context at the next
        tick boundary while its first fragment is still written, and the plan

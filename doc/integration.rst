@@ -9,9 +9,9 @@ interface leaves on the east edge. The block routes its signals on Metal1 to
 Metal5 and its supply on TopMetal1. TopMetal2 is left to the chip, which
 can route over the block only on that layer.
 
-The figures of the layout in this chapter come from run F, the sign-off run
-on the layout of commit 4614d20. Each table that holds such figures names
-the run, and those tables are renewed after a later run.
+The figures of the layout in this chapter come from run G, the release run
+of release 1.0 on commit e01b2bf. Each table that holds such figures
+names the run, and those tables are renewed after a later run.
 
 Outline and abutment
 --------------------
@@ -48,7 +48,7 @@ Pins
 
 North and south pins are on Metal4, east and west pins on Metal3. The
 planned stretch of each group along its edge is given in the Specification,
-section Pins, and every pin of the run F layout lies inside its stretch.
+section Pins, and every pin of the release layout lies inside its stretch.
 
 The LEF lists its pins in the order written in
 ``constraints/pin_order.txt``, the only record of that order. The
@@ -85,7 +85,7 @@ chip's TopMetal2 grid, whose drop adds to the block's (see the run record
 Power grid strap pitch). The sign-off limit of 3% is applied to the block's
 own drop, computed with every TopMetal1 pin as an ideal source.
 
-.. list-table:: Static IR drop, run F (sign-off ``ir``)
+.. list-table:: Static IR drop, run G (sign-off ``ir``)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -100,10 +100,10 @@ own drop, computed with every TopMetal1 pin as an ideal source.
      - about 1.5%
    * - Measured drop of the block
      - 0.063%
-     - 0.046%
+     - 0.047%
    * - Left to the chip grid after the measured drop
      - 2.937%
-     - 2.954%
+     - 2.953%
 
 Clocks
 ------
@@ -152,9 +152,9 @@ reaches them as late as the block's tree reaches its registers. A register
 of the chip that is clocked earlier or later than the block's mean moves the
 difference out of the budget. The Liberty models give the insertion delay
 of each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``
-arcs, at the nominal parasitics.
+arcs, on each corner's parasitics and with the early and late derates.
 
-.. list-table:: Clock arrival at the registers, run F layout (own clock check, no on-chip variation)
+.. list-table:: Clock arrival at the registers, run G layout (own clock check, no on-chip variation)
    :header-rows: 1
    :widths: 12 10 17 17 44
 
@@ -165,19 +165,19 @@ arcs, at the nominal parasitics.
      - Reference register of the hand-off SDC
    * - ``core_clk``
      - 21,284
-     - 2.505, 2.661, 2.855
-     - 1.053, 1.120, 1.232
-     - ``u_reassembly.group[3].u_group.entry[15].u_context.total[13]$_DFF_P_``
+     - 2.487, 2.661, 2.884
+     - 1.062, 1.123, 1.250
+     - ``u_reassembly.group[6].u_group.entry[15].u_context.stored_key[42]$_DFF_P_``
    * - ``net_clk``
      - 406
      - 0.900, 0.917, 0.923
      - 0.402, 0.409, 0.416
-     - ``u_rx_a.u_net_side.descriptors[26]$_DFFE_PP_``
+     - ``u_rx_a.u_net_side.descriptor_write[2]$_DFFE_PP0P_``
    * - ``host_clk``
      - 39
-     - 0.960, 0.980, 0.984
-     - 0.441, 0.457, 0.461
-     - ``u_reg_port.reg_rdata[5]$_DFFE_PP0P_``
+     - 0.949, 0.969, 0.974
+     - 0.433, 0.452, 0.457
+     - ``u_reg_port.reg_rdata[15]$_DFFE_PP0P_``
 
 Port timing
 -----------
@@ -297,7 +297,7 @@ While ``scan_en`` is 1 every scan multiplexer selects its chain and every
 clock gate is open. While ``scan_mode`` is 1 every reset synchronizer
 passes its reset port through to the registers.
 
-.. list-table:: Scan chains, run F layout
+.. list-table:: Scan chains, run G layout
    :header-rows: 1
    :widths: 20 20 30 30
 
@@ -332,14 +332,14 @@ netlist in simulation.
 Power
 -----
 
-.. list-table:: Power, run F (sign-off ``power``)
+.. list-table:: Power, run G (sign-off ``power``)
    :header-rows: 1
    :widths: 50 50
 
    * - Condition
      - Power
    * - sustained workload of the bench, typical corner
-     - 76.92 mW
+     - 76.98 mW
 
 The figure comes from the workload run without cell delays, so glitch
 power is left out.
@@ -453,7 +453,7 @@ takes messages from every VL whose bits 7:0 equal its ``vl_low``.
 Known limits
 ------------
 
-.. list-table:: Known limits of this release, run F layout (commit 4614d20)
+.. list-table:: Known limits of release 1.0, run G layout (commit e01b2bf)
    :header-rows: 1
    :widths: 34 40 26
 
@@ -463,35 +463,35 @@ Known limits
    * - The flow reads setup worse than sign-off at the slow corner, where
        the layout tool's extractor gives long wires more capacitance. The
        ECO therefore repairs more than sign-off needs, on the safe side
-     - +0.131 ns in the flow against +0.236 ns at sign-off; hold within
-       2 ps at the fast corner
-     - ``make corner-timing`` and sign-off ``slack``, run F
+     - +0.065 ns in the flow against +0.161 ns at sign-off; the worst
+       hold within 9 ps at every corner and 4 ps at the fast corner
+     - ``make corner-timing`` and sign-off ``slack``, run G
    * - A frame's port-table lookup that waits behind a host read, a
        publish, a register access or a reassembled datagram's lookup can
        hold the receive read for a few cycles (review case A1)
      - receive rate 7.994 bytes a cycle with host reads running, against
        7.9
-     - bench run "workload", run F
+     - bench run "workload", run G
    * - An ``age_limit`` below 64 us frees a datagram at the next 64 us tick,
        which can come before its first fragment is written in full
      - age-out between 62 us before and 64 us after ``age_limit``
-     - bench run "review", run F
+     - bench run "review", run G
    * - The static IR figure feeds the block at every TopMetal1 pin and
        leaves out the chip's own drop
-     - 0.063% ``VDD``, 0.046% ``VSS``
-     - sign-off ``ir``, run F
+     - 0.063% ``VDD``, 0.047% ``VSS``
+     - sign-off ``ir``, run G
    * - Under fragment-only traffic front end B drains less than A, because
        the reassembly match port serves A first when both wait. The
        interface leaves that order free
      - 0.560 frame-FIFO words a core cycle on B
-     - bench run "fragments", run F
+     - bench run "fragments", run G
    * - Mutants that survive, each with its reason in the pending list of
        the sign-off
      - 27 of 30 caught, 18 of 20 in control logic
-     - sign-off ``mutants``, run F
+     - sign-off ``mutants``, run G
    * - ``core_rst_n`` reaches its first buffer over a wire of 368 um,
        since its net had more than one load when the clock stage moved the
        port buffers to their pins
-     - 42 fF at the pin, against 43 fF on ``core_clk`` and a median input
-       of 3.8 fF
-     - hand-off views, release layout
+     - 42 fF at the pin in the slow view, against 43 fF on ``core_clk``
+       and a median input of 3.9 fF
+     - hand-off views, run G layout

@@ -6,7 +6,8 @@ system. It takes frames from networks A and B, keeps the first valid copy of
 each frame, reassembles fragmented datagrams and stores each message in a
 sampling or queuing port that the host reads. The block is one flat level,
 ``modena_rm``, in IHP SG13G2, with ten SRAM macros from the release memory
-list. Run F closed it at 112 MHz at the slow corner. The plan sized it at
+list. Run G, the release run of release 1.0, closed it at 112 MHz at the
+slow corner. The plan sized it at
 about 105,000 synthesized cells with 96 reassembly contexts. ``RM_CONTEXTS``
 is set to 128, the accepted value nearest that count (see `Size`_).
 
@@ -176,7 +177,7 @@ against the copy of its half. Two copies hold 116 flops where a copy for each
 group held 512. The path from a copy to the hit register of the farthest
 context of its half must fit in one cycle at the slow corner. In the
 placement of the structure attempt it kept 3.46 ns of slack (run record
-"Utilization at 62%"), and run F timed it with the rest of ``core_clk``.
+"Utilization at 62%"), and run G timed it with the rest of ``core_clk``.
 
 The fragment buffer holds 512 blocks of 64 bytes. Block ``b`` is in bank
 ``b mod 4`` at bank address ``(b / 4) * 8`` plus the word in the block. A
@@ -591,7 +592,7 @@ grid, and take at most a fifth of the Metal5 tracks over a macro (160 of the
 there. TopMetal1 vertical straps run over the whole block and are its supply
 pins. TopMetal2 belongs to the chip and carries no shape of the block. The
 static IR drop stays within 3% of the supply on each rail, with the TopMetal1
-straps taken as the source. Run F measured it, and Integration, section
+straps taken as the source. Run G measured it, and Integration, section
 Supply, gives the figures.
 
 Clock structure
@@ -649,7 +650,7 @@ after the first global placement. The flops of each clock are split by x
 into chains of equal length, and each chain runs through the flops of one
 clock branch (their nearest clock gate) before it moves to the next, which
 keeps most shift paths inside one branch and saves hold buffers (run record
-"Hold buffers"). The chain lengths of the run F layout are given in
+"Hold buffers"). The chain lengths of the release layout are given in
 Integration, section Scan and test mode. No chain ends on the first
 stage of a synchronizer, since that stage can be metastable and would drive
 ``scan_out`` directly. While ``scan_mode`` is 1 the reset synchronizers pass
@@ -679,8 +680,8 @@ Area
      - 1.995 mm2
    * - plan estimate: 16,000 scan flops x 63.5 um2 + 89,000 cells x 11 um2
      - 1.995 mm2
-   * - released design, placed and scan-inserted (``make place`` on commit
-       4614d20)
+   * - released design, placed and scan-inserted (``make place`` of release
+       1.0)
      - 1.979 mm2, 61.78% of the core
 
 The estimate leaves no margin, and the flop count is watched from the first
@@ -730,8 +731,8 @@ largest that the 7-bit context index allows.
 
 These are synthesis figures before scan insertion (``make synth``). The rows
 for 32 to 96 contexts come from the first synthesis of the whole RTL, the
-first row for 128 from the RTL as frozen, and the last from the released RTL
-of commit 4614d20, as run F built it. The released design has 295 clock gates
+first row for 128 from the RTL as frozen, and the last from the released RTL,
+as run G built it. The released design has 295 clock gates
 (see `Clock structure`_), and each context holds 106 flops of its own: 58 key
 bits, a 9-bit extent, a 10-bit opening tick, two 14-bit byte counts and its
 valid flag.
@@ -764,8 +765,8 @@ therefore stands at the macro pins with no logic before it.
 The input hold times of the macros are up to about 1.0 ns at the slow corner
 and 0.36 ns at the fast corner for the expected slews. The plan budgeted hold
 delay cells at about 1,300 macro input pins (address, data, mask and
-enables), placed next to the macro. On the run F layout 696 hold buffers
-serve 477 macro input pins (run record "Hold buffers").
+enables), placed next to the macro. On the release layout 714 hold buffers
+serve 478 macro input pins (``make hold-classes``).
 
 Decision rate
 ~~~~~~~~~~~~~
@@ -789,7 +790,7 @@ that is 896 MB/s, against 250 MB/s for two networks at line rate. A frame of
 whose length is not a multiple of 4. A 1514-byte frame takes 379 words
 (7.99 bytes per cycle for both FIFOs), and a 61-byte frame takes 16 words
 (7.63). The sustained workload must therefore use lengths for which the
-average stays above the goal of 7.9 bytes per cycle. Run F measured 7.994
+average stays above the goal of 7.9 bytes per cycle. Run G measured 7.994
 (bench figure ``rx_bytes_per_cycle``).
 
 The FIFOs carry whole frames, headers included. The payload share is what
@@ -812,7 +813,7 @@ When every frame is a fragment, the reassembly engine holds the front ends
 below one word a cycle. The bench measures this in run "fragments", phase
 "fragment drain rate". Both networks send fragments of 1108 to 1528 byte
 datagrams back to back, and once both ports push back, the beats taken per
-core cycle are the frame-FIFO words that each front end drains. In run F
+core cycle are the frame-FIFO words that each front end drains. In run G
 front end A drained 0.610 words a cycle and B 0.560 (figure
 ``fragment_words_per_cycle`` is the lower of the two). B drains less because
 the match port serves A first when both wait. One network at
@@ -896,7 +897,7 @@ Host-read latency
 ~~~~~~~~~~~~~~~~~
 
 The first reply word leaves in cycle 6 of the host read pipeline, against
-the goal of 8 (6 in run F, bench figure ``port_read_cycles``). The goal was
+the goal of 8 (6 in run G, bench figure ``port_read_cycles``). The goal was
 planned on a message buffer of one 2048x64 macro. The two
 banks add the bank select in cycle 5, and the table and bank reads each take
 a whole cycle to their capture registers because of the SRAM read margin.

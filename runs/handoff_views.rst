@@ -164,3 +164,86 @@ classes passed on the same layout.
 Setup at sign-off is 0.075 ns lower. The worst path was not traced against
 run F's. The whole sign-off of this layout is the release run (record of
 release 1.0).
+
+Named ports of the release views
+--------------------------------
+
+The table of the parasitics correlation record (section Hand-off views),
+read again on the release views with ``scripts/liberty_ports.py`` at a
+clock and input transition of 0.1 ns and a load of 20 fF, against run G's
+``sta.tsv`` of each corner. Sign-off's figures are estimates, derived from
+each port's worst slack with the mean register clock arrival as the
+reference, which reads setup high and clock to output low by 0.03 to
+0.06 ns (same record). No figure rests on a typical-only or abstract SRAM
+view. Figures in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Figure
+     - Slow, view
+     - Slow, sign-off
+     - Typ, view
+     - Typ, sign-off
+     - Fast, view
+     - Fast, sign-off
+   * - ``rd_req_valid``
+     - setup
+     - +0.042
+     - +0.008
+     - −0.062
+     - −0.056
+     - −0.126
+     - −0.134
+   * - ``reg_req``
+     - setup
+     - +1.222
+     - +1.222
+     - +0.677
+     - +0.684
+     - +0.382
+     - +0.392
+   * - ``rxa_tvalid``
+     - setup
+     - +1.319
+     - +1.331
+     - +0.786
+     - +0.800
+     - +0.480
+     - +0.494
+   * - ``reg_rdata[0]``
+     - clock to output
+     - 2.685
+     - 2.653
+     - 1.791
+     - 1.753
+     - 1.268
+     - 1.231
+   * - ``reg_rdata[25]``
+     - clock to output
+     - 3.458
+     - 3.405
+     - 2.194
+     - 2.146
+     - 1.482
+     - 1.439
+   * - ``rd_rsp_tdata[0]``
+     - clock to output
+     - 3.699
+     - 3.647
+     - 2.339
+     - 2.270
+     - 1.570
+     - 1.500
+
+``reg_req`` now agrees without the driver correction that run F's views
+needed, since its pin no longer carries 61 fF of wire. The clock-to-output
+figures of the views lie 0.032 to 0.070 ns above the estimates, which is
+the estimate's own bias. ``make check-views`` gives the exact comparison,
+port by port, within 0.007 ns. The setup of ``rd_req_valid`` moved from
++0.810 ns on run F's layout to +0.042 ns, and sign-off's estimate with it
+(+0.794 to +0.008 ns). At sign-off its worst setup path, to
+``u_host_read.request_ready``, has 2.435 ns of slack in run G against
+1.642 ns in run F. The cause of that change was not traced. The views were built by ``make handoff`` on a build whose
+final DEF and netlist are identical, byte for byte, to run G's.

@@ -293,6 +293,11 @@ the new per-corner SPEF files, was not run.
 Hand-off views
 --------------
 
+The views described here are those of run F, before they took the
+derates on their clock-to-output arcs. The run record of the hand-off views
+traces the short clock to output below to the timing model and gives the
+views' agreement with the block after the fix.
+
 The hand-off Liberty views of the run F layout (commit 4614d20) were
 written from its final database, one corner a session, each with its own
 corner's SPEF and with constraints that leave out the input driver. Each
