@@ -45,7 +45,7 @@ bars, and the limits of the design and of the bench listed there.
 |---|---|---|---|---|
 | Setup, every clock and mode, slow corner | 0 ns slack | +0.161 ns (`core_clk`, func) | sign-off `slack` | met |
 | Hold, every clock and mode, every corner | 0 ns slack | +0.083 ns (fast corner) | sign-off `slack` | met |
-| Setup by clock, slow corner (flow's own timing) | 0 ns slack | `core_clk` +0.065, `net_clk` +1.895, `host_clk` +6.916 ns | `make check-route` | met |
+| Setup by clock, slow corner (flow's own timing) | 0 ns slack | `core_clk` +0.065, `net_clk` +1.895, `host_clk` +6.916 ns | final stage report of `make gds` | met |
 | Port register skew | 0.5 ns (0.6 ns on `host_clk`) | 0.124 ns | sign-off `clocks` | met |
 | Clock slew | 150 ps | 76 ps | sign-off `clocks` | met |
 | Clock spread over all sinks (own check) | 0.5 ns | 0.397 ns on `core_clk`, slow corner | `make check-clock-skew` | met |
@@ -69,19 +69,25 @@ bars, and the limits of the design and of the bench listed there.
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 27 of 30, 18 of 20 | sign-off `mutants` | met |
 | Withdrawn 2048x64 shape | none in any netlist or DEF | none | `make check-withdrawn` | met |
 | Scan shift through every chain, unknowns after reset, no TopMetal2 | pass | pass | `make own-checks` | met |
-| Hand-off LEF pin order, edges and layers | as written in `constraints/pin_order.txt` | as written, 366 pins | `make check-pin-order` | met |
-| Hand-off Liberty views against the block | within 0.020 ns optimistic, 0.050 ns pessimistic, every port | within 0.007 ns at every corner | `make check-views` | met |
+| Hand-off LEF pin order, edges and layers | as written in `constraints/pin_order.txt` | as written, 366 pins | `make check-pin-order`, on a build identical to run G's | met |
+| Hand-off Liberty views against the block | within 0.020 ns optimistic, 0.050 ns pessimistic, every port | within 0.007 ns at every corner | `make check-views`, on a build identical to run G's | met |
 
 ## Open
 
 These items are the project's own and stand in `signoff/pending` or in the
 documents. None of them is a sign-off failure.
 
-- Five mutants survive (three of the 30, two of the 20 in control logic),
-  within the bars. Each one's reason is listed in `signoff/pending`: mutant
-  0 changes no output, but the proof did not decide it; mutants 17, 20, 93
-  and 107 change behaviour only in states that legal traffic or the
-  interface's reset rules do not reach.
+- Five mutants survive, three of the 30 (27 caught, bar 85%) and two of
+  the 20 in control logic (18 caught, bar 70%). These are the rows of
+  `signoff/pending`, each with its full reason there:
+
+  | Row | Change | Cause of survival |
+  |---|---|---|
+  | `mutant.0` | one context's key bit inverted where it is both stored and compared | no output can change; the equivalence proof did not decide it in its time |
+  | `mutant.17` | a constant inverted in the extent search | it changes only the choice among extents 320 to 351, which no legal traffic reaches |
+  | `mutant.20` | the reassembly copy of `time_us` without its reset | it differs only during a core reset and the cycle after, when no context is valid |
+  | `mutant.93` | the link-context write enable without its reset | the one write it allows after a core reset has its byte masks cleared |
+  | `mutant.107` | the register port's request synchronizer without its reset on the first stage | it moves the first sight of a request raised during a core reset by one cycle, which the interface leaves free |
 - At the slow corner the flow reads setup 0.096 ns worse than sign-off on
   its worst path (+0.065 against +0.161 ns), because the layout tool's
   extractor gives long wires more capacitance. The agreement within 20 ps
