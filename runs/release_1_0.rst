@@ -64,9 +64,20 @@ Two conflicts with the plan for this run:
   and run G's figures match it.
 * At a release over 10,000 cells the command leaves out the kit's extra DRC
   rules, which run F ran (862 rules, no violation, 136 minutes). The DRC of
-  run G covers the kit's main deck only. A sign-off run of the ``drc``
-  check alone, without the release bars, was started on run G's build to
-  run the extra rules, and had not finished when this record was written.
+  run G covers the kit's main deck only. The ``drc`` check was therefore
+  run alone, without the release bars, on run G's build
+  (``signoff run signoff/modena_rm.toml --only drc -j 8``). It ran the
+  862 rules, extra ones included, in 118 minutes, and passed:
+
+  .. code-block:: text
+
+     PASS  drc          3 of 3 items passed, 7083 s
+             note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+             note: density was not checked
+
+  Its items read: 0 shapes of the database missing from the GDS, 0 cells
+  that differ between the GDS and the database, and 862 KLayout rules run
+  with no marker.
 
 Figures
 -------

@@ -29,4 +29,4 @@ area_implementation,idle gates at high synthesis effort (77778 cells),detailed p
 area_structure,two key copies (76696 cells),detailed placement,92724,2170812,64.54,0.415,0.000,-0.526,0.0994,not routed,area_attempts.rst
 area_stored_state,staging 11 words; ticks; VL bits 9:0 (70066 cells),detailed placement,85192,1979260,61.78,0.096,0.000,-0.510,0.0993,not routed,area_attempts.rst
 signoff_run_f,area changes (70066 cells),sign-off (SIGNOFF PASS),91376,2084096,63.29,0.131,0.000,0.084,0,0 in the kit deck (862 rules),third_signoff.rst
-release_run_g,port buffers at pins (70066 cells),sign-off with release bars (SIGNOFF PASS),91385,2085199,63.30,0.065,0.000,0.087,0,0 in the kit deck (extra rules not run at release),release_1_0.rst
+release_run_g,port buffers at pins (70066 cells),sign-off with release bars (SIGNOFF PASS),91385,2085199,63.30,0.065,0.000,0.087,0,0 in the kit deck; 0 in 862 rules with the extra ones (drc alone),release_1_0.rst

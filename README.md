@@ -31,15 +31,16 @@ open, in 43 minutes, and the own checks passed after it. The record is
 Every figure below comes from run G on commit e01b2bf unless its row
 names another run. Later commits change only documents and run records.
 
-**Signed off:** every sign-off check in both modes at every corner,
-with the kit's DRC deck and LVS, and every target of the requirements that
-the table lists as met.
+**Signed off:** every sign-off check in both modes at every corner, with
+the kit's DRC deck and LVS, and every target of the requirements that the
+table lists as met. The release bars leave the kit's extra DRC rules out at
+this size. They were run on run G's build by the `drc` check alone, without
+the release bars, and gave no violation in 862 rules.
 
-**Not signed off:** the kit's extra DRC rules on the release layout, which
-the release bars leave out at this size and which run F ran on the layout
-before it (862 rules, no violation). The project's own open items stand in
-`signoff/pending` and under Open below: five mutants that survive within the
-bars, and the limits of the design and of the bench listed there.
+**Not signed off:** nothing that sign-off judges. The project's own open
+items stand in `signoff/pending` and under Open below: five mutants that
+survive within the bars, and the limits of the design and of the bench
+listed there.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -52,7 +53,7 @@ bars, and the limits of the design and of the bench listed there.
 | Static IR drop | 3% a rail | 0.063% VDD, 0.047% VSS, fed at every TopMetal1 pin (estimate of the block's own share) | sign-off `ir` | met |
 | Power, sustained workload, typical corner | none | 76.98 mW | sign-off `power` | figure |
 | Router violations, antennas, opens, shorts | none | none | sign-off `routing`, `antenna`; `make check-route` | met |
-| DRC, kit deck, no waiver | no violation | no violation in the kit's deck; the release bars leave its extra rules out above 10,000 cells, and their run on this layout has not finished | sign-off `drc` | met for the deck, extra rules open |
+| DRC, kit deck, no waiver | no violation | no violation: the kit's deck in run G, and its 862 rules with the extra ones, which the release bars leave out above 10,000 cells, in a run of the `drc` check alone on run G's build | sign-off `drc` | met |
 | LVS | every pin and port on its net | clean, with the kit's SRAMs as black boxes | sign-off `lvs` | met |
 | Equivalence with the RTL, scan held off | proved | proved | sign-off `equiv`, `rtl`; `make equiv-final` | met |
 | Gate-level simulation, both netlists | every bench run passes | passes | sign-off `gatesim` | met |
