@@ -150,6 +150,8 @@ endif
 
 include scripts/checks.mk
 
+include eco/eco.mk
+
 # the hand-off LEF lists its pins in the written order
 PIN_ORDER := constraints/pin_order.txt
 
