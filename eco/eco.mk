@@ -1,5 +1,7 @@
 # Release 1.1: the age-out ECO on release 1.0's routed database
 
+include tools/eco.mk
+
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(wildcard eco/age_out_rtl.patch eco/age_out_bench.patch)
@@ -43,3 +45,88 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.hash $(SETUP_DIR)/sram_lef.list
 	cp $(FUNC_SDC) $(ECO_SYNTH_DIR)/$(DESIGN).sdc
 	$(CHECK_WITHDRAWN) $@
 	cat $(ECO_SYNTH_DIR)/$(DESIGN).cells.txt
+
+# the patched synthesis with release 1.0's scan flops, chain order and chain outputs, so that the
+# netlist update keeps the chains, the tree and the repairs as they are
+RELEASE_FINAL_DIR := $(BUILD)/final
+ECO_NETLIST := $(ECO_DIR)/scan/$(DESIGN).v
+
+.PHONY: eco-netlist eco-layout eco-gds
+
+eco-netlist: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(ECO_SYNTH_NETLIST) $(RELEASE_FINAL_DIR)/9_final.odb eco/scan_netlist.py
+	mkdir -p $(@D)
+	python3 eco/scan_netlist.py --routed $(RELEASE_FINAL_DIR)/$(DESIGN).v --synth $(ECO_SYNTH_NETLIST) --out $@.new
+	mv $@.new $@
+
+# the patch on release 1.0's routed database: new cells placed beside held ones, the changed nets
+# routed again, antenna repair, fill and extraction
+ECO_LAYOUT_DIR := $(ECO_DIR)/final
+
+eco-layout: $(ECO_LAYOUT_DIR)/9_final.odb
+
+$(ECO_LAYOUT_DIR)/inputs.hash: $(ECO_NETLIST) FORCE
+	$(call update_stamp,$(RELEASE_FINAL_DIR)/$(DESIGN).def $(ECO_NETLIST) $(STAGE_SETTINGS) $(ECO_HOOKS) eco/layout.tcl,$(PNR_THREADS))
+
+# the views and checks of an earlier ECO layout go with it
+ifeq ($(ECO_SUB),)
+$(ECO_LAYOUT_DIR)/9_final.odb: $(ECO_LAYOUT_DIR)/inputs.hash
+	rm -rf $(ECO_DIR)/handoff $(ECO_DIR)/timing $(ECO_DIR)/own-checks $(ECO_DIR)/test-own-checks $(ECO_DIR)/equiv-final
+	rm -f $(ECO_LAYOUT_DIR)/*.odb $(ECO_LAYOUT_DIR)/*.def $(ECO_LAYOUT_DIR)/*.gds $(ECO_LAYOUT_DIR)/*.spef $(ECO_LAYOUT_DIR)/*.v
+	mkdir -p $(ECO_LAYOUT_DIR)
+	START_ODB=$(RELEASE_FINAL_DIR)/9_final.odb ECO_LAYOUT_DIR=$(ECO_LAYOUT_DIR) ECO_NETLIST=$(ECO_NETLIST) ECO_HOOKS=$(ECO_HOOKS) \
+	  $(call run_stage,eco/layout.tcl,eco,$(ECO_LAYOUT_DIR))
+endif
+
+# the release's targets on the ECO layout, which a sub-make takes as built
+ECO_BENCH_FILES := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+ECO_MAKE = $(MAKE) --no-print-directory ECO_SUB=1 -o $(ECO_LAYOUT_DIR)/9_final.odb FINAL_DIR=$(ECO_LAYOUT_DIR) \
+  HANDOFF_DIR=$(ECO_DIR)/handoff TIMING_DIR=$(ECO_DIR)/timing CHECKS_DIR=$(ECO_DIR)/own-checks \
+  CHECK_CASES_DIR=$(ECO_DIR)/test-own-checks EQUIV_FINAL_DIR=$(shell readlink -f $(BUILD))/eco/equiv-final \
+  RTL_FILES="$(ECO_RTL_FILES)" BENCH_FILES="$(ECO_BENCH_FILES)" \
+  BENCH_RUNS="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["bench"]["plusargs"]))')" \
+  RESET_BENCH="$(ECO_SRC)/tb/rm_reference_model.sv $(ECO_SRC)/tb/rm_frames.sv scripts/reset_x_tb.sv"
+
+eco-gds: eco-layout
+	$(ECO_MAKE) gds
+
+# hand-off views of the ECO layout, and its pins against release 1.0's abstract
+ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
+RELEASE_LEF := $(HANDOFF_DIR)/$(DESIGN).lef
+ECO_LEF := $(ECO_HANDOFF_DIR)/$(DESIGN).lef
+
+.PHONY: eco-handoff eco-compare-lef-pins test-eco-compare-lef-pins eco-checks eco-test-checks signoff-eco
+
+eco-handoff: eco-layout
+	$(ECO_MAKE) handoff
+
+eco-compare-lef-pins: eco-handoff $(RELEASE_LEF)
+	python3 eco/compare_lef_pins.py $(RELEASE_LEF) $(ECO_LEF)
+
+# one pin shape moved by 0.1 um must fail
+test-eco-compare-lef-pins: $(RELEASE_LEF)
+	mkdir -p $(ECO_DIR)/test-compare-lef-pins
+	python3 tests/cases/lef_pin_shift.py $(RELEASE_LEF) $(ECO_DIR)/test-compare-lef-pins/moved.lef core_clk
+	python3 eco/compare_lef_pins.py $(RELEASE_LEF) $(ECO_DIR)/test-compare-lef-pins/moved.lef \
+	  > $(ECO_DIR)/test-compare-lef-pins/compare.log 2>&1; \
+	$(call expect_failure,$(ECO_DIR)/test-compare-lef-pins/compare.log,^FAIL differs: core_clk,LEF pin comparison)
+
+# the release's own checks on the ECO layout, with the patched RTL and bench
+eco-checks: eco-handoff
+	$(ECO_MAKE) check-pin-order check-views check-route check-withdrawn equiv-final own-checks
+	$(MAKE) --no-print-directory eco-compare-lef-pins
+
+# their failing cases on the ECO layout
+eco-test-checks: eco-handoff
+	$(ECO_MAKE) test-check-route test-check-pin-order test-own-checks test-check-views
+	$(MAKE) --no-print-directory test-eco-compare-lef-pins
+
+# release 1.1: release 1.0 rebuilt, the ECO on it, its sign-off and the own checks on its layout
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
+
+signoff-eco: gds
+	$(MAKE) eco-gds
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff/$(DESIGN)_eco
+	$(MAKE) handoff
+	$(MAKE) eco-checks

@@ -147,3 +147,34 @@ name = "fast_1p32V_m40C"
 role = "fast"
 rc = "min"
 lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+# Release 1.1 keeps release 1.0's ports, pins, outline and clock tree, and the place of every cell
+# that the patch left.
+[frozen]
+start = "build/final/modena_rm.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["_070311_", "_070345_", "rebuffer22790"]
+reason = "the netlist update removes the old compare's nor3 and a221oi and a buffer of its output, which drive nothing once the patched compare is in"
+
+# The netlist update of the patched synthesis counts 26 cells to add, 3 to remove and 54 nets whose
+# pins change. Repair may add up to three cells for each added one, and route each changed net up to
+# three times over (its buffers' nets included). No unchanged cell is moved or resized.
+[[goal]]
+figure = "cells_added"
+max = 104
+
+[[goal]]
+figure = "cells_removed"
+max = 3
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 162
