@@ -130,6 +130,7 @@ ci:
 	$(MAKE) own-checks
 	$(MAKE) hold-classes
 	$(MAKE) test-checks test-check-floorplan test-check-route test-check-pin-order test-own-checks test-hold-classes test-compare-timing test-check-views
+	$(MAKE) eco-ci
 
 tool-versions:
 	@$(TOOL_VERSIONS)

@@ -11,7 +11,9 @@ design. M1 was found by the message model. Cases B1 to B4 were found in the
 design after the RTL freeze, B1 by the bench and B4 by the mutant check. Cases
 A1 to A6 come from a review of the plan's area changes after the freeze (two
 key copies, staging depth, opening time in ticks, VL bits 9:0 in the key),
-which again worked from the requirements and the changed plan alone. The
+which again worked from the requirements and the changed plan alone. Case
+E1 was found in release 1.0 after hand-off and is fixed by the ECO of release
+1.1. The
 severity is one of blocks sign-off, breaks function, area risk, schedule
 risk, power risk and test escape risk.
 
@@ -190,7 +192,9 @@ risk, power risk and test escape risk.
        access is acknowledged, so a request held across a core reset is
        not seen again.
      - bench run "held_request" (the reset release swept over one host
-       period); it failed on the earlier design in every step
+       period); it failed on the earlier design in every step. Release
+       1.1's bench runs these steps at the start of run "reset_core", since
+       sign-off takes at most 12 runs and run "ageout" took the place
    * - B2
      - The counters' clock gates took ``scan_mode`` on their test enable,
        so in capture mode every counter counted on every clock and the
@@ -275,6 +279,7 @@ risk, power risk and test escape risk.
        age-out comes between 62 us before and 64 us after it.
      - test escape risk
      - The window is corrected, and the exact tick rule stays the reference.
+       Release 1.1 replaces the rule (case E1).
      - bench run "review", phases "age limit L, opened at phase P" for
        limits 0 to 65471 and phases 0 and 63
    * - A6
@@ -284,3 +289,20 @@ risk, power risk and test escape risk.
      - The interface rule covers that fragment too.
      - bench run "review", phase "tag rewritten while a fragment is
        decided"
+   * - E1
+     - Release 1.0 frees a context once ``(time_us[15:6] - opening tick) mod
+       1024`` exceeds ``age_limit[15:6]``, which can come before
+       ``age_limit`` has passed. At the reset value of 10000 us, a context
+       opened at ``time_us = 64 k + 63`` is freed at ``64 (k + 157)``, 9985 us
+       after it opened. With ``age_limit[5:0] = 63`` the shortfall is 63 us,
+       and below 64 a context is freed at the next tick boundary. A datagram
+       whose fragments all arrive within the limit can then be dropped and
+       counted in ``age_out``.
+     - breaks function
+     - Release 1.1 frees a context only once ``64 d - 63`` reaches
+       ``age_limit``, so never before the limit and at most 126 us plus one
+       sweep pass after it. Limits of 65410 and more turn age-out off. The
+       change is a functional ECO on release 1.0's routed layout.
+     - bench run "ageout" of the patched bench, which fails on release 1.0's
+       RTL, and the updated age phases of runs "fragments" and "review";
+       release run of release 1.1

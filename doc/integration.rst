@@ -450,6 +450,46 @@ In the same way the port table is indexed by UDP destination port bits 8:0,
 so the destination ports in use must differ in their low 9 bits. A port
 takes messages from every VL whose bits 7:0 equal its ``vl_low``.
 
+Changes between releases
+------------------------
+
+Release 1.1 differs from release 1.0 in the age-out rule alone (see the
+specification, Age-out resolution). It is an ECO on release 1.0's routed
+layout, so the outline, the 366 pins of the LEF abstract (equal to release
+1.0's in every shape, layer and antenna figure), the pin order, the supply
+pins, the clock tree and the place of every cell that the change left are
+those of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - age-out
+     - freed once ``d > age_limit[15:6]``, up to 63 us before
+       ``age_limit``
+     - freed once ``d >= 1`` and ``64 d - 63 >= age_limit``, never before
+       ``age_limit``
+   * - host setting for a datagram lifetime of at least ``T`` us
+     - ``age_limit = T + 63``
+     - ``age_limit = T``
+   * - ``age_limit`` of 65410 to 65471
+     - age-out after 65409 to 65472 us
+     - no age-out
+   * - hand-off views
+     - run G layout
+     - rebuilt from the ECO layout; the block's port slacks differ from
+       release 1.0's by at most 0.017 ns at the slow corner (``time_us[17]``)
+       and 0.007 ns at the fast corner, and ``make check-views`` passes
+       within 0.007 ns
+
+A host that kept release 1.0's advice and writes ``T + 63`` still gets at
+least ``T``, and its datagrams are freed up to 63 us later than under
+release 1.0. The identification register reads ``4D52_0001`` in both
+releases, so software cannot tell them apart by it.
+
 Known limits
 ------------
 

@@ -283,7 +283,8 @@ datagram content, but the context still completes or ages out.
      - fragment dropped, context and extent freed (none is opened for a
        fragment that would open its datagram)
      - ``fragment_too_long``
-   * - ``(time_us[15:6] - opening tick) mod 1024`` exceeds ``age_limit[15:6]``
+   * - ``d >= 1`` and ``64 d - 63 >= age_limit``, with
+       ``d = (time_us[15:6] - opening tick) mod 1024``
      - context and extent freed
      - ``age_out``
    * - datagram complete
@@ -294,9 +295,13 @@ Age-out counts ticks of 64 us. The opening tick is ``time_us[15:6]`` in the
 cycle in which the fragment opens the context. Both ticks of the rule are
 taken through a register, one core cycle after ``time_us``. A sweep applies
 the rule to each open context in turn, so a context is freed at the first
-visit after the rule holds. With ``age_limit`` below 64, a context is freed at
-the first tick boundary after it opened, which can come before its first
-fragment is written in full.
+visit after the rule holds. A context is never freed before ``age_limit``
+microseconds of ``time_us`` have passed since it opened, and it is freed at
+most 126 us plus one sweep pass after that (the specification derives the
+pass, at most 970 core cycles at line rate and 136 at an idle engine). With
+``age_limit`` of 65410 or more, age-out never frees a context. With
+``age_limit`` of 0 or 1, a context is freed at the first tick boundary after
+it opened, which can come before its first fragment is written in full.
 
 A context can be freed by age-out, or by a fragment that ends beyond its
 extent, while another fragment is being written into it. The rest of that
@@ -428,8 +433,8 @@ to an unlisted address is acknowledged; it reads 0 and writes nothing.
    * - ``0C41``
      - ``age_limit``
      - read, write
-     - bits 15:0, reassembly age limit in microseconds, of which age-out
-       compares bits 15:6 (see `Reassembly`_); reset value 10000
+     - bits 15:0, reassembly age limit in microseconds (see `Reassembly`_);
+       65410 and more turn age-out off; reset value 10000
    * - ``0C42``
      - identification
      - read

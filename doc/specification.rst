@@ -189,8 +189,9 @@ capture register at the bank pins and feeds the port manager through a
 skid buffer of four words. For age-out a sweep reads one context in every
 cycle in which no fragment needs the context read port, so an idle engine
 visits all 128 in 128 cycles. Each context keeps its opening time as
-``time_us[15:6]``, in ticks of 64 us, and the sweep compares the ticks
-elapsed with ``age_limit[15:6]`` (see `Age-out resolution`_). A new
+``time_us[15:6]``, in ticks of 64 us, and the sweep frees a context once
+64 times the ticks elapsed, less 63, reaches ``age_limit`` (see `Age-out
+resolution`_). A new
 ``extent_log2`` takes effect only while no extent is in use.
 
 Port manager
@@ -871,15 +872,47 @@ ticks of 64 us (10 bits) rather than in microseconds (16 bits), which removes
 sweep. The tick count wraps at 1024 ticks, which is the same 65.536 ms as
 before.
 
-With ``L = floor(age_limit / 64)``, a context is freed once ``L + 1`` tick
-boundaries have passed since it opened. That happens between ``64 L + 1``
-and ``64 L + 64`` us after the opening, so the age-out comes between 62 us
-before and 64 us after ``age_limit``. At the reset value of 10000 us a context is
-freed between 9985 and 10048 us after it opened, plus the time the sweep
-takes to reach it. A host that needs every context to live at least ``T`` us
-writes ``age_limit`` of at least ``T + 63``. A limit below 64 frees a
-context at the next tick boundary, which can come 1 us after the opening, and
-a limit of 65472 or more never frees one.
+A context may open at any phase of its tick, so after ``d`` tick boundaries
+it has lived between ``64 d - 63`` and ``64 d + 63`` us. The sweep frees it
+once ``d`` is at least 1 and ``64 d - 63`` reaches ``age_limit``. Counted in
+the values of ``time_us`` that the block has taken, a context is thus never
+freed before ``age_limit`` microseconds have passed since it opened. With
+
+   K = max(1, ceil((age_limit + 63) / 64))
+
+the rule first holds at the ``K``-th tick boundary after the opening time
+``T``, which is ``64 K - (T mod 64)`` us after it and lies between
+``age_limit`` and ``age_limit + 126`` us after it. At the reset value of
+10000 us, ``K`` is 158 and the rule holds between 10049 and 10112 us after
+the opening. Limits of 0 and 1 give ``K = 1``, so such a context is freed at
+the first tick boundary after it opened, which can come before its first
+fragment is written in full (see the interface's outcome of age-out).
+
+The context is freed at the sweep's next visit after the rule holds. The
+sweep reads a context in every cycle in which no fragment operation holds
+the context read port. An idle engine visits all 128 contexts within 128
+cycles. Each fragment holds the port for at most 6 cycles (a header, an end
+and a release, two cycles each), so a pass that lasts ``W`` cycles takes at
+most ``128 + 6 F`` cycles, where ``F`` is the number of fragments handled
+during it. At line rate each network delivers at most one frame in 672 ns
+(75.3 core cycles), and each frame FIFO can hold at most 56 of the shortest
+fragments (9 words each) when the pass starts. That gives
+``F <= 2 (57 + W / 75.3)``, and so ``W <= 966`` cycles (8.6 us). The
+register of ``time_us``, the context read and the free add four cycles. A
+context is therefore freed at most ``age_limit + 126`` us plus 970
+core cycles after it opened, which is under ``age_limit + 135`` us, and
+within 136 cycles of the rule at an idle engine.
+
+``age_limit`` of 65410 or more would need ``K`` of 1024 or more, which the
+10-bit stamp cannot count. Age-out then never frees a context. Below that,
+no wrap of the stamp can free a context early, because ``d`` is the true
+count of tick boundaries for every context younger than 65.536 ms, and every
+such limit frees its contexts well before that age.
+
+Release 1.0 freed a context once ``d`` exceeded ``age_limit[15:6]``, which
+came up to 63 us before ``age_limit`` (9985 us after the opening at the reset
+value, for a context opened at phase 63). Release 1.1 changes this rule
+alone (see `Releases`_).
 
 Context sweep against the time wrap
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -922,3 +955,23 @@ holds the stream to the rate of the core side. The 133 free words would last
 side reads 3.6 times as fast as the network writes, and the FIFO holds one
 frame and the start of the next. The pointer synchronizers delay the free
 space by a few cycles, which the 133 words cover.
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Release
+     - Built by
+     - Change
+   * - 1.0
+     - ``make signoff``
+     - The RTL, bench and design file as frozen, and the layout of run G.
+   * - 1.1
+     - ``make signoff-eco``
+     - Age-out frees a context only once ``64 d - 63`` reaches ``age_limit``
+       (see `Age-out resolution`_). The change is a functional ECO on release
+       1.0's routed layout, with the ports, pins, outline, clock tree and the
+       place of every unchanged cell kept.

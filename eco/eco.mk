@@ -96,7 +96,7 @@ ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
 RELEASE_LEF := $(HANDOFF_DIR)/$(DESIGN).lef
 ECO_LEF := $(ECO_HANDOFF_DIR)/$(DESIGN).lef
 
-.PHONY: eco-handoff eco-compare-lef-pins test-eco-compare-lef-pins eco-checks eco-test-checks signoff-eco
+.PHONY: eco-run eco-handoff eco-compare-lef-pins test-eco-compare-lef-pins eco-checks eco-test-checks signoff-eco
 
 eco-handoff: eco-layout
 	$(ECO_MAKE) handoff
@@ -114,8 +114,8 @@ test-eco-compare-lef-pins: $(RELEASE_LEF)
 
 # the release's own checks on the ECO layout, with the patched RTL and bench
 eco-checks: eco-handoff
-	$(ECO_MAKE) check-pin-order check-views check-route check-withdrawn equiv-final own-checks
-	$(MAKE) --no-print-directory eco-compare-lef-pins
+	$(ECO_MAKE) check-pin-order check-views check-route equiv-final own-checks
+	$(MAKE) --no-print-directory eco-compare-lef-pins eco-check-withdrawn
 
 # their failing cases on the ECO layout
 eco-test-checks: eco-handoff
@@ -130,3 +130,23 @@ signoff-eco: gds
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff/$(DESIGN)_eco
 	$(MAKE) handoff
 	$(MAKE) eco-checks
+
+# any of the release's targets on the ECO layout: make eco-run ECO_GOALS="check-views"
+ECO_GOALS ?=
+eco-run: eco-layout
+	$(ECO_MAKE) $(ECO_GOALS)
+
+# the withdrawn shape in the ECO's netlists and DEF
+.PHONY: eco-check-withdrawn
+eco-check-withdrawn: eco-layout
+	$(CHECK_WITHDRAWN) $(ECO_SYNTH_NETLIST) $(ECO_NETLIST) $(ECO_LAYOUT_DIR)/$(DESIGN).def
+
+# CI: the patched bench through sign-off, the ECO stage, the routed-design gate and the equivalence
+# proof on its layout, and the LEF comparison's failing case
+.PHONY: eco-ci
+eco-ci:
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j 6 --out $(ECO_DIR)/signoff-ci
+	$(MAKE) eco-gds
+	$(MAKE) eco-run ECO_GOALS="check-route equiv-final"
+	$(MAKE) eco-check-withdrawn
+	$(MAKE) test-eco-compare-lef-pins
