@@ -4,7 +4,7 @@ include tools/eco.mk
 
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(wildcard eco/age_out_rtl.patch eco/age_out_bench.patch)
+ECO_PATCHES := eco/age_out_rtl.patch eco/age_out_bench.patch
 ECO_DESIGN := $(ECO_SRC)/design.json
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_BENCH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -82,6 +82,8 @@ endif
 # the release's targets on the ECO layout, which a sub-make takes as built
 ECO_BENCH_FILES := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
 ECO_MAKE = $(MAKE) --no-print-directory ECO_SUB=1 -o $(ECO_LAYOUT_DIR)/9_final.odb FINAL_DIR=$(ECO_LAYOUT_DIR) \
+  FINAL_NETLIST=$(ECO_LAYOUT_DIR)/$(DESIGN).v FINAL_ODB=$(ECO_LAYOUT_DIR)/$(DESIGN).odb \
+  FINAL_SPEF=$(ECO_LAYOUT_DIR)/$(DESIGN).spef FINAL_GDS=$(ECO_LAYOUT_DIR)/$(DESIGN).gds \
   HANDOFF_DIR=$(ECO_DIR)/handoff TIMING_DIR=$(ECO_DIR)/timing CHECKS_DIR=$(ECO_DIR)/own-checks \
   CHECK_CASES_DIR=$(ECO_DIR)/test-own-checks EQUIV_FINAL_DIR=$(shell readlink -f $(BUILD))/eco/equiv-final \
   RTL_FILES="$(ECO_RTL_FILES)" BENCH_FILES="$(ECO_BENCH_FILES)" \
@@ -130,6 +132,7 @@ signoff-eco: gds
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff/$(DESIGN)_eco
 	$(MAKE) handoff
 	$(MAKE) eco-checks
+	$(MAKE) test-eco-bench
 
 # any of the release's targets on the ECO layout: make eco-run ECO_GOALS="check-views"
 ECO_GOALS ?=
@@ -141,6 +144,22 @@ eco-run: eco-layout
 eco-check-withdrawn: eco-layout
 	$(CHECK_WITHDRAWN) $(ECO_SYNTH_NETLIST) $(ECO_NETLIST) $(ECO_LAYOUT_DIR)/$(DESIGN).def
 
+# the patched bench on release 1.0's RTL, where run ageout must fail
+ECO_RELEASE_SRC := $(ECO_DIR)/src-release
+.PHONY: test-eco-bench
+test-eco-bench:
+	rm -rf $(ECO_RELEASE_SRC)
+	mkdir -p $(ECO_RELEASE_SRC)/tb
+	cp -r rtl $(ECO_RELEASE_SRC)/
+	cp $(ECO_BENCH_SOURCES) $(ECO_RELEASE_SRC)/tb/
+	cp design.json $(ECO_RELEASE_SRC)/design.json
+	patch -p1 -d $(ECO_RELEASE_SRC) --no-backup-if-mismatch < eco/age_out_bench.patch
+	python3 eco/design_copy.py $(ECO_RELEASE_SRC)/design.json $(ECO_RELEASE_SRC) > $(ECO_RELEASE_SRC)/design.json.new
+	mv $(ECO_RELEASE_SRC)/design.json.new $(ECO_RELEASE_SRC)/design.json
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -D eco_src=$(ECO_RELEASE_SRC) --only design,bench -j 6 \
+	  --out $(ECO_DIR)/signoff-release-rtl > $(ECO_DIR)/test-eco-bench.log 2>&1; \
+	$(call expect_failure,$(ECO_DIR)/test-eco-bench.log,^ *fail run/test=ageout,patched bench on release 1.0's RTL)
+
 # CI: the patched bench through sign-off, the ECO stage, the routed-design gate and the equivalence
 # proof on its layout, and the LEF comparison's failing case
 .PHONY: eco-ci
@@ -150,3 +169,13 @@ eco-ci:
 	$(MAKE) eco-run ECO_GOALS="check-route equiv-final"
 	$(MAKE) eco-check-withdrawn
 	$(MAKE) test-eco-compare-lef-pins
+
+# the ECO layout drawn from its DEF, with a ring on each cell that the ECO added
+.PHONY: eco-picture
+eco-picture: eco-layout
+	PICTURE_DEF=$(ECO_LAYOUT_DIR)/$(DESIGN).def PICTURE_OUT=$(ECO_LAYOUT_DIR)/$(DESIGN)_eco \
+	  ADDED_CELLS=$(ECO_LAYOUT_DIR)/reports/cells_added.txt $(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen \
+	  $(LAYOUT_VIEWER) eco/picture.tcl > $(ECO_LAYOUT_DIR)/picture.log 2>&1 || { tail -n 30 $(ECO_LAYOUT_DIR)/picture.log; exit 1; }
+	convert $(ECO_LAYOUT_DIR)/$(DESIGN)_eco.png -fill none -stroke cyan -strokewidth 3 \
+	  -draw "$$(awk '{ printf "circle %d,%d %d,%d ", $$2, $$3, $$2 + 9, $$3 }' $(ECO_LAYOUT_DIR)/$(DESIGN)_eco_cells.txt)" \
+	  -resize 1600x $(ECO_LAYOUT_DIR)/$(DESIGN)_eco_marked.png

@@ -1,5 +1,10 @@
 include = "signoff/modena_rm.limits.toml"
-design = "build/eco/src/design.json"
+design = "$eco_src/design.json"
+
+# the patched copy of release 1.0's sources; -D eco_src=build/eco/src-release gives the patched bench
+# on release 1.0's RTL
+[vars]
+eco_src = "build/eco/src"
 
 # release 1.1: release 1.0's routed layout with the age-out ECO
 [files]
