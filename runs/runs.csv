@@ -30,3 +30,6 @@ area_structure,two key copies (76696 cells),detailed placement,92724,2170812,64.
 area_stored_state,staging 11 words; ticks; VL bits 9:0 (70066 cells),detailed placement,85192,1979260,61.78,0.096,0.000,-0.510,0.0993,not routed,area_attempts.rst
 signoff_run_f,area changes (70066 cells),sign-off (SIGNOFF PASS),91376,2084096,63.29,0.131,0.000,0.084,0,0 in the kit deck (862 rules),third_signoff.rst
 release_run_g,port buffers at pins (70066 cells),sign-off with release bars (SIGNOFF PASS),91385,2085199,63.30,0.065,0.000,0.087,0,0 in the kit deck; 0 in 862 rules with the extra ones (drc alone),release_1_0.rst
+eco_layout_1,release 1.0 layout with the age-out patch (70238 cells synthesized),ECO to GDS,91408,2085357,63.31,-4.675,-568.618,0.087,0,0,eco_age_out.rst
+eco_layout_2,release 1.0 layout with the age-out patch (70238 cells synthesized),ECO to GDS,91432,2085742,63.31,-0.164,-4.180,0.087,0,0,eco_age_out.rst
+eco_layout_3,release 1.0 layout with the age-out patch (70238 cells synthesized),ECO to GDS,91461,2086172,63.32,0.064,0.000,0.087,0,0,eco_age_out.rst
