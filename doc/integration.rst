@@ -493,7 +493,7 @@ releases, so software cannot tell them apart by it.
 Known limits
 ------------
 
-.. list-table:: Known limits of release 1.0, run G layout (commit e01b2bf)
+.. list-table:: Known limits of release 1.0 (run G layout, commit e01b2bf) and release 1.1 (run H layout)
    :header-rows: 1
    :widths: 34 40 26
 
@@ -513,9 +513,13 @@ Known limits
        7.9
      - bench run "workload", run G
    * - An ``age_limit`` below 64 us frees a datagram at the next 64 us tick,
-       which can come before its first fragment is written in full
-     - age-out between 62 us before and 64 us after ``age_limit``
-     - bench run "review", run G
+       which can come before its first fragment is written in full. In
+       release 1.1 only limits of 0 and 1 do so
+     - release 1.0: age-out between 62 us before and 64 us after
+       ``age_limit``; release 1.1: between ``age_limit`` and 126 us after
+       it, plus one sweep pass
+     - bench run "review", run G; runs "review" and "ageout" of the
+       patched bench, run H
    * - The static IR figure feeds the block at every TopMetal1 pin and
        leaves out the chip's own drop
      - 0.063% ``VDD``, 0.047% ``VSS``

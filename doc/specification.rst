@@ -7,7 +7,8 @@ each frame, reassembles fragmented datagrams and stores each message in a
 sampling or queuing port that the host reads. The block is one flat level,
 ``modena_rm``, in IHP SG13G2, with ten SRAM macros from the release memory
 list. Run G, the release run of release 1.0, closed it at 112 MHz at the
-slow corner. The plan sized it at
+slow corner, and run H closed release 1.1, an ECO of release 1.0's layout
+that changes the age-out rule (see `Releases`_). The plan sized it at
 about 105,000 synthesized cells with 96 reassembly contexts. ``RM_CONTEXTS``
 is set to 128, the accepted value nearest that count (see `Size`_).
 
