@@ -114,14 +114,27 @@ test-eco-compare-lef-pins: $(RELEASE_LEF)
 	  > $(ECO_DIR)/test-compare-lef-pins/compare.log 2>&1; \
 	$(call expect_failure,$(ECO_DIR)/test-compare-lef-pins/compare.log,^FAIL differs: core_clk,LEF pin comparison)
 
-# the release's own checks on the ECO layout, with the patched RTL and bench
+# The release's own checks on the ECO layout, with the patched RTL and bench. Each runs as a goal of
+# the sub-make, which takes release 1.0's stitched placement and the ECO layout as built: a further
+# sub-make would not inherit that and would rebuild release 1.0's stages from the patched RTL.
+ECO_CHECK_MAKE = $(ECO_MAKE) -o $(PLACE_DIR)/4_stitch.odb
+
+define eco_each_check
+	@status=0; for check in $(1); do \
+	  echo "== $$check"; $(ECO_CHECK_MAKE) $$check || { status=1; echo "$$check FAILED"; }; \
+	done; exit $$status
+endef
+
 eco-checks: eco-handoff
-	$(ECO_MAKE) check-pin-order check-views check-route equiv-final own-checks
+	$(ECO_MAKE) check-pin-order check-views check-route equiv-final
+	$(call eco_each_check,$(OWN_CHECKS:%=check-%))
 	$(MAKE) --no-print-directory eco-compare-lef-pins eco-check-withdrawn
 
-# their failing cases on the ECO layout
+# the failing cases of the checks that read the layout, on the ECO layout; those that patch the RTL
+# (test-reset-x, test-gray) run on release 1.0's in CI
 eco-test-checks: eco-handoff
-	$(ECO_MAKE) test-check-route test-check-pin-order test-own-checks test-check-views
+	$(ECO_MAKE) test-check-route test-check-pin-order test-check-views
+	$(call eco_each_check,test-scan-shift test-clock-skew test-topmetal2)
 	$(MAKE) --no-print-directory test-eco-compare-lef-pins
 
 # release 1.1: release 1.0 rebuilt, the ECO on it, its sign-off and the own checks on its layout
