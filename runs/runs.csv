@@ -33,3 +33,4 @@ release_run_g,port buffers at pins (70066 cells),sign-off with release bars (SIG
 eco_layout_1,release 1.0 layout with the age-out patch (70238 cells synthesized),ECO to GDS,91408,2085357,63.31,-4.675,-568.618,0.087,0,0,eco_age_out.rst
 eco_layout_2,release 1.0 layout with the age-out patch (70238 cells synthesized),ECO to GDS,91432,2085742,63.31,-0.164,-4.180,0.087,0,0,eco_age_out.rst
 eco_layout_3,release 1.0 layout with the age-out patch (70238 cells synthesized),ECO to GDS,91461,2086172,63.32,0.064,0.000,0.087,0,0,eco_age_out.rst
+release_run_h,age-out ECO on release 1.0 (70238 cells synthesized),ECO sign-off with release bars (SIGNOFF PASS),91461,2086172,63.32,0.064,0.000,0.087,0,0 in the kit deck; 0 in 862 rules with the extra ones (drc alone),release_1_1.rst

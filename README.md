@@ -17,19 +17,91 @@ north and south edges with their pins facing the logic band, and the port
 table at the east. The placed design before the clock tree is in
 [doc/images/modena_rm_placed.png](doc/images/modena_rm_placed.png).
 
+## Release 1.1
+
+Release 1.1 is commit 7f4bcef; later commits change only documents and run
+records. It changes the reassembly engine's age-out
+rule alone: a context is freed only once `64 d - 63` reaches `age_limit`,
+where `d` is the count of 64 us ticks since it opened, so never before
+`age_limit` has passed and at most 126 us and one sweep pass after it
+(specification, Age-out resolution; design review case E1). Limits of 65410
+and more turn age-out off.
+
+The change is a functional ECO on release 1.0's routed layout, made by
+`make signoff-eco`. Release 1.0's RTL, bench, design file, constraints and
+flow are kept as they are; the RTL and bench changes are the patches in
+`eco/`, which make applies to a copy under the build folder. The ECO
+synthesizes the patched copy, takes it into release 1.0's routed database
+with the layout tool's netlist update, places and repairs the new cells with
+every unchanged cell and net held, and routes the changed nets again. Ports,
+pins, pin order, outline, clock tree and the place of every unchanged cell
+are release 1.0's ([runs/eco_age_out.rst](runs/eco_age_out.rst)).
+
+![release 1.1 layout, cells added by the ECO ringed](doc/images/modena_rm_eco.png)
+
+Its release run, run H, is `make signoff-eco SIGNOFF_FLAGS="-j 8 --release"`
+from a clean checkout with an empty build folder: make rebuilt release 1.0's
+layout, made the ECO on it, ran the ECO's sign-off configuration
+(`signoff/modena_rm_eco.toml`) with the release bars, then the own checks on
+the ECO layout. It gave **SIGNOFF PASS**, 31 checks passed and nothing
+open, in 45 minutes for the whole target, and the own checks passed after
+it. The record is
+[runs/release_1_1.rst](runs/release_1_1.rst).
+
+Every figure below comes from run H on commit 7f4bcef; the release 1.0
+column is run G's.
+
+**Signed off:** every check of the ECO's configuration with the release
+bars, in both modes at every corner, with the kit's DRC deck and LVS, the
+`frozen` check (ports, pins, pin order, outline, clock tree, and placement
+but for the three removed cells that it lists) and the ECO's own goals.
+The release bars leave the kit's extra DRC rules out at this size. They
+were run by the `drc` check alone, without the release bars, on a build
+whose ECO layout has the same DEF and GDS as run H's, and gave no violation
+in 862 rules.
+
+**Not signed off:** nothing that sign-off judges; the open items below.
+
+| Target | Limit | Release 1.0 | Release 1.1 | Check |
+|---|---|---|---|---|
+| Age-out never before `age_limit` | at every limit and tick phase | missed (9985 us at 10000) | met | bench `ageout`, `review`, `fragments` |
+| Setup, every clock and mode, slow corner | 0 ns slack | +0.161 ns | +0.160 ns, same path | sign-off `slack` |
+| Hold, every clock and mode, every corner | 0 ns slack | +0.083 ns | +0.083 ns | sign-off `slack` |
+| Port register skew | 0.5 ns (0.6 ns on `host_clk`) | 0.124 ns | 0.125 ns | sign-off `clocks` |
+| Clock slew | 150 ps | 76 ps | 76 ps | sign-off `clocks` |
+| Clock spread over all sinks (own check) | 0.5 ns | 0.397 ns | 0.397 ns | `make eco-checks` |
+| Static IR drop | 3% a rail | 0.063% VDD, 0.047% VSS | 0.063% VDD, 0.047% VSS (estimate of the block's own share) | sign-off `ir` |
+| Power, sustained workload, typical corner | none | 76.98 mW | 76.99 mW | sign-off `power` |
+| Cells added, removed, resized, moved by the ECO | at most 104, 3, 0, 0 | | 79, 3, 0, 0 | sign-off `frozen`, `goals` |
+| Nets routed again | at most 162 | | 136 | sign-off `frozen`, `goals` |
+| Cells | about 105,000 | 70,066 synthesized, 91,385 routed | 70,238 synthesized (patched copy), 91,461 routed | sign-off `size`, `placement` |
+| Equivalence with the RTL, scan held off | proved | proved | proved against the patched RTL | sign-off `equiv`, `rtl`; `make eco-checks` |
+| Router violations, antennas, DRC (kit deck), LVS | none | none | none | sign-off `routing`, `antenna`, `drc`, `lvs` |
+| Receive rate, port read, link-context access | 7.9 bytes a cycle, 8 cycles, 4 cycles | 7.994, 6, 4 | 7.994, 6, 4 | bench `workload` |
+| Line and branch coverage | 90% | 99.5%, 98.9% | 99.5%, 98.9% | sign-off `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 27 of 30, 18 of 20 | 27 of 30, 18 of 20, the same survivors | sign-off `mutants` |
+| Hand-off LEF pins | equal to release 1.0's | | all 366 equal | `make eco-checks` |
+| Hand-off views against the block | within 0.020 ns optimistic, 0.050 ns pessimistic | within 0.007 ns | within 0.007 ns | `make eco-checks` |
+| Scan shift, unknowns after reset, no TopMetal2, Gray steps | pass | pass | pass | `make eco-checks` |
+
+The rest of release 1.0's table below holds for release 1.1 unchanged,
+since the ECO kept the outline, the placement and the clock tree.
+
 ## Release 1.0
 
-Release 1.0 is commit e01b2bf. Its release run, run G, is
+Release 1.0 is commit e01b2bf, and `make signoff` still rebuilds and signs
+it off. Its release run, run G, is
 `make signoff SIGNOFF_FLAGS="-j 8 --release"` from a clean checkout with an
 empty build folder: make rebuilt the layout from the RTL, ran the whole
 sign-off command with the release bars, in both modes, `func` and `shift`,
 at the slow, typical and fast corners, and then the project's own checks on
 the same layout. It gave **SIGNOFF PASS**, 30 checks passed and nothing
 open, in 43 minutes, and the own checks passed after it. The record is
-[runs/release_1_0.rst](runs/release_1_0.rst).
+[runs/release_1_0.rst](runs/release_1_0.rst). Run H rebuilt the same layout: its
+release 1.0 DEF and netlist are identical, byte for byte, to run G's.
 
 Every figure below comes from run G on commit e01b2bf unless its row
-names another run. Later commits change only documents and run records.
+names another run.
 
 **Signed off:** every sign-off check in both modes at every corner, with
 the kit's DRC deck and LVS, and every target of the requirements that the
@@ -38,9 +110,7 @@ this size. They were run on run G's build by the `drc` check alone, without
 the release bars, and gave no violation in 862 rules.
 
 **Not signed off:** nothing that sign-off judges. The project's own open
-items stand in `signoff/pending` and under Open below: five mutants that
-survive within the bars, and the limits of the design and of the bench
-listed there.
+items stand in `signoff/pending` and under Open below.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -76,10 +146,12 @@ listed there.
 ## Open
 
 These items are the project's own and stand in `signoff/pending` or in the
-documents. None of them is a sign-off failure.
+documents. None of them is a sign-off failure. They hold for both releases
+unless an item names one.
 
 - Five mutants survive, three of the 30 (27 caught, bar 85%) and two of
-  the 20 in control logic (18 caught, bar 70%). These are the rows of
+  the 20 in control logic (18 caught, bar 70%), the same five on release
+  1.0's RTL (run G) and on the patched copy (run H). These are the rows of
   `signoff/pending`, each with its full reason there:
 
   | Row | Change | Cause of survival |
@@ -112,6 +184,14 @@ documents. None of them is a sign-off failure.
   TopMetal2 grid would, so it leaves out the chip's own drop.
 - `core_rst_n` reaches its first buffer over 368 um of wire and presents
   42 fF, the largest input load after `core_clk` (43 fF).
+- Release 1.1 keeps the identification register at `4D52_0001`, so
+  software cannot tell the releases apart by it.
+- Release 1.1's run `ageout` holds the rule strictly only at the boundary
+  less 1 us. Earlier ticks pass at 16 us a cycle, so a free at some odd
+  count on the way could go unseen. Of its limits, 63, 10000 and 65410 tell
+  the two rules apart; the others act alike under both.
+- Release 1.1's bench has no run `held_request`: its steps open the run
+  `reset_core`, because sign-off takes at most 12 runs.
 
 ## Building
 
@@ -121,7 +201,7 @@ the project's sign-off. `make` rebuilds every result from this checkout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants through `signoff`, synthesis and its equivalence proof, floorplan and placement, the early sign-off run and the floorplan check, the flow through routing, the ECO and GDS, the hand-off views and their checks, the routed-design gate, the withdrawn-shape check, the equivalence proof of the routed netlist, the own checks and the hold buffer classes, each check with its failing case |
+| `make ci` | the test command: testbench, coverage and mutants through `signoff`, synthesis and its equivalence proof, floorplan and placement, the early sign-off run and the floorplan check, the flow through routing, the hold ECO and GDS, the hand-off views and their checks, the routed-design gate, the withdrawn-shape check, the equivalence proof of the routed netlist, the own checks and the hold buffer classes, each check with its failing case; then for release 1.1 the patched bench through `signoff`, the age-out ECO to GDS, the routed-design gate and the equivalence proof on its layout |
 | `make test` | the testbench alone, through `signoff` |
 | `make setup` | the release memory list without the 2048x64 shape, in `build/setup` |
 | `make synth` | synthesis into `build/synth` |
@@ -135,7 +215,14 @@ the project's sign-off. `make` rebuilds every result from this checkout.
 | `make check-route` | the routed design held to legal placement, fixed macros, connected supplies, routed nets, no router violation, no unmatched constraint or unconstrained endpoint, and no unlisted negative slack |
 | `make own-checks` | scan shift through every chain, unknown outputs after reset, clock skew and insertion delay, no TopMetal2 shape, and every bench run in the project simulator with the Gray-step monitor |
 | `make model` | the two Murphi models of the redundancy protocol (needs `rumur`; outside CI) |
-| `make signoff` | every sign-off check on a layout rebuilt from this checkout, then the own checks; `SIGNOFF_FLAGS` passes `--record` or `--release` |
+| `make signoff` | release 1.0: every sign-off check on a layout rebuilt from this checkout, then the own checks; `SIGNOFF_FLAGS` passes `--record` or `--release` |
+| `make signoff-eco` | release 1.1: release 1.0's layout rebuilt, the ECO on it, every check of `signoff/modena_rm_eco.toml`, then the own checks, the view and pin checks and the LEF comparison with release 1.0 on the ECO layout, and the patched bench on release 1.0's RTL; `SIGNOFF_FLAGS` as above |
+| `make eco-src`, `make eco-synth` | the patches of `eco/` on a copy of the RTL, bench and design file in `build/eco/src`, and its synthesis into `build/eco/synth` |
+| `make eco-layout`, `make eco-gds` | the ECO on release 1.0's routed database into `build/eco/final`, and its GDS |
+| `make eco-handoff`, `make eco-checks` | the hand-off views of the ECO layout into `build/eco/handoff`, and the release's own checks on it |
+| `make eco-run ECO_GOALS=...` | any other target of the release on the ECO layout |
+| `make test-eco-bench` | the patched bench on release 1.0's RTL, which must fail in run `ageout` |
+| `make eco-picture` | the ECO layout with a ring on each added cell (`doc/images/modena_rm_eco.png`) |
 
 `build/` may be a link to a cache folder; every stage reruns only when the
 content of its inputs changes.
