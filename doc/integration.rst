@@ -480,10 +480,10 @@ those of release 1.0.
      - no age-out
    * - hand-off views
      - run G layout
-     - rebuilt from the ECO layout; the block's port slacks differ from
-       release 1.0's by at most 0.017 ns at the slow corner (``time_us[17]``)
-       and 0.007 ns at the fast corner, and ``make check-views`` passes
-       within 0.007 ns
+     - rebuilt from the ECO layout; on the run H layout against run G's,
+       the block's port slacks differ by at most 0.017 ns at the slow
+       corner (``time_us[17]``) and 0.007 ns at the fast corner, and
+       ``make check-views`` passes within 0.007 ns
 
 A host that kept release 1.0's advice and writes ``T + 63`` still gets at
 least ``T``, and its datagrams are freed up to 63 us later than under
