@@ -173,14 +173,12 @@ test-eco-bench:
 	  --out $(ECO_DIR)/signoff-release-rtl > $(ECO_DIR)/test-eco-bench.log 2>&1; \
 	$(call expect_failure,$(ECO_DIR)/test-eco-bench.log,^ *fail run/test=ageout,patched bench on release 1.0's RTL)
 
-# CI: the patched bench through sign-off, the ECO stage, the routed-design gate and the equivalence
-# proof on its layout, and the LEF comparison's failing case
+# CI: the patches on a copy of the sources and the patched bench through sign-off, and the LEF
+# comparison's failing case. The ECO stage, its equivalence proof and the checks on its layout would
+# take CI well past 30 minutes, so they run in signoff-eco.
 .PHONY: eco-ci
-eco-ci:
+eco-ci: eco-src
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j 6 --out $(ECO_DIR)/signoff-ci
-	$(MAKE) eco-gds
-	$(MAKE) eco-run ECO_GOALS="check-route equiv-final"
-	$(MAKE) eco-check-withdrawn
 	$(MAKE) test-eco-compare-lef-pins
 
 # the ECO layout drawn from its DEF, with a ring on each cell that the ECO added

@@ -201,7 +201,7 @@ the project's sign-off. `make` rebuilds every result from this checkout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants through `signoff`, synthesis and its equivalence proof, floorplan and placement, the early sign-off run and the floorplan check, the flow through routing, the hold ECO and GDS, the hand-off views and their checks, the routed-design gate, the withdrawn-shape check, the equivalence proof of the routed netlist, the own checks and the hold buffer classes, each check with its failing case; then for release 1.1 the patched bench through `signoff`, the age-out ECO to GDS, the routed-design gate and the equivalence proof on its layout |
+| `make ci` | the test command: testbench, coverage and mutants through `signoff`, synthesis and its equivalence proof, floorplan and placement, the early sign-off run and the floorplan check, the flow through routing, the hold ECO and GDS, the hand-off views and their checks, the routed-design gate, the withdrawn-shape check, the equivalence proof of the routed netlist, the own checks and the hold buffer classes, each check with its failing case; then for release 1.1 the patches applied to a copy of the sources, the patched bench through `signoff` and the LEF comparison's failing case. The age-out ECO itself, its equivalence proof and the checks on its layout run in `make signoff-eco`, since with them CI would take about 45 minutes |
 | `make test` | the testbench alone, through `signoff` |
 | `make setup` | the release memory list without the 2048x64 shape, in `build/setup` |
 | `make synth` | synthesis into `build/synth` |
