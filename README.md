@@ -84,8 +84,10 @@ in 862 rules.
 | Hand-off views against the block | within 0.020 ns optimistic, 0.050 ns pessimistic | within 0.007 ns | within 0.007 ns | `make eco-checks` |
 | Scan shift, unknowns after reset, no TopMetal2, Gray steps | pass | pass | pass | `make eco-checks` |
 
-The rest of release 1.0's table below holds for release 1.1 unchanged,
-since the ECO kept the outline, the placement and the clock tree.
+The other rows of release 1.0's table below hold for release 1.1 with the
+same figures, since the ECO kept the outline, the placement and the clock
+tree, but for the flow's own setup on `core_clk` at the slow corner, which
+reads +0.064 ns on release 1.1 (final stage report of `make eco-layout`).
 
 ## Release 1.0
 
