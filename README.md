@@ -19,8 +19,9 @@ table at the east. The placed design before the clock tree is in
 
 ## Release 1.1
 
-Release 1.1 is commit 7f4bcef; later commits change only documents and run
-records. It changes the reassembly engine's age-out
+Release 1.1 is commit 7f4bcef. Later commits change only documents, run
+records and CI's ECO target (`eco-ci`), which `make signoff-eco` does not
+use. It changes the reassembly engine's age-out
 rule alone: a context is freed only once `64 d - 63` reaches `age_limit`,
 where `d` is the count of 64 us ticks since it opened, so never before
 `age_limit` has passed and at most 126 us and one sweep pass after it
