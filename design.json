@@ -83,8 +83,8 @@
       "+test=reset_host",
       "+test=reset_min",
       "+test=timewrap",
-      "+test=held_request",
-      "+test=review"
+      "+test=review",
+      "+test=ageout"
     ]
   },
   "spec": "doc/specification.rst",

@@ -285,7 +285,7 @@ module modena_rm #(
     .scan_en                   (scan_en),
     .time_tick                 (time_reassembly),
     .extent_log2               (extent_log2),
-    .age_limit_ticks           (age_limit[15:6]),
+    .age_limit                 (age_limit),
     .a_valid                   (a_to_fragments),
     .a_ready                   (a_fragment_ready),
     .a_data                    (a_payload_data),

@@ -6,7 +6,7 @@ module rm_reassembly #(
   input  wire        scan_en,
   input  wire [9:0]  time_tick,
   input  wire [2:0]  extent_log2,
-  input  wire [9:0]  age_limit_ticks,
+  input  wire [15:0] age_limit,
 
   input  wire        a_valid,
   output wire        a_ready,
@@ -228,7 +228,7 @@ module rm_reassembly #(
     .rst_n               (rst_n),
     .time_tick           (time_tick),
     .extent_log2         (extent_log2),
-    .age_limit_ticks     (age_limit_ticks),
+    .age_limit           (age_limit),
     .extent_size         (extent_size),
     .a_header_request    (a_header_request),
     .a_end_request       (a_end_request),

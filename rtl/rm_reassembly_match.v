@@ -6,7 +6,7 @@ module rm_reassembly_match #(
   input  wire                 rst_n,
   input  wire [9:0]           time_tick,
   input  wire [2:0]           extent_log2,
-  input  wire [9:0]           age_limit_ticks,
+  input  wire [15:0]          age_limit,
   output reg  [2:0]           extent_size,
 
   input  wire                 a_header_request,
@@ -306,8 +306,12 @@ module rm_reassembly_match #(
   wire       cancelled    = stage2 & op_cancel & read_valid & (read_received == 14'd0) & ~shared;
 
   // age-out, in ticks of 64 us
-  wire [9:0] age    = time_tick - read_opened;
-  wire       expire = sweep_stage2 & read_valid & (age > age_limit_ticks);
+  // A context opened late in its tick may have lived 63 us less than the ticks elapsed, so it is freed
+  // only once 64 x ticks - 63 reaches age_limit. The ticks less one are the difference without its
+  // carry in.
+  wire [9:0] age_less_one = time_tick + ~read_opened;
+  wire       aged         = (time_tick != read_opened) & ({age_less_one, 6'd1} >= age_limit);
+  wire       expire       = sweep_stage2 & read_valid & aged;
 
   // context writes
   wire       count      = finish_live;

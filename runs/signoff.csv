@@ -18,22 +18,3 @@ modena_rm,setup_slack_ns,0.161037
 modena_rm,synth_cells,70066
 modena_rm,timed_endpoints,94760
 modena_rm,wire_length_um,8.34537e+06
-modena_rm_eco,bench_context_rmw_cycles,4
-modena_rm_eco,bench_fragment_words_per_cycle,0.56
-modena_rm_eco,bench_port_read_cycles,6
-modena_rm_eco,bench_rx_bytes_per_cycle,7.994
-modena_rm_eco,bench_window_end_ns,198784
-modena_rm_eco,bench_window_start_ns,20224
-modena_rm_eco,cell_area_um2,2.08617e+06
-modena_rm_eco,core_area_um2,6.92556e+06
-modena_rm_eco,die_area_um2,6.99338e+06
-modena_rm_eco,excepted_endpoints,6726
-modena_rm_eco,exceptions,10
-modena_rm_eco,hold_slack_ns,0.083178
-modena_rm_eco,max_delays_ns,76.928
-modena_rm_eco,period_ns,8.928
-modena_rm_eco,power_mw,76.9856
-modena_rm_eco,setup_slack_ns,0.160229
-modena_rm_eco,synth_cells,70238
-modena_rm_eco,timed_endpoints,94760
-modena_rm_eco,wire_length_um,8.35364e+06

@@ -418,12 +418,13 @@ package rm_reference_model;
       end
     endfunction
 
-    // age-out counts 64 us ticks, time_us[15:6], against age_limit[15:6]
+    // A context opened late in its tick has lived up to 63 us less than its ticks of time_us[15:6],
+    // so it is freed once 64 x ticks - 63 reaches age_limit, and never at a count of zero.
     function void age(bit [31:0] now);
       bit [9:0] elapsed;
       for (int i = open.size() - 1; i >= 0; i--) begin
         elapsed = now[15:6] - open[i].open_time[15:6];
-        if (elapsed > age_limit[15:6]) begin
+        if (elapsed != 0 && 64 * int'(elapsed) - 63 >= int'(age_limit)) begin
           open.delete(i);
           counter[AGE_OUT]++;
         end

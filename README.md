@@ -19,9 +19,11 @@ table at the east. The placed design before the clock tree is in
 
 ## Release 1.1
 
-Release 1.1 is commit 7f4bcef. Later commits change only documents, run
-records and CI's ECO target (`eco-ci`), which `make signoff-eco` does not
-use. It changes the reassembly engine's age-out
+Release 1.1 is commit 7f4bcef. Main now holds its design: the age-out
+patches of that commit's `eco/` are folded into `rtl/`, `tb/` and
+`design.json`, and main's make builds it as one flow. Release 1.0 is rebuilt
+with `git checkout e01b2bf && make signoff`, release 1.1 with
+`git checkout 7f4bcef && make signoff-eco`. Release 1.1 changes the reassembly engine's age-out
 rule alone: a context is freed only once `64 d - 63` reaches `age_limit`,
 where `d` is the count of 64 us ticks since it opened, so never before
 `age_limit` has passed and at most 126 us and one sweep pass after it
@@ -204,7 +206,7 @@ the project's sign-off. `make` rebuilds every result from this checkout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants through `signoff`, synthesis and its equivalence proof, floorplan and placement, the early sign-off run and the floorplan check, the flow through routing, the hold ECO and GDS, the hand-off views and their checks, the routed-design gate, the withdrawn-shape check, the equivalence proof of the routed netlist, the own checks and the hold buffer classes, each check with its failing case; then for release 1.1 the patches applied to a copy of the sources, the patched bench through `signoff` and the LEF comparison's failing case. The age-out ECO itself, its equivalence proof and the checks on its layout run in `make signoff-eco`, since with them CI would take about 45 minutes |
+| `make ci` | the test command: testbench, coverage and mutants through `signoff`, synthesis and its equivalence proof, floorplan and placement, the early sign-off run and the floorplan check, the flow through routing, the hold ECO and GDS, the hand-off views and their checks, the routed-design gate, the withdrawn-shape check, the equivalence proof of the routed netlist, the own checks and the hold buffer classes, each check with its failing case |
 | `make test` | the testbench alone, through `signoff` |
 | `make setup` | the release memory list without the 2048x64 shape, in `build/setup` |
 | `make synth` | synthesis into `build/synth` |
@@ -218,14 +220,7 @@ the project's sign-off. `make` rebuilds every result from this checkout.
 | `make check-route` | the routed design held to legal placement, fixed macros, connected supplies, routed nets, no router violation, no unmatched constraint or unconstrained endpoint, and no unlisted negative slack |
 | `make own-checks` | scan shift through every chain, unknown outputs after reset, clock skew and insertion delay, no TopMetal2 shape, and every bench run in the project simulator with the Gray-step monitor |
 | `make model` | the two Murphi models of the redundancy protocol (needs `rumur`; outside CI) |
-| `make signoff` | release 1.0: every sign-off check on a layout rebuilt from this checkout, then the own checks; `SIGNOFF_FLAGS` passes `--record` or `--release` |
-| `make signoff-eco` | release 1.1: release 1.0's layout rebuilt, the ECO on it, every check of `signoff/modena_rm_eco.toml`, then the own checks, the view and pin checks and the LEF comparison with release 1.0 on the ECO layout, and the patched bench on release 1.0's RTL; `SIGNOFF_FLAGS` as above |
-| `make eco-src`, `make eco-synth` | the patches of `eco/` on a copy of the RTL, bench and design file in `build/eco/src`, and its synthesis into `build/eco/synth` |
-| `make eco-layout`, `make eco-gds` | the ECO on release 1.0's routed database into `build/eco/final`, and its GDS |
-| `make eco-handoff`, `make eco-checks` | the hand-off views of the ECO layout into `build/eco/handoff`, and the release's own checks on it |
-| `make eco-run ECO_GOALS=...` | any other target of the release on the ECO layout |
-| `make test-eco-bench` | the patched bench on release 1.0's RTL, which must fail in run `ageout` |
-| `make eco-picture` | the ECO layout with a ring on each added cell (`doc/images/modena_rm_eco.png`) |
+| `make signoff` | every sign-off check on a layout rebuilt from this checkout, then the own checks; `SIGNOFF_FLAGS` passes `--record` or `--release` |
 
 `build/` may be a link to a cache folder; every stage reruns only when the
 content of its inputs changes.
