@@ -957,6 +957,214 @@ side reads 3.6 times as fast as the network writes, and the FIFO holds one
 frame and the start of the next. The pointer synchronizers delay the free
 space by a few cycles, which the 133 words cover.
 
+Power
+-----
+
+Release 1.1 takes 76.99 mW on the sustained workload at the typical corner
+(sign-off power check of run H, from the gate-level activity of the bench run
+``workload``). Most of it goes to registers and clock buffers that switch in
+cycles in which nothing changes. Release 1.2 takes that power out with the
+function, the ports, the pins, the outline and the floorplan of release 1.1.
+The cycle behaviour at every port and the two latencies stay exactly as they
+are.
+
+Release 1.1
+~~~~~~~~~~~
+
+The instance table of run H's power check sums as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 14 14
+
+   * - Group
+     - Instances
+     - mW
+   * - flops whose clock runs in every cycle (over 3 uW each)
+     - 7,174
+     - 33.2
+   * - flops behind a clock gate
+     - 14,555
+     - 0.3
+   * - clock tree buffers (about 1,300 switch; 1,910 sg13g2_buf_8, 381
+       sg13g2_buf_16)
+     - 4,309
+     - 15.3
+   * - message banks
+     - 2
+     - 10.4
+   * - frame FIFOs
+     - 2
+     - 9.5
+   * - link-context table
+     - 1
+     - 2.7
+   * - port table and fragment banks
+     - 5
+     - 0.4
+   * - other logic, data buffers and clock gates
+     -
+     - 5.2
+
+An ungated flop takes 4.63 uW on average, nearly all of it internal power of
+its clock pin, and a flop behind a closed gate 0.02 uW. The 1,031 switching
+sg13g2_buf_4 leaf buffers take 10.24 mW, about 1.2 uW for each flop that
+they drive. A gate whose own clock runs takes about 1.7 uW and one leaf slot.
+A group of N flops whose enable is high in a fraction d of the cycles thus
+saves about N x 5.9 x (1 - d) uW less 3 uW for its gate.
+
+.. list-table:: Ungated flops of release 1.1, by unit
+   :header-rows: 1
+   :widths: 58 14 14
+
+   * - Unit
+     - Flops
+     - mW
+   * - front end staging buffer, each of two
+     - 1,167
+     - 4.8
+   * - reassembly copy unit
+     - 661
+     - 3.2
+   * - reassembly extents
+     - 618
+     - 3.0
+   * - host read
+     - 430
+     - 2.4
+   * - front end reader, each of two
+     - 301
+     - 1.5
+   * - reassembly context groups (valid flags, hit and vacancy registers)
+     - 280
+     - 1.4
+   * - port streams, each of three
+     - 229
+     - 1.0 to 1.1
+   * - front end network side, each of two
+     - 199
+     - 1.1
+   * - reassembly fragment streams, each of two
+     - 200
+     - 1.0
+   * - redundancy manager
+     - 188
+     - 0.9
+   * - reassembly match
+     - 170
+     - 0.8
+   * - reassembly engine, other registers
+     - 120
+     - 0.6
+   * - register port and port manager
+     - 206
+     - 0.9
+
+Plan
+~~~~
+
+Every register group that holds its value in most cycles goes behind a gate
+of ``rm_clock_gate``, with ``scan_en`` on its test enable. Registers that load
+under one condition share a gate, and an array written by index (a buffer or
+FIFO entry) gets one gate for each entry, enabled when that entry is written.
+The gate's enable is exactly the register's load condition, or a superset of
+it with the load condition kept inside, so every register takes the same
+value in every cycle as before. A register with a synchronous clear keeps its
+gate open in the clearing cycle. Each enable is a shallow function of nearby
+registers, never of SRAM read data, because the gate is clocked ahead of its
+flops.
+
+The duties below are those of the workload: both networks at the full rate of
+the stream, which gives about 0.37 payload words a cycle into each staging
+buffer and a frame every 280 cycles on each network, and continuous host
+reads. The workload has no fragments, so the fragment paths of the
+reassembly engine idle, while its context sweep keeps running.
+
+.. list-table:: Savings planned, by group
+   :header-rows: 1
+   :widths: 50 16 16 18
+
+   * - Group
+     - Flops
+     - Duty
+     - Saving, mW
+   * - staging words, one gate a slot (11 a front end)
+     - 1,408
+     - 0.034
+     - 7.9
+   * - staging records and sequence numbers, one gate an entry
+     - 816
+     - 0.001
+     - 4.8
+   * - front end descriptors, header fields and checksum state
+     - 600
+     - 0.01 to 0.75
+     - 2.0
+   * - reassembly copy unit, fragment streams, key copies
+     - 1,180
+     - near 0
+     - 6.9
+   * - reassembly extents
+     - 618
+     - near 0
+     - 3.6
+   * - reassembly match, groups and engine registers outside the sweep
+     - 400
+     - near 0
+     - 1.5
+   * - port streams, one gate for each pending entry and address group
+     - 687
+     - 0.1 to 0.3
+     - 2.5
+   * - host read entries and counters
+     - 430
+     - 0.25 to 0.7
+     - 1.2
+   * - redundancy manager slot registers, register port, time base copies
+     - 460
+     - 0.01 to 0.25
+     - 1.4
+   * - clock tree: leaf and trunk buffers sized to their load
+     -
+     -
+     - 1.5
+   * - SRAM enables only for reads whose data is used
+     -
+     -
+     - 1.0
+   * - new gates and their leaf slots (about 150)
+     -
+     -
+     - -0.5
+   * - **total**
+     -
+     -
+     - **33.8**
+
+The plan thus comes to about 43 mW against the bar of 60 mW. The savings are
+estimates from the cost figures above and the workload's rates. The
+measured figures of release 1.2 are in the run record "Release 1.2".
+
+Registers that load in nearly every cycle stay ungated, because a gate would
+cost more than it saves: each front end reader's 32-bit input word and its
+48-bit packing register, which load on every FIFO read (75% of cycles), the
+host read output register, which loads on every reply beat (69%), and the
+sweep's own index and state registers, which step every slot. Control flops
+of one or two bits that change often, synchronizer stages and the Gray
+pointers that cross clocks are not gated either.
+
+An SRAM is enabled only in cycles whose read data is used or whose write is
+needed. The sweep of the link-context table reads one entry in every slot
+that carries no frame, and that read decides the write-back, so it stays.
+The frame FIFOs read each word once and write it once, so their enables stay
+as they are.
+
+The tree builder gives each gate's output net a tree of its own, so the
+buffers below a gate stop with it. Leaf buffers drive at most 8 sinks, and
+each is sized to the smallest buffer that keeps its slew within the 150 ps
+limit at the slow corner with margin. Larger buffers stay only on the trunk,
+where the wire needs them.
+
 Releases
 --------
 
