@@ -65,7 +65,20 @@ module modena_rm #(
   reg [9:0]  time_reassembly;
   reg [31:0] time_ports;
 
-  always @(posedge core_clk or negedge core_reset_n) begin
+  // The copies load only when the time base differs from them. The three always hold the same
+  // bits of time_us, so the compare against time_ports covers all of them. The gate is also open
+  // in reset, so the copies clear even where the reset never has a falling edge.
+  wire time_change = |(time_us ^ time_ports) | ~core_reset_n;
+  wire time_clk;
+
+  rm_clock_gate u_time_gate (
+    .clk         (core_clk),
+    .enable      (time_change),
+    .test_enable (scan_en),
+    .gated_clk   (time_clk)
+  );
+
+  always @(posedge time_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       time_redundancy <= 16'd0;
       time_reassembly <= 10'd0;
@@ -134,6 +147,7 @@ module modena_rm #(
     .core_clk                (core_clk),
     .core_rst_n              (core_rst_n),
     .scan_mode               (scan_mode),
+    .scan_en                 (scan_en),
     .rx_tdata                (rxa_tdata),
     .rx_tkeep                (rxa_tkeep),
     .rx_tlast                (rxa_tlast),
@@ -176,6 +190,7 @@ module modena_rm #(
     .core_clk                (core_clk),
     .core_rst_n              (core_rst_n),
     .scan_mode               (scan_mode),
+    .scan_en                 (scan_en),
     .rx_tdata                (rxb_tdata),
     .rx_tkeep                (rxb_tkeep),
     .rx_tlast                (rxb_tlast),
@@ -223,6 +238,7 @@ module modena_rm #(
   rm_redundancy u_redundancy (
     .core_clk           (core_clk),
     .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
     .time_us            ({16'd0, time_redundancy}),
     .a_header_valid     (a_header_valid),
     .a_header_ready     (a_header_ready),
@@ -407,6 +423,7 @@ module modena_rm #(
   rm_host_read u_host_read (
     .core_clk              (core_clk),
     .rst_n                 (core_reset_n),
+    .scan_en               (scan_en),
     .rd_req_valid          (rd_req_valid),
     .rd_req_ready          (rd_req_ready),
     .rd_req_data           (rd_req_data),

@@ -1,6 +1,7 @@
 module rm_host_read (
   input  wire        core_clk,
   input  wire        rst_n,
+  input  wire        scan_en,
 
   input  wire        rd_req_valid,
   output wire        rd_req_ready,
@@ -69,6 +70,7 @@ module rm_host_read (
   reg  [12:0] reads_issued;
   reg  [12:0] arrivals_left;
   reg  [13:0] head_sum;
+  reg         sum_update;
 
   reg         out_valid;
   reg  [63:0] out_data;
@@ -198,8 +200,6 @@ module rm_host_read (
       header_2      <= 1'b0;
       length_known  <= 1'b0;
       more_reads    <= 1'b0;
-      reads_issued  <= 13'd0;
-      arrivals_left <= 13'd0;
     end else begin
       state         <= next_state;
       entry_cycle   <= (next_state == ENTRY);
@@ -227,43 +227,129 @@ module rm_host_read (
       if (entry_cycle) begin
         length_known <= 1'b0;
         more_reads   <= 1'b1;
-        reads_issued <= 13'd0;
       end else begin
         if (header_2) begin
           length_known <= 1'b1;
         end
         more_reads   <= more_next;
-        reads_issued <= reads_next;
-      end
-      if (header_2) begin
-        arrivals_left <= present ? message_words : 13'd0;
-      end else if (data_wanted) begin
-        arrivals_left <= arrivals_left - 13'd1;
       end
     end
   end
 
+  // request, entry and count gates
+  // the count gates are open in reset, so the counts clear even where the reset never has a falling edge
+  wire address_load = entry_cycle | data_issue | ~rst_n;
+  wire arrival_load = header_2 | data_wanted | ~rst_n;
+  wire port_clk;
+  wire entry_clk;
+  wire address_clk;
+  wire arrivals_clk;
+  wire length_clk;
+  wire sum_clk;
+
+  rm_clock_gate u_port_gate (
+    .clk         (core_clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  rm_clock_gate u_entry_gate (
+    .clk         (core_clk),
+    .enable      (entry_cycle),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  rm_clock_gate u_address_gate (
+    .clk         (core_clk),
+    .enable      (address_load),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  rm_clock_gate u_arrivals_gate (
+    .clk         (core_clk),
+    .enable      (arrival_load),
+    .test_enable (scan_en),
+    .gated_clk   (arrivals_clk)
+  );
+
+  rm_clock_gate u_length_gate (
+    .clk         (core_clk),
+    .enable      (header_2),
+    .test_enable (scan_en),
+    .gated_clk   (length_clk)
+  );
+
+  // The sum loads in the cycle after head or data_words has loaded. Its flag has no reset, so a
+  // core reset in that cycle still lets the sum follow exactly as it did on the free clock.
   always @(posedge core_clk) begin
+    sum_update <= entry_cycle | header_2;
+  end
+
+  rm_clock_gate u_sum_gate (
+    .clk         (core_clk),
+    .enable      (sum_update),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always @(posedge port_clk) begin
     if (accept) begin
       port <= rd_req_data[8:0];
     end
+  end
+
+  always @(posedge entry_clk) begin
     if (entry_cycle) begin
-      held_slot    <= entry_slot;
-      enabled      <= entry_enable;
-      queuing      <= entry_queuing;
-      present      <= entry_present;
-      base         <= entry_base;
-      size         <= entry_size;
-      ring_end     <= entry_base + entry_size - 8'd1;
-      head         <= entry_head;
+      held_slot <= entry_slot;
+      enabled   <= entry_enable;
+      queuing   <= entry_queuing;
+      present   <= entry_present;
+      base      <= entry_base;
+      size      <= entry_size;
+      ring_end  <= entry_base + entry_size - 8'd1;
+      head      <= entry_head;
+    end
+  end
+
+  always @(posedge address_clk) begin
+    if (entry_cycle) begin
       read_address <= header_address;
     end else if (data_issue) begin
       read_address <= next_read_address;
     end
+  end
+
+  always @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reads_issued <= 13'd0;
+    end else if (entry_cycle) begin
+      reads_issued <= 13'd0;
+    end else begin
+      reads_issued <= reads_next;
+    end
+  end
+
+  always @(posedge arrivals_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrivals_left <= 13'd0;
+    end else if (header_2) begin
+      arrivals_left <= present ? message_words : 13'd0;
+    end else if (data_wanted) begin
+      arrivals_left <= arrivals_left - 13'd1;
+    end
+  end
+
+  always @(posedge length_clk) begin
     if (header_2) begin
       data_words <= message_words;
       last_bytes <= stored_length[2:0];
     end
+  end
+
+  always @(posedge sum_clk) begin
     head_sum <= {3'b000, head} + {1'b0, data_words} + 14'd1;
   end
 
@@ -301,7 +387,7 @@ module rm_host_read (
     end
   end
 
-  // an arriving word is also written at the queue's free entry, so the entry enables wait for no tready
+  // out_data loads in every cycle while the host holds tready high, so it keeps the free clock
   always @(posedge core_clk) begin
     if (from_fifo) begin
       out_data <= fifo_head_data;
@@ -312,17 +398,55 @@ module rm_host_read (
       out_keep <= word_keep;
       out_last <= word_last;
     end
-    if (word_valid & (fifo_write == 2'd0)) begin
+  end
+
+  // an arriving word is also written at the queue's free entry, so the entry enables wait for no tready
+  wire fifo_load_0 = word_valid & (fifo_write == 2'd0);
+  wire fifo_load_1 = word_valid & (fifo_write == 2'd1);
+  wire fifo_load_2 = word_valid & (fifo_write == 2'd2);
+  wire fifo_0_clk;
+  wire fifo_1_clk;
+  wire fifo_2_clk;
+
+  rm_clock_gate u_fifo_0_gate (
+    .clk         (core_clk),
+    .enable      (fifo_load_0),
+    .test_enable (scan_en),
+    .gated_clk   (fifo_0_clk)
+  );
+
+  rm_clock_gate u_fifo_1_gate (
+    .clk         (core_clk),
+    .enable      (fifo_load_1),
+    .test_enable (scan_en),
+    .gated_clk   (fifo_1_clk)
+  );
+
+  rm_clock_gate u_fifo_2_gate (
+    .clk         (core_clk),
+    .enable      (fifo_load_2),
+    .test_enable (scan_en),
+    .gated_clk   (fifo_2_clk)
+  );
+
+  always @(posedge fifo_0_clk) begin
+    if (fifo_load_0) begin
       fifo_data_0 <= word_data;
       fifo_keep_0 <= word_keep;
       fifo_last_0 <= word_last;
     end
-    if (word_valid & (fifo_write == 2'd1)) begin
+  end
+
+  always @(posedge fifo_1_clk) begin
+    if (fifo_load_1) begin
       fifo_data_1 <= word_data;
       fifo_keep_1 <= word_keep;
       fifo_last_1 <= word_last;
     end
-    if (word_valid & (fifo_write == 2'd2)) begin
+  end
+
+  always @(posedge fifo_2_clk) begin
+    if (fifo_load_2) begin
       fifo_data_2 <= word_data;
       fifo_keep_2 <= word_keep;
       fifo_last_2 <= word_last;

@@ -181,6 +181,7 @@ module rm_port_manager (
   rm_port_stream u_stream_a (
     .core_clk               (core_clk),
     .rst_n                  (rst_n),
+    .scan_en                (scan_en),
     .time_us                (time_us),
     .in_valid               (a_valid),
     .in_ready               (a_ready),
@@ -223,6 +224,7 @@ module rm_port_manager (
   rm_port_stream u_stream_b (
     .core_clk               (core_clk),
     .rst_n                  (rst_n),
+    .scan_en                (scan_en),
     .time_us                (time_us),
     .in_valid               (b_valid),
     .in_ready               (b_ready),
@@ -265,6 +267,7 @@ module rm_port_manager (
   rm_port_stream u_stream_r (
     .core_clk               (core_clk),
     .rst_n                  (rst_n),
+    .scan_en                (scan_en),
     .time_us                (time_us),
     .in_valid               (r_valid),
     .in_ready               (r_ready),

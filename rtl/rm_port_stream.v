@@ -1,6 +1,7 @@
 module rm_port_stream (
   input  wire        core_clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire [31:0] time_us,
 
   input  wire        in_valid,
@@ -111,12 +112,34 @@ module rm_port_stream (
     end
   end
 
-  always @(posedge core_clk) begin
-    if (push & ~push_address[0]) begin
+  wire push_0 = push & ~push_address[0];
+  wire push_1 = push & push_address[0];
+  wire pending_0_clk;
+  wire pending_1_clk;
+
+  rm_clock_gate u_pending_0_gate (
+    .clk         (core_clk),
+    .enable      (push_0),
+    .test_enable (scan_en),
+    .gated_clk   (pending_0_clk)
+  );
+
+  rm_clock_gate u_pending_1_gate (
+    .clk         (core_clk),
+    .enable      (push_1),
+    .test_enable (scan_en),
+    .gated_clk   (pending_1_clk)
+  );
+
+  always @(posedge pending_0_clk) begin
+    if (push_0) begin
       pending_address_0 <= push_address[10:1];
       pending_data_0    <= push_data;
     end
-    if (push & push_address[0]) begin
+  end
+
+  always @(posedge pending_1_clk) begin
+    if (push_1) begin
       pending_address_1 <= push_address[10:1];
       pending_data_1    <= push_data;
     end
@@ -175,19 +198,53 @@ module rm_port_stream (
   end
 
   // message fields, taken at every decision because a drop leaves them unused
-  always @(posedge core_clk) begin
-    if ((state == IDLE) & take & in_first) begin
+  wire message_start = (state == IDLE) & take & in_first;
+  wire message_clk;
+  wire decision_clk;
+  wire write_address_clk;
+
+  rm_clock_gate u_message_gate (
+    .clk         (core_clk),
+    .enable      (message_start),
+    .test_enable (scan_en),
+    .gated_clk   (message_clk)
+  );
+
+  rm_clock_gate u_decision_gate (
+    .clk         (core_clk),
+    .enable      (decide),
+    .test_enable (scan_en),
+    .gated_clk   (decision_clk)
+  );
+
+  rm_clock_gate u_write_address_gate (
+    .clk         (core_clk),
+    .enable      (decide | data_push),
+    .test_enable (scan_en),
+    .gated_clk   (write_address_clk)
+  );
+
+  always @(posedge message_clk) begin
+    if (message_start) begin
       port_index     <= {in_data[16], in_data[31:24]};
       message_vl_low <= in_vl_low;
       message_length <= in_length;
     end
+  end
+
+  always @(posedge decision_clk) begin
     if (decide) begin
       queuing        <= decided_queuing;
       slot           <= decided_slot;
       base           <= decided_base;
       ring_end       <= decided_ring_end;
       header_address <= decided_header_address;
-      write_address  <= decided_write_address;
+    end
+  end
+
+  always @(posedge write_address_clk) begin
+    if (decide) begin
+      write_address <= decided_write_address;
     end else if (data_push) begin
       write_address <= next_write_address;
     end

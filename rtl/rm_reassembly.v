@@ -102,6 +102,7 @@ module rm_reassembly #(
   rm_reassembly_stream u_stream_a (
     .core_clk        (core_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .valid           (a_valid),
     .ready           (a_ready),
     .data            (a_data),
@@ -143,6 +144,7 @@ module rm_reassembly #(
   rm_reassembly_stream u_stream_b (
     .core_clk        (core_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .valid           (b_valid),
     .ready           (b_ready),
     .data            (b_data),
@@ -187,6 +189,7 @@ module rm_reassembly #(
   wire                 release_grant;
   wire [1:0]           completion_room;
   wire                 completion_push;
+  wire                 finish_live;
   wire [8:0]           completion_extent;
   wire [13:0]          completion_length;
   wire [15:0]          completion_vl;
@@ -199,6 +202,7 @@ module rm_reassembly #(
   wire [3:0]           count_local;
   wire [GROUPS-1:0]    free_select;
   wire [3:0]           free_local;
+  wire [GROUPS-1:0]    free_candidate;
   wire [13:0]          received_out;
   wire [13:0]          total_out;
   wire [3:0]           read_local;
@@ -226,6 +230,7 @@ module rm_reassembly #(
   ) u_match (
     .core_clk            (core_clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .time_tick           (time_tick),
     .extent_log2         (extent_log2),
     .age_limit           (age_limit),
@@ -265,6 +270,7 @@ module rm_reassembly #(
     .release_grant       (release_grant),
     .completion_room     (completion_room),
     .completion_push     (completion_push),
+    .finish_live         (finish_live),
     .completion_extent   (completion_extent),
     .completion_length   (completion_length),
     .completion_vl       (completion_vl),
@@ -276,6 +282,7 @@ module rm_reassembly #(
     .count_local         (count_local),
     .free_select         (free_select),
     .free_local          (free_local),
+    .free_candidate      (free_candidate),
     .received_out        (received_out),
     .total_out           (total_out),
     .read_local          (read_local),
@@ -304,12 +311,21 @@ module rm_reassembly #(
   // copies of the key broadcast, each serving GROUPS_PER_KEY groups
   // Contexts keep VL bits 9:0 only. A frame whose VL misses its link-context tag never reaches the
   // engine, and receive VLs differ in their low 10 bits, so the upper six bits add nothing.
-  reg [57:0] key_copy [0:KEY_COPIES-1];
+  // The key gate opens on any pending header request, which keeps the arbiter off its enable.
+  reg  [57:0] key_copy [0:KEY_COPIES-1];
+  wire        key_clk;
+
+  rm_clock_gate u_key_gate (
+    .clk         (core_clk),
+    .enable      (a_header_request | b_header_request),
+    .test_enable (scan_en),
+    .gated_clk   (key_clk)
+  );
 
   genvar c;
   generate
     for (c = 0; c < KEY_COPIES; c = c + 1) begin : key_stage
-      always @(posedge core_clk) begin
+      always @(posedge key_clk) begin
         if (key_load) begin
           key_copy[c] <= key[57:0];
         end
@@ -326,31 +342,33 @@ module rm_reassembly #(
       rm_reassembly_group #(
         .SIZE (SIZE)
       ) u_group (
-        .core_clk      (core_clk),
-        .rst_n         (rst_n),
-        .scan_en       (scan_en),
-        .key           (key_copy[g / GROUPS_PER_KEY]),
-        .open_select   (open_select[g]),
-        .open_local    (open_local),
-        .count_select  (count_select[g]),
-        .count_local   (count_local),
-        .free_select   (free_select[g]),
-        .free_local    (free_local),
-        .open_extent   (pick_index),
-        .open_time     (time_tick),
-        .received_in   (received_out),
-        .total_in      (total_out),
-        .read_local    (read_local),
-        .read_valid    (group_read_valid[g]),
-        .read_extent   (group_read_extent[g*9 +: 9]),
-        .read_received (group_read_received[g*14 +: 14]),
-        .read_total    (group_read_total[g*14 +: 14]),
-        .read_opened   (group_read_opened[g*10 +: 10]),
-        .hit_any       (group_hit_any[g]),
-        .hit_local     (group_hit_local[g*4 +: 4]),
-        .hit_extent    (group_hit_extent[g*9 +: 9]),
-        .vacant_any    (group_vacant_any[g]),
-        .vacant_local  (group_vacant_local[g*4 +: 4])
+        .core_clk       (core_clk),
+        .rst_n          (rst_n),
+        .scan_en        (scan_en),
+        .key            (key_copy[g / GROUPS_PER_KEY]),
+        .open_select    (open_select[g]),
+        .open_local     (open_local),
+        .count_select   (count_select[g]),
+        .count_local    (count_local),
+        .free_select    (free_select[g]),
+        .free_local     (free_local),
+        .free_candidate (free_candidate[g]),
+        .key_load       (key_load),
+        .open_extent    (pick_index),
+        .open_time      (time_tick),
+        .received_in    (received_out),
+        .total_in       (total_out),
+        .read_local     (read_local),
+        .read_valid     (group_read_valid[g]),
+        .read_extent    (group_read_extent[g*9 +: 9]),
+        .read_received  (group_read_received[g*14 +: 14]),
+        .read_total     (group_read_total[g*14 +: 14]),
+        .read_opened    (group_read_opened[g*10 +: 10]),
+        .hit_any        (group_hit_any[g]),
+        .hit_local      (group_hit_local[g*4 +: 4]),
+        .hit_extent     (group_hit_extent[g*9 +: 9]),
+        .vacant_any     (group_vacant_any[g]),
+        .vacant_local   (group_vacant_local[g*4 +: 4])
       );
     end
   endgenerate
@@ -358,6 +376,7 @@ module rm_reassembly #(
   rm_reassembly_extents u_extents (
     .core_clk    (core_clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .write       (extent_write),
     .write_index (extent_write_index),
     .write_busy  (extent_write_busy),
@@ -371,13 +390,16 @@ module rm_reassembly #(
   wire [1:0]   copy_read_bank;
   wire [9:0]   copy_read_address;
   wire         copy_read_grant;
+  wire [3:0]   bank_enable;
   wire [255:0] bank_data;
 
   rm_reassembly_copy u_copy (
     .core_clk          (core_clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .extent_size       (extent_size),
     .completion_push   (completion_push),
+    .finish_live       (finish_live),
     .completion_extent (completion_extent),
     .completion_length (completion_length),
     .completion_vl     (completion_vl),
@@ -389,6 +411,7 @@ module rm_reassembly #(
     .read_bank         (copy_read_bank),
     .read_address      (copy_read_address),
     .read_grant        (copy_read_grant),
+    .bank_enable       (bank_enable),
     .bank_data         (bank_data),
     .message_valid     (message_valid),
     .message_ready     (message_ready),
@@ -407,7 +430,6 @@ module rm_reassembly #(
   wire [3:0]   grant_b;
   wire [3:0]   grant_copy;
   wire [3:0]   conflict;
-  wire [3:0]   bank_enable;
   wire [3:0]   bank_write;
   wire [39:0]  bank_address;
   wire [255:0] bank_write_data;

@@ -23,7 +23,7 @@ module rm_reassembly_context (
   wire        open_clk;
   wire        count_clk;
 
-  always @(posedge core_clk or negedge rst_n) begin
+  always @(posedge group_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= 1'b0;
     end else if (open) begin

@@ -11,6 +11,8 @@ module rm_reassembly_group #(
   input  wire [3:0]  count_local,
   input  wire        free_select,
   input  wire [3:0]  free_local,
+  input  wire        free_candidate,
+  input  wire        key_load,
   input  wire [8:0]  open_extent,
   input  wire [9:0]  open_time,
   input  wire [13:0] received_in,
@@ -40,7 +42,7 @@ module rm_reassembly_group #(
 
   rm_clock_gate u_clock_gate (
     .clk         (core_clk),
-    .enable      (open_select | count_select),
+    .enable      (open_select | count_select | free_candidate),
     .test_enable (scan_en),
     .gated_clk   (group_clk)
   );
@@ -123,7 +125,27 @@ module rm_reassembly_group #(
     end
   end
 
+  // The lookup registers follow the contexts and the key one cycle late, so they load only after a
+  // context write or a key load. The flag comes out of reset set because vacant_any resets clear.
+  reg  lookup_changed;
+  wire lookup_clk;
+
   always @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_changed <= 1'b1;
+    end else begin
+      lookup_changed <= open_select | count_select | free_candidate | key_load;
+    end
+  end
+
+  rm_clock_gate u_lookup_gate (
+    .clk         (core_clk),
+    .enable      (lookup_changed),
+    .test_enable (scan_en),
+    .gated_clk   (lookup_clk)
+  );
+
+  always @(posedge lookup_clk or negedge rst_n) begin
     if (!rst_n) begin
       hit_any    <= 1'b0;
       hit_local  <= 4'd0;

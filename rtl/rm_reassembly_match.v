@@ -4,6 +4,7 @@ module rm_reassembly_match #(
 ) (
   input  wire                 core_clk,
   input  wire                 rst_n,
+  input  wire                 scan_en,
   input  wire [9:0]           time_tick,
   input  wire [2:0]           extent_log2,
   input  wire [15:0]          age_limit,
@@ -47,6 +48,7 @@ module rm_reassembly_match #(
   output wire                 release_grant,
   input  wire [1:0]           completion_room,
   output wire                 completion_push,
+  output wire                 finish_live,
   output wire [8:0]           completion_extent,
   output wire [13:0]          completion_length,
   output wire [15:0]          completion_vl,
@@ -59,6 +61,7 @@ module rm_reassembly_match #(
   output wire [3:0]           count_local,
   output wire [GROUPS-1:0]    free_select,
   output wire [3:0]           free_local,
+  output wire [GROUPS-1:0]    free_candidate,
   output wire [13:0]          received_out,
   output wire [13:0]          total_out,
   output wire [3:0]           read_local,
@@ -130,15 +133,32 @@ module rm_reassembly_match #(
 
   always @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1      <= 1'b0;
-      stage2      <= 1'b0;
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= take;
+      stage2 <= stage1;
+    end
+  end
+
+  // op registers, gated on any request the arbiter could take
+  wire op_request = selectable & (release_request | a_end_request | b_end_request | a_header_request | b_header_request);
+  wire op_clk;
+
+  rm_clock_gate u_op_gate (
+    .clk         (core_clk),
+    .enable      (op_request),
+    .test_enable (scan_en),
+    .gated_clk   (op_clk)
+  );
+
+  always @(posedge op_clk or negedge rst_n) begin
+    if (!rst_n) begin
       op_kind     <= HEADER;
       op_stream_b <= 1'b0;
       op_index    <= 7'd0;
       op_last     <= 1'b0;
     end else begin
-      stage1 <= take;
-      stage2 <= stage1;
       if (take) begin
         op_stream_b <= take_b;
         op_index    <= take_b ? b_index : a_index;
@@ -158,7 +178,7 @@ module rm_reassembly_match #(
     end
   end
 
-  always @(posedge core_clk) begin
+  always @(posedge op_clk) begin
     if (take) begin
       op_extent    <= release_extent;
       op_end_bytes <= take_b ? b_end_bytes : a_end_bytes;
@@ -293,10 +313,11 @@ module rm_reassembly_match #(
 
   // end of fragment
   // the byte count is written even when the datagram completes, which keeps the adder off the gate enables
+  assign finish_live = stage2 & op_finish & read_valid;
+
   wire [14:0] received_sum  = {1'b0, read_received} + {1'b0, op_length};
   wire [13:0] received_next = received_sum[14] ? 14'h3fff : received_sum[13:0];
   wire [13:0] total_next    = op_last ? op_end_bytes[13:0] : read_total;
-  wire        finish_live   = stage2 & op_finish & read_valid;
   wire        complete      = finish_live & (total_next != 14'd0) & (received_next == total_next);
 
   // an aborted fragment takes back the context it opened, unless another fragment has used it since
@@ -324,13 +345,20 @@ module rm_reassembly_match #(
   assign received_out = open ? 14'd0 : received_next;
   assign total_out    = open ? 14'd0 : total_next;
 
+  // Each group's gate opens on free_candidate, a superset of its frees taken from registers only,
+  // which keeps the adders and compares behind complete and expire off the gate enables.
+  wire op_ends    = stage2 & (op_finish | op_cancel) & read_valid;
+  wire sweep_ends = sweep_stage2 & read_valid;
+  wire drop_hit   = stage2 & op_header & too_long;
+
   genvar k;
   generate
     for (k = 0; k < GROUPS; k = k + 1) begin : select
       localparam [2:0] GROUP = k;
-      assign open_select[k]  = open & (pick_group == GROUP);
-      assign count_select[k] = count & (op_index[6:4] == GROUP);
-      assign free_select[k]  = free & (free_group == GROUP);
+      assign open_select[k]    = open & (pick_group == GROUP);
+      assign count_select[k]   = count & (op_index[6:4] == GROUP);
+      assign free_select[k]    = free & (free_group == GROUP);
+      assign free_candidate[k] = drop_hit | (op_ends & (op_index[6:4] == GROUP)) | (sweep_ends & (sweep_read_index[6:4] == GROUP));
     end
   endgenerate
 

@@ -1,6 +1,7 @@
 module rm_reassembly_stream (
   input  wire        core_clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        valid,
   output wire        ready,
   input  wire [63:0] data,
@@ -111,8 +112,21 @@ module rm_reassembly_stream (
   end
 
   // fragment sideband
-  always @(posedge core_clk) begin
-    if ((state == IDLE) & valid & first) begin
+  wire header_load = (state == IDLE) & valid & first;
+  wire result_load = (state == MATCH) & result_valid;
+  wire header_clk;
+  wire result_clk;
+  wire write_clk;
+
+  rm_clock_gate u_header_gate (
+    .clk         (core_clk),
+    .enable      (header_load),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always @(posedge header_clk) begin
+    if (header_load) begin
       key             <= {vl, ip_id, source_ip};
       offset          <= fragment_offset[9:0];
       end_bytes       <= {1'b0, fragment_offset, 3'b000} + {1'b0, length};
@@ -121,11 +135,18 @@ module rm_reassembly_stream (
     end
   end
 
-  always @(posedge core_clk or negedge rst_n) begin
+  rm_clock_gate u_result_gate (
+    .clk         (core_clk),
+    .enable      (result_load),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       index  <= 7'd0;
       opened <= 1'b0;
-    end else if ((state == MATCH) & result_valid) begin
+    end else if (result_load) begin
       index  <= result_index;
       opened <= result_open;
     end
@@ -144,8 +165,16 @@ module rm_reassembly_stream (
     end
   end
 
-  always @(posedge core_clk) begin
-    if ((state == MATCH) & result_valid) begin
+  // the write gate opens on valid alone, which keeps the bank grant off the enable
+  rm_clock_gate u_write_gate (
+    .clk         (core_clk),
+    .enable      (result_load | ((state == DATA) & valid)),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always @(posedge write_clk) begin
+    if (result_load) begin
       position <= {start_block, offset[2:0]};
     end else if ((state == DATA) & keep) begin
       position <= position + 12'd1;

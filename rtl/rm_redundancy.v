@@ -1,6 +1,7 @@
 module rm_redundancy (
   input  wire        core_clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire [31:0] time_us,
 
   input  wire        a_header_valid,
@@ -98,7 +99,24 @@ module rm_redundancy (
   );
 
   // read data lands in the pin register one cycle after each read
+  // The macro output moves only after a read, since a write holds its read enable low, so the
+  // register clocks in the cycle after a read and otherwise keeps the word it would reload. The
+  // read flag has no reset, so a read just before a core reset still reaches the register.
+  reg  ram_read_delayed;
+  wire ram_q_clk;
+
   always @(posedge core_clk) begin
+    ram_read_delayed <= ram_enable & ~ram_write;
+  end
+
+  rm_clock_gate u_ram_q_gate (
+    .clk         (core_clk),
+    .enable      (ram_read_delayed),
+    .test_enable (scan_en),
+    .gated_clk   (ram_q_clk)
+  );
+
+  always @(posedge ram_q_clk) begin
     ram_q <= ram_read_data;
   end
 
@@ -158,28 +176,42 @@ module rm_redundancy (
   };
 
   // slot sequencing
+  // the slot gate is open in reset, so the slot state clears even where the reset never has a falling edge
+  wire slot_clk;
+
+  rm_clock_gate u_slot_gate (
+    .clk         (core_clk),
+    .enable      (cycle0 | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
   always @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= 2'd3;
+    end else begin
+      phase <= phase + 2'd1;
+    end
+  end
+
+  always @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
       last_b <= 1'b0;
       sweep_index <= 10'd0;
       slot_frame <= 1'b0;
       slot_b <= 1'b0;
-    end else begin
-      phase <= phase + 2'd1;
-      if (cycle0) begin
-        slot_frame <= take;
-        slot_b <= take_b;
-        if (take) begin
-          last_b <= take_b;
-        end else begin
-          sweep_index <= sweep_index + 10'd1;
-        end
+    end else if (cycle0) begin
+      slot_frame <= take;
+      slot_b <= take_b;
+      if (take) begin
+        last_b <= take_b;
+      end else begin
+        sweep_index <= sweep_index + 10'd1;
       end
     end
   end
 
-  always @(posedge core_clk) begin
+  always @(posedge slot_clk) begin
     if (cycle0) begin
       slot_index <= ram_address;
       slot_tag <= take_vl[15:10];
@@ -205,7 +237,16 @@ module rm_redundancy (
     end
   end
 
-  always @(posedge core_clk) begin
+  wire write_q_clk;
+
+  rm_clock_gate u_write_q_gate (
+    .clk         (core_clk),
+    .enable      (cycle2),
+    .test_enable (scan_en),
+    .gated_clk   (write_q_clk)
+  );
+
+  always @(posedge write_q_clk) begin
     if (cycle2) begin
       write_q <= entry_next;
     end

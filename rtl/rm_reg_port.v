@@ -78,14 +78,28 @@ module rm_reg_port #(
       host_request  <= 1'b0;
       request_level <= 1'b0;
       reg_ack       <= 1'b0;
-      reg_rdata     <= 32'd0;
     end else begin
       host_request  <= reg_req;
       request_level <= reg_req & ~ack_next;
       reg_ack       <= ack_next;
-      if (ack_rise) begin
-        reg_rdata <= read_data;
-      end
+    end
+  end
+
+  // reply data, on the host clock
+  wire reply_clk;
+
+  rm_clock_gate u_reply_gate (
+    .clk         (host_clk),
+    .enable      (ack_rise | ~host_reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (reply_clk)
+  );
+
+  always @(posedge reply_clk or negedge host_reset_n) begin
+    if (!host_reset_n) begin
+      reg_rdata <= 32'd0;
+    end else if (ack_rise) begin
+      reg_rdata <= read_data;
     end
   end
 
@@ -133,25 +147,85 @@ module rm_reg_port #(
                            at_age      ? {16'd0, age_limit} :
                            at_id       ? IDENTIFICATION : 32'd0;
 
+  // access, read data and setting gates
+  // The gates are open in reset, so the registers take their reset values even where the reset
+  // never has a falling edge.
+  wire context_finish = context_request & context_done;
+  wire table_finish   = table_request & table_done;
+  wire access_load    = accept | ~core_reset_n;
+  wire read_load      = decode | context_finish | table_finish | ~core_reset_n;
+  wire setting_load   = local_write | ~core_reset_n;
+  wire access_clk;
+  wire read_clk;
+  wire setting_clk;
+
+  rm_clock_gate u_access_gate (
+    .clk         (core_clk),
+    .enable      (access_load),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  rm_clock_gate u_read_gate (
+    .clk         (core_clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  rm_clock_gate u_setting_gate (
+    .clk         (core_clk),
+    .enable      (setting_load),
+    .test_enable (scan_en),
+    .gated_clk   (setting_clk)
+  );
+
+  always @(posedge access_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      access_write   <= 1'b0;
+      access_address <= 16'd0;
+      access_data    <= 32'd0;
+    end else if (accept) begin
+      access_write   <= reg_we;
+      access_address <= reg_addr;
+      access_data    <= reg_wdata;
+    end
+  end
+
+  always @(posedge read_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      read_data <= 32'd0;
+    end else if (decode) begin
+      read_data <= local_data;
+    end else if (context_finish) begin
+      read_data <= context_read_data;
+    end else if (table_finish) begin
+      read_data <= table_read_data;
+    end
+  end
+
+  always @(posedge setting_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      extent_log2 <= 3'd4;
+      age_limit   <= 16'd10000;
+    end else begin
+      if (local_write & at_extent) begin
+        extent_log2 <= access_data[2:0];
+      end
+      if (local_write & at_age) begin
+        age_limit <= access_data[15:0];
+      end
+    end
+  end
+
   always @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       decode          <= 1'b0;
-      access_write    <= 1'b0;
-      access_address  <= 16'd0;
-      access_data     <= 32'd0;
       context_request <= 1'b0;
       table_request   <= 1'b0;
       done            <= 1'b0;
-      read_data       <= 32'd0;
-      extent_log2     <= 3'd4;
-      age_limit       <= 16'd10000;
     end else begin
       decode <= accept;
-      if (accept) begin
-        access_write   <= reg_we;
-        access_address <= reg_addr;
-        access_data    <= reg_wdata;
-      end
       if (decode & in_context) begin
         context_request <= 1'b1;
       end else if (context_done) begin
@@ -162,23 +236,10 @@ module rm_reg_port #(
       end else if (table_done) begin
         table_request <= 1'b0;
       end
-      if ((decode & ~in_context & ~in_table) | (context_request & context_done) | (table_request & table_done)) begin
+      if ((decode & ~in_context & ~in_table) | context_finish | table_finish) begin
         done <= 1'b1;
       end else if (~request_sync) begin
         done <= 1'b0;
-      end
-      if (decode) begin
-        read_data <= local_data;
-      end else if (context_request & context_done) begin
-        read_data <= context_read_data;
-      end else if (table_request & table_done) begin
-        read_data <= table_read_data;
-      end
-      if (local_write & at_extent) begin
-        extent_log2 <= access_data[2:0];
-      end
-      if (local_write & at_age) begin
-        age_limit <= access_data[15:0];
       end
     end
   end

@@ -6,6 +6,7 @@ module rm_rx_front #(
   input  wire        core_clk,
   input  wire        core_rst_n,
   input  wire        scan_mode,
+  input  wire        scan_en,
 
   input  wire [31:0] rx_tdata,
   input  wire [3:0]  rx_tkeep,
@@ -111,6 +112,7 @@ module rm_rx_front #(
     .net_clk               (net_clk),
     .net_reset_n           (net_reset_n),
     .fifo_reset_n          (net_fifo_reset_n),
+    .scan_en               (scan_en),
     .rx_tdata              (rx_tdata),
     .rx_tkeep              (rx_tkeep[3:1]),
     .rx_tlast              (rx_tlast),
@@ -131,6 +133,7 @@ module rm_rx_front #(
   wire [4:0]  staging_used;
   wire [2:0]  records_used;
   wire        packing_open;
+  wire        record_check;
   wire        record_push;
   wire [15:0] record_vl;
   wire [7:0]  record_sequence;
@@ -148,6 +151,7 @@ module rm_rx_front #(
   ) u_reader (
     .core_clk               (core_clk),
     .rst_n                  (core_fifo_reset_n),
+    .scan_en                (scan_en),
     .ram_read_en            (ram_read_en),
     .ram_read_addr          (ram_read_addr),
     .ram_read_data          (ram_read_data),
@@ -159,6 +163,7 @@ module rm_rx_front #(
     .staging_used           (staging_used),
     .records_used           (records_used),
     .packing_open           (packing_open),
+    .record_check           (record_check),
     .record_push            (record_push),
     .record_vl              (record_vl),
     .record_sequence        (record_sequence),
@@ -182,7 +187,9 @@ module rm_rx_front #(
   ) u_staging (
     .core_clk                (core_clk),
     .rst_n                   (core_reset_n),
+    .scan_en                 (scan_en),
     .reader_alive            (reader_alive),
+    .record_check            (record_check),
     .record_push             (record_push),
     .record_vl               (record_vl),
     .record_sequence         (record_sequence),

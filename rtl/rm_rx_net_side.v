@@ -2,6 +2,7 @@ module rm_rx_net_side (
   input  wire        net_clk,
   input  wire        net_reset_n,
   input  wire        fifo_reset_n,
+  input  wire        scan_en,
 
   input  wire [31:0] rx_tdata,
   input  wire [3:1]  rx_tkeep,
@@ -52,7 +53,16 @@ module rm_rx_net_side (
     end
   end
 
-  always @(posedge net_clk) begin
+  wire beat_clk;
+
+  rm_clock_gate u_beat_gate (
+    .clk         (net_clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always @(posedge beat_clk) begin
     if (take) begin
       beat_data  <= rx_tdata;
       beat_keep  <= rx_tkeep;
@@ -74,11 +84,29 @@ module rm_rx_net_side (
   wire       frame_end    = beat_last | too_long;
   wire       rewind       = too_long | beat_user;
   wire [9:0] write_next   = write_pointer + 10'd1;
+  wire       push         = active & frame_end;
 
-  always @(posedge net_clk or negedge fifo_reset_n) begin
+  // the gates stay open in reset, so the registers clear even without a falling reset edge
+  wire write_clk;
+  wire frame_end_clk;
+
+  rm_clock_gate u_write_gate (
+    .clk         (net_clk),
+    .enable      (active | ~fifo_reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  rm_clock_gate u_frame_end_gate (
+    .clk         (net_clk),
+    .enable      (push | ~fifo_reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (frame_end_clk)
+  );
+
+  always @(posedge write_clk or negedge fifo_reset_n) begin
     if (!fifo_reset_n) begin
       write_pointer <= 10'd0;
-      frame_start   <= 10'd0;
       word_count    <= 9'd0;
       writing       <= 1'b0;
     end else if (active) begin
@@ -87,11 +115,18 @@ module rm_rx_net_side (
       end else begin
         write_pointer <= write_next;
       end
+      word_count <= words_before + 9'd1;
+      writing    <= ~frame_end;
+    end
+  end
+
+  always @(posedge frame_end_clk or negedge fifo_reset_n) begin
+    if (!fifo_reset_n) begin
+      frame_start <= 10'd0;
+    end else if (active) begin
       if (frame_end & ~rewind) begin
         frame_start <= write_next;
       end
-      word_count <= words_before + 9'd1;
-      writing    <= ~frame_end;
     end
   end
 
@@ -110,33 +145,49 @@ module rm_rx_net_side (
 
   wire [10:0] frame_length = {words_before, 2'b00} + {8'd0, keep_bytes};
   wire [20:0] descriptor   = {too_long, ~too_long & beat_user, last_byte, frame_length};
-  wire        push         = active & frame_end;
 
   reg  [2:0] descriptor_write;
   wire [2:0] descriptor_next = descriptor_write + 3'd1;
 
+  always @(posedge frame_end_clk or negedge fifo_reset_n) begin
+    if (!fifo_reset_n) begin
+      descriptor_write <= 3'd0;
+    end else if (push) begin
+      descriptor_write <= descriptor_next;
+    end
+  end
+
+  // the gray count crosses to the core clock, so it stays on the free clock
   always @(posedge net_clk or negedge fifo_reset_n) begin
     if (!fifo_reset_n) begin
-      descriptor_write      <= 3'd0;
       descriptor_write_gray <= 3'd0;
     end else if (push) begin
-      descriptor_write      <= descriptor_next;
       descriptor_write_gray <= descriptor_next ^ {1'b0, descriptor_next[2:1]};
     end
   end
 
-  // write each slot by constant range, because the flattened netlist turns a
-  // variable part-select here into a negative shift that Verilator gets wrong
-  always @(posedge net_clk) begin
-    if (push) begin
-      case (descriptor_write[1:0])
-        2'd0: descriptors[20:0]  <= descriptor;
-        2'd1: descriptors[41:21] <= descriptor;
-        2'd2: descriptors[62:42] <= descriptor;
-        2'd3: descriptors[83:63] <= descriptor;
-      endcase
+  // one gate per slot, each slot written by constant range, because the flattened netlist
+  // turns a variable part-select here into a negative shift that Verilator gets wrong
+  genvar slot;
+  generate
+    for (slot = 0; slot < 4; slot = slot + 1) begin : g_descriptor_slot
+      wire slot_write = push & (descriptor_write[1:0] == slot);
+      wire slot_clk;
+
+      rm_clock_gate u_descriptor_gate (
+        .clk         (net_clk),
+        .enable      (slot_write),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always @(posedge slot_clk) begin
+        if (slot_write) begin
+          descriptors[21*slot +: 21] <= descriptor;
+        end
+      end
     end
-  end
+  endgenerate
 
   // pointers from the core side
   wire [9:0] read_gray_sync;

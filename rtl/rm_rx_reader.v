@@ -3,6 +3,7 @@ module rm_rx_reader #(
 ) (
   input  wire        core_clk,
   input  wire        rst_n,
+  input  wire        scan_en,
 
   output wire        ram_read_en,
   output wire [8:0]  ram_read_addr,
@@ -18,6 +19,7 @@ module rm_rx_reader #(
   input  wire [2:0]  records_used,
   input  wire        packing_open,
 
+  output wire        record_check,
   output wire        record_push,
   output reg  [15:0] record_vl,
   output wire [7:0]  record_sequence,
@@ -82,18 +84,31 @@ module rm_rx_reader #(
 
   wire check_done;
 
-  always @(posedge core_clk or negedge rst_n) begin
+  // issue registers, opened for any waiting descriptor so the enable skips the head select
+  wire frame_due = descriptor_ready & (words_left[8:1] == 8'd0);
+  wire issue_clk;
+  wire frame_clk;
+
+  rm_clock_gate u_issue_gate (
+    .clk         (core_clk),
+    .enable      (issue | frame_due | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  rm_clock_gate u_frame_gate (
+    .clk         (core_clk),
+    .enable      (frame_due),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always @(posedge issue_clk or negedge rst_n) begin
     if (!rst_n) begin
-      words_left           <= 9'd0;
-      issue_index          <= 4'd0;
-      read_pointer         <= 10'd0;
-      read_gray            <= 10'd0;
-      descriptor_read      <= 3'd0;
-      descriptor_read_gray <= 3'd0;
-      check_pending        <= 1'b0;
-      alive                <= 1'b0;
+      words_left   <= 9'd0;
+      issue_index  <= 4'd0;
+      read_pointer <= 10'd0;
     end else begin
-      alive <= 1'b1;
       if (start) begin
         words_left  <= head_words;
         issue_index <= 4'd0;
@@ -103,7 +118,22 @@ module rm_rx_reader #(
       end
       if (issue) begin
         read_pointer <= read_next;
-        read_gray    <= read_next ^ {1'b0, read_next[9:1]};
+      end
+    end
+  end
+
+  // the gray pointers cross to the network clock and stay on the free clock
+  always @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_gray            <= 10'd0;
+      descriptor_read      <= 3'd0;
+      descriptor_read_gray <= 3'd0;
+      check_pending        <= 1'b0;
+      alive                <= 1'b0;
+    end else begin
+      alive <= 1'b1;
+      if (issue) begin
+        read_gray <= read_next ^ {1'b0, read_next[9:1]};
       end
       if (pop) begin
         descriptor_read      <= descriptor_read_next;
@@ -117,7 +147,7 @@ module rm_rx_reader #(
     end
   end
 
-  always @(posedge core_clk) begin
+  always @(posedge frame_clk) begin
     if (start) begin
       frame_length   <= head[10:0];
       frame_sequence <= head[18:11];
@@ -151,7 +181,20 @@ module rm_rx_reader #(
     fetch_index <= issue_index;
     word_last   <= fetch_last;
     word_index  <= fetch_index;
-    word        <= ram_read_data;
+  end
+
+  // the fifo output holds between reads, so the word loads only after a read
+  wire word_clk;
+
+  rm_clock_gate u_word_gate (
+    .clk         (core_clk),
+    .enable      (fetch_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always @(posedge word_clk) begin
+    word <= ram_read_data;
   end
 
   // header fields
@@ -180,7 +223,27 @@ module rm_rx_reader #(
   wire [19:0] sum_base = at_word_3 ? 20'd0 : checksum;
   wire [19:0] sum_next = sum_base + {4'd0, sum_low ? low_half : 16'd0} + {4'd0, sum_high ? high_half : 16'd0};
 
-  always @(posedge core_clk) begin
+  // header words 0 to 8 share one gate
+  wire header_word = word_valid & (word_index <= 4'd8);
+  wire length_load = issue & (issue_index == 4'd8);
+  wire header_clk;
+  wire length_clk;
+
+  rm_clock_gate u_header_gate (
+    .clk         (core_clk),
+    .enable      (header_word),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  rm_clock_gate u_length_gate (
+    .clk         (core_clk),
+    .enable      (issue_index == 4'd8),
+    .test_enable (scan_en),
+    .gated_clk   (length_clk)
+  );
+
+  always @(posedge header_clk) begin
     if (at_word_0) begin
       destination_ok <= word == 32'h0000_0003;
     end
@@ -208,7 +271,10 @@ module rm_rx_reader #(
     if (sum_low | sum_high) begin
       checksum <= sum_next;
     end
-    if (issue & (issue_index == 4'd8)) begin
+  end
+
+  always @(posedge length_clk) begin
+    if (length_load) begin
       header_length   <= frame_length;
       header_sequence <= frame_sequence;
     end
@@ -236,9 +302,10 @@ module rm_rx_reader #(
   wire        length_ok       = expected_length == {6'd0, header_length};
   wire        minimum_ok      = fragment ? (total_length >= 16'd21) : (total_length >= 16'd28);
 
-  assign check_done = check_valid & ~check_short;
-  assign record_push = check_done & destination_ok & type_ok & protocol_ok &
-                       (sum_folded == 17'h0FFFF) & length_ok & minimum_ok;
+  assign check_done   = check_valid & ~check_short;
+  assign record_check = check_done;
+  assign record_push  = check_done & destination_ok & type_ok & protocol_ok &
+                        (sum_folded == 17'h0FFFF) & length_ok & minimum_ok;
 
   assign record_sequence       = header_sequence;
   assign record_payload_length = total_length - 16'd20;
@@ -274,11 +341,33 @@ module rm_rx_reader #(
     end
   end
 
-  always @(posedge core_clk) begin
-    if (at_word_8 | (word_valid & (word_index == 4'd10))) begin
+  wire partial_low_load  = at_word_8 | (word_valid & (word_index == 4'd10));
+  wire partial_high_load = word_valid & (word_index == 4'd9);
+  wire partial_low_clk;
+  wire partial_high_clk;
+
+  rm_clock_gate u_partial_low_gate (
+    .clk         (core_clk),
+    .enable      (partial_low_load),
+    .test_enable (scan_en),
+    .gated_clk   (partial_low_clk)
+  );
+
+  rm_clock_gate u_partial_high_gate (
+    .clk         (core_clk),
+    .enable      (partial_high_load),
+    .test_enable (scan_en),
+    .gated_clk   (partial_high_clk)
+  );
+
+  always @(posedge partial_low_clk) begin
+    if (partial_low_load) begin
       partial[15:0] <= word[31:16];
     end
-    if (word_valid & (word_index == 4'd9)) begin
+  end
+
+  always @(posedge partial_high_clk) begin
+    if (partial_high_load) begin
       partial[47:16] <= word;
     end
   end

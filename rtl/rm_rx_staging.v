@@ -3,8 +3,10 @@ module rm_rx_staging #(
 ) (
   input  wire        core_clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        reader_alive,
 
+  input  wire        record_check,
   input  wire        record_push,
   input  wire [15:0] record_vl,
   input  wire [7:0]  record_sequence,
@@ -80,12 +82,40 @@ module rm_rx_staging #(
 
   assign records_used = record_write - record_drain;
 
-  always @(posedge core_clk) begin
-    if (record_push) begin
-      records[record_write[1:0]]   <= {record_vl, record_ip_id, record_source_ip, record_fragment_offset,
-                                       record_more_fragments, record_payload_length};
-      sequences[record_write[1:0]] <= record_sequence;
+  // one gate per record, opened by the header check ahead of its result so the enable stays short
+  genvar entry;
+  generate
+    for (entry = 0; entry < 4; entry = entry + 1) begin : g_record_entry
+      wire entry_selected = record_write[1:0] == entry;
+      wire entry_clk;
+
+      rm_clock_gate u_record_gate (
+        .clk         (core_clk),
+        .enable      (record_check & entry_selected),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        if (record_push & entry_selected) begin
+          records[entry]   <= {record_vl, record_ip_id, record_source_ip, record_fragment_offset,
+                               record_more_fragments, record_payload_length};
+          sequences[entry] <= record_sequence;
+        end
+      end
     end
+  endgenerate
+
+  wire accept_clk;
+
+  rm_clock_gate u_accept_gate (
+    .clk         (core_clk),
+    .enable      (decision_valid),
+    .test_enable (scan_en),
+    .gated_clk   (accept_clk)
+  );
+
+  always @(posedge accept_clk) begin
     if (decision_valid) begin
       accept_flags[record_decide[1:0]] <= decision_accept;
     end
@@ -121,9 +151,52 @@ module rm_rx_staging #(
 
   assign staging_used = stage_count;
 
-  always @(posedge core_clk) begin
-    if (stage_write) begin
-      stage_words[write_slot] <= stage_data;
+  // one gate per slot, held open in reset so the flags clear even without a falling reset edge
+  genvar slot_index;
+  generate
+    for (slot_index = 0; slot_index < STAGE_WORDS; slot_index = slot_index + 1) begin : g_stage_slot
+      wire slot_selected = write_slot == slot_index;
+      wire slot_clk;
+
+      rm_clock_gate u_stage_slot_gate (
+        .clk         (core_clk),
+        .enable      ((any_write & slot_selected) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always @(posedge slot_clk) begin
+        if (stage_write & slot_selected) begin
+          stage_words[slot_index] <= stage_data;
+        end
+      end
+
+      always @(posedge slot_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          stage_last_flags[slot_index]  <= 1'b0;
+          stage_abort_flags[slot_index] <= 1'b0;
+        end else if (any_write & slot_selected) begin
+          stage_last_flags[slot_index]  <= stage_last | abort_write;
+          stage_abort_flags[slot_index] <= abort_write;
+        end
+      end
+    end
+  endgenerate
+
+  wire write_slot_clk;
+
+  rm_clock_gate u_write_slot_gate (
+    .clk         (core_clk),
+    .enable      (any_write | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_slot_clk)
+  );
+
+  always @(posedge write_slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_slot <= {SLOT_BITS{1'b0}};
+    end else if (any_write) begin
+      write_slot <= write_slot_next;
     end
   end
 
@@ -168,11 +241,8 @@ module rm_rx_staging #(
       record_decide       <= 3'd0;
       record_drain        <= 3'd0;
       packing_open        <= 1'b0;
-      write_slot          <= {SLOT_BITS{1'b0}};
       read_slot           <= {SLOT_BITS{1'b0}};
       stage_count         <= 5'd0;
-      stage_last_flags    <= {STAGE_WORDS{1'b0}};
-      stage_abort_flags   <= {STAGE_WORDS{1'b0}};
       in_message          <= 1'b0;
     end else begin
       if (record_push) begin
@@ -191,11 +261,6 @@ module rm_rx_staging #(
         packing_open <= 1'b1;
       end else if (abort_write | (stage_write & stage_last)) begin
         packing_open <= 1'b0;
-      end
-      if (any_write) begin
-        write_slot                    <= write_slot_next;
-        stage_last_flags[write_slot]  <= stage_last | abort_write;
-        stage_abort_flags[write_slot] <= abort_write;
       end
       if (stage_pop) begin
         read_slot <= read_slot_next;
