@@ -65,28 +65,58 @@ module modena_rm #(
   reg [9:0]  time_reassembly;
   reg [31:0] time_ports;
 
-  // The copies load only when the time base differs from them. The three always hold the same
-  // bits of time_us, so the compare against time_ports covers all of them. The gate is also open
-  // in reset, so the copies clear even where the reset never has a falling edge.
-  wire time_change = |(time_us ^ time_ports) | ~core_reset_n;
-  wire time_clk;
+  // Each copy loads only when the time base differs from it, so that it takes the same value as
+  // on the free clock from any state. The gates are also open in reset, so the copies clear even
+  // where the reset never has a falling edge.
+  wire ports_time_change      = |(time_us ^ time_ports) | ~core_reset_n;
+  wire redundancy_time_change = |(time_us[15:0] ^ time_redundancy) | ~core_reset_n;
+  wire reassembly_time_change = |(time_us[15:6] ^ time_reassembly) | ~core_reset_n;
+  wire ports_time_clk;
+  wire redundancy_time_clk;
+  wire reassembly_time_clk;
 
-  rm_clock_gate u_time_gate (
+  rm_clock_gate u_ports_time_gate (
     .clk         (core_clk),
-    .enable      (time_change),
+    .enable      (ports_time_change),
     .test_enable (scan_en),
-    .gated_clk   (time_clk)
+    .gated_clk   (ports_time_clk)
   );
 
-  always @(posedge time_clk or negedge core_reset_n) begin
+  rm_clock_gate u_redundancy_time_gate (
+    .clk         (core_clk),
+    .enable      (redundancy_time_change),
+    .test_enable (scan_en),
+    .gated_clk   (redundancy_time_clk)
+  );
+
+  rm_clock_gate u_reassembly_time_gate (
+    .clk         (core_clk),
+    .enable      (reassembly_time_change),
+    .test_enable (scan_en),
+    .gated_clk   (reassembly_time_clk)
+  );
+
+  always @(posedge ports_time_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      time_redundancy <= 16'd0;
-      time_reassembly <= 10'd0;
       time_ports <= 32'd0;
     end else begin
-      time_redundancy <= time_us[15:0];
-      time_reassembly <= time_us[15:6];
       time_ports <= time_us;
+    end
+  end
+
+  always @(posedge redundancy_time_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      time_redundancy <= 16'd0;
+    end else begin
+      time_redundancy <= time_us[15:0];
+    end
+  end
+
+  always @(posedge reassembly_time_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      time_reassembly <= 10'd0;
+    end else begin
+      time_reassembly <= time_us[15:6];
     end
   end
 

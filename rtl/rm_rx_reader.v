@@ -181,20 +181,7 @@ module rm_rx_reader #(
     fetch_index <= issue_index;
     word_last   <= fetch_last;
     word_index  <= fetch_index;
-  end
-
-  // the fifo output holds between reads, so the word loads only after a read
-  wire word_clk;
-
-  rm_clock_gate u_word_gate (
-    .clk         (core_clk),
-    .enable      (fetch_valid | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (word_clk)
-  );
-
-  always @(posedge word_clk) begin
-    word <= ram_read_data;
+    word        <= ram_read_data;
   end
 
   // header fields
