@@ -10,6 +10,11 @@ gds = "build/final/modena_rm.gds"
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
+# release 1.2's power bar on the sustained workload at the typical corner (specification, Power)
+[[goal]]
+figure = "power_mw"
+max = 60.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
