@@ -382,7 +382,6 @@ module modena_rm #(
   wire [8:0]  host_table_address;
   wire [63:0] host_table_data;
   wire        host_message_read;
-  wire        host_message_enable;
   wire [10:0] host_message_address;
   wire [63:0] host_message_data;
   wire        host_head_write;
@@ -432,7 +431,6 @@ module modena_rm #(
     .host_table_address    (host_table_address),
     .host_table_data       (host_table_data),
     .host_message_read     (host_message_read),
-    .host_message_enable   (host_message_enable),
     .host_message_address  (host_message_address),
     .host_message_data     (host_message_data),
     .host_head_write       (host_head_write),
@@ -466,7 +464,6 @@ module modena_rm #(
     .table_address         (host_table_address),
     .table_data            (host_table_data),
     .message_read          (host_message_read),
-    .message_enable        (host_message_enable),
     .message_address       (host_message_address),
     .message_data          (host_message_data),
     .head_write            (host_head_write),

@@ -17,7 +17,6 @@ module rm_host_read (
   output wire [8:0]  table_address,
   input  wire [63:0] table_data,
   output wire        message_read,
-  output wire        message_enable,
   output wire [10:0] message_address,
   input  wire [63:0] message_data,
   output wire        head_write,
@@ -140,14 +139,6 @@ module rm_host_read (
   wire [12:0] reads_next = reads_issued + {12'd0, data_issue};
   wire [12:0] words_next = header_2 ? message_words : data_words;
   wire        more_next  = ~(length_known | header_2) | (reads_next < words_next);
-
-  // The bank is enabled only for a read whose word is sent. The header of an empty port and the
-  // data reads issued past a short message before its header arrived keep their bank slot but
-  // leave the macro idle.
-  wire header_wanted = entry_cycle & entry_present;
-  wire data_needed   = ~header_2 | (reads_issued < message_words);
-
-  assign message_enable = header_wanted | (data_issue & data_needed);
 
   wire [63:0] word_data = header_2 ? reply_header : message_data;
   wire [7:0]  word_keep = (header_2 | ~data_last) ? 8'hff : last_keep;

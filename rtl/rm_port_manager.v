@@ -42,7 +42,6 @@ module rm_port_manager (
   input  wire [8:0]  host_table_address,
   output wire [63:0] host_table_data,
   input  wire        host_message_read,
-  input  wire        host_message_enable,
   input  wire [10:0] host_message_address,
   output wire [63:0] host_message_data,
   input  wire        host_head_write,
@@ -474,12 +473,8 @@ module rm_port_manager (
   assign decided_write_address = header_wrap ? {decision_base, 3'b000} : decision_header_address + 11'd1;
 
   // message banks, host reads first
-  // A host read whose word is not wanted still takes its bank's cycle from the writes, so the
-  // write timing is unchanged. Only the macro enable is dropped for it.
   wire host_read_0 = host_message_read & ~host_message_address[0];
   wire host_read_1 = host_message_read & host_message_address[0];
-  wire bank0_read  = host_read_0 & host_message_enable;
-  wire bank1_read  = host_read_1 & host_message_enable;
 
   // idle clock gates
   // The capture and decision registers load only in the cycle after a read of their macro and in
@@ -498,8 +493,8 @@ module rm_port_manager (
       bank1_read_delayed <= 1'b0;
     end else begin
       table_read_delayed <= port_en & ~port_we;
-      bank0_read_delayed <= bank0_read;
-      bank1_read_delayed <= bank1_read;
+      bank0_read_delayed <= host_read_0;
+      bank1_read_delayed <= host_read_1;
     end
   end
 
@@ -565,7 +560,7 @@ module rm_port_manager (
 
   rm_sram_1p_1024x64 u_msg_ram_0 (
     .clk   (core_clk),
-    .en    (bank0_read | bank0_write),
+    .en    (host_read_0 | bank0_write),
     .we    (bank0_write),
     .addr  (host_read_0 ? host_message_address[10:1] : bank0_write_address),
     .wdata (bank0_wdata),
@@ -575,7 +570,7 @@ module rm_port_manager (
 
   rm_sram_1p_1024x64 u_msg_ram_1 (
     .clk   (core_clk),
-    .en    (bank1_read | bank1_write),
+    .en    (host_read_1 | bank1_write),
     .we    (bank1_write),
     .addr  (host_read_1 ? host_message_address[10:1] : bank1_write_address),
     .wdata (bank1_wdata),
