@@ -29,11 +29,11 @@ SRAM_MODELS := $(foreach macro,$(MACRO_NAMES),$(SRAM_KIT)/verilog/$(macro).v) \
   $(wildcard $(SRAM_KIT)/verilog/*_core_behavioral_bm_bist*.v)
 RESET_BENCH := tb/rm_reference_model.sv tb/rm_frames.sv scripts/reset_x_tb.sv
 
-.PHONY: own-checks check-scan-shift check-reset-x check-clock-skew check-topmetal2 check-gray
-.PHONY: test-own-checks test-scan-shift test-reset-x test-clock-skew test-topmetal2 test-gray
+.PHONY: own-checks check-scan-shift check-reset-x check-clock-skew check-topmetal2 check-gray check-lockstep
+.PHONY: test-own-checks test-scan-shift test-reset-x test-clock-skew test-topmetal2 test-gray test-lockstep
 
 # every check runs, and the target fails at the end if any did
-OWN_CHECKS := scan-shift reset-x clock-skew topmetal2 gray
+OWN_CHECKS := scan-shift reset-x clock-skew topmetal2 gray lockstep
 SUB_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 own-checks:
@@ -158,3 +158,50 @@ test-gray:
 	patch -s -p1 -d $(GRAY_CASE_DIR) < tests/cases/gray_binary.patch
 	$(call simulate,$(CHECK_CASES_DIR)/gray.log,gray_monitor,$(call GRAY_FILES,$(addprefix $(GRAY_CASE_DIR)/,$(RTL_FILES))),+test=workload +period_ns=$(CORE_PERIOD)); \
 	$(call expect_failure,$(CHECK_CASES_DIR)/gray.log,^GRAY FAIL a read pointer,Gray check)
+
+# every bench run with release 1.1 beside the dut, each output port compared on every edge of its clock
+LOCKSTEP_BASE := 648b732
+# scripts/lockstep_monitor.sv instantiates the base top by this prefix
+LOCKSTEP_PREFIX := base_
+LOCKSTEP_RUNS ?= $(BENCH_RUNS)
+LOCKSTEP_FILES = $(KIT_CELL_MODELS) $(SRAM_MODELS) $(1) $(2)/rtl/*.v $(BENCH_FILES) scripts/lockstep_monitor.sv
+LOCKSTEP_CASE_DIR := $(CHECK_CASES_DIR)/lockstep_gate_term
+LOCKSTEP_CASE_RUN := +test=reset_net
+
+# $(call lockstep_base,FOLDER): release 1.1's RTL, every module of it renamed
+# A module name left unprefixed would bind the base to release 1.2's module of that name and hide any
+# difference in it, so the copy is refused if a bare name remains.
+define lockstep_base
+	rm -rf $(1)
+	mkdir -p $(1)
+	git archive $(LOCKSTEP_BASE) rtl | tar -x -C $(1)
+	names=$$(sed -n -E 's/^\s*module\s+(\w+).*/\1/p' $(1)/rtl/*.v | paste -s -d '|'); \
+	  sed -i -E "s/^(\s*(module\s+)?)($$names)\b/\1$(LOCKSTEP_PREFIX)\3/" $(1)/rtl/*.v; \
+	  ! grep -n -w -E "$$names" $(1)/rtl/*.v
+endef
+
+# $(call lockstep_run,LOG,RTL FILES,BASE FOLDER,PLUSARGS): the exit status tells whether the run passed
+lockstep_run = code=0; $(call simulate,$(1),lockstep_monitor,$(call LOCKSTEP_FILES,$(2),$(3)),$(4)) || code=$$?; \
+  result=$$(grep '^LOCKSTEP [0-9]* cycles' $(1) | tail -n 1); \
+  if [ "$$(grep '^BENCH' $(1) | tail -n 1)" != "BENCH PASS" ]; then echo "FAIL $(4): no BENCH PASS"; grep -m 3 '^LOCKSTEP FAIL' $(1) || tail -n 5 $(1); false; \
+  elif grep -q '^LOCKSTEP FAIL' $(1); then echo "FAIL $(4): $$result"; grep -m 3 '^LOCKSTEP FAIL' $(1); false; \
+  elif ! echo "$$result" | grep -q -E '^LOCKSTEP [1-9][0-9]* cycles, 0 mismatches$$'; then echo "FAIL $(4): $${result:-no LOCKSTEP count}"; false; \
+  elif [ $$code -ne 0 ]; then echo "FAIL $(4): simulator exit $$code"; false; \
+  else echo "PASS $(4): $$result"; fi
+
+check-lockstep:
+	$(call lockstep_base,$(CHECKS_DIR)/lockstep_base)
+	@status=0; for run in $(LOCKSTEP_RUNS); do \
+	  log=$(CHECKS_DIR)/lockstep_$${run#+test=}.log; \
+	  $(call lockstep_run,$$log,$(RTL_FILES),$(CHECKS_DIR)/lockstep_base,$$run +period_ns=$(CORE_PERIOD)) || status=1; \
+	done; exit $$status
+
+# one term dropped from a clock gate's enable, so that a register of release 1.2 misses a load
+test-lockstep:
+	rm -rf $(LOCKSTEP_CASE_DIR)
+	mkdir -p $(LOCKSTEP_CASE_DIR)
+	cp -r rtl $(LOCKSTEP_CASE_DIR)/
+	patch -s -p1 -d $(LOCKSTEP_CASE_DIR) < tests/cases/lockstep_gate_term.patch
+	$(call lockstep_base,$(CHECK_CASES_DIR)/lockstep_base)
+	$(call lockstep_run,$(CHECK_CASES_DIR)/lockstep.log,$(addprefix $(LOCKSTEP_CASE_DIR)/,$(RTL_FILES)),$(CHECK_CASES_DIR)/lockstep_base,$(LOCKSTEP_CASE_RUN) +period_ns=$(CORE_PERIOD)); \
+	$(call expect_failure,$(CHECK_CASES_DIR)/lockstep.log,^LOCKSTEP FAIL,lockstep check)
