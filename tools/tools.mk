@@ -83,3 +83,77 @@ equiv-final: $(FINAL_NETLIST)
 	} > $(EQUIV_FINAL_DIR)/job.yaml
 	cd $(EQUIV_FINAL_DIR) && taskset -c $(SYNTH_CPUS) $(EQUIV) job.yaml > eqcheck.log 2>&1 || { tail -n 20 eqcheck.log; exit 1; }
 	tail -n 1 $(EQUIV_FINAL_DIR)/eqcheck.log
+
+# equivalence with release 1.1's RTL, at the ports and the SRAM pins, scan held off
+# The checker reads only gate netlists as its second design, so the RTL under test is synthesized and its
+# netlist is proved equal both to that RTL and to release 1.1's.
+RELEASE_BASE := 648b732
+EQUIV_RELEASE_DIR = $(shell readlink -f $(BUILD))/equiv-release
+# the RTL under test: a folder that holds its rtl/ and design.json
+EQUIV_RELEASE_RTL ?= $(CURDIR)
+EQUIV_RELEASE_CASE_DIR = $(shell readlink -f $(BUILD))/test-equiv-release
+RELEASE_DAMAGE := tests/cases/table_gate_term.patch
+
+design_files = $$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' $(1))
+
+# $(call release_ref,FOLDER OF rtl/ AND design.json,REFERENCE)
+release_ref = gatesyn ref --top $(DESIGN) --lib $(CELL_LIB_SLOW) $$(sed 's/^/--lib /' $(SETUP_DIR)/sram_lib_slow.list) \
+  $(addprefix -G ,$(SYNTH_PARAMETERS)) -o $(2) --findings $(basename $(2)).findings $(call design_files,$(1))
+
+# $(call release_job,GOLDEN,JOB FILE)
+define release_job
+	{ echo "input_paths:"; \
+	  echo "  - ['in/$(1)', 'in/$(1).boxes']"; \
+	  echo "  - ['in/synth/$(DESIGN).v', 'in/$(1).boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN)'"; \
+	  echo "verilog_design2_top: '$(DESIGN)'"; \
+	  echo "liberty_files: [$$(for lib in $(CELL_LIB_SLOW) $$(cat $(SETUP_DIR)/sram_lib_slow.list); do printf "'%s', " $$lib; done | sed 's/, $$//')]"; \
+	  echo "registers: free"; \
+	  echo "mode: strict"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['core_clk', 'net_clk', 'host_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0, scan_mode: 0}"; \
+	  echo "hints: ['in/synth/stages']"; \
+	  echo "threads: $(SYNTH_THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: '$(basename $(2)).json'"; \
+	} > $(2)
+endef
+
+# $(call equiv_release,WORK FOLDER,FOLDER OF rtl/ AND design.json); the second proof's exit status ends up in
+# release.status, so that the failing case can tell a difference from a run that gave no answer
+define equiv_release
+	rm -rf $(1)/in $(1)/base
+	mkdir -p $(1)/in/synth $(1)/base
+	git archive $(RELEASE_BASE) rtl design.json | tar -x -C $(1)/base
+	$(call release_ref,$(1)/base,$(1)/in/base.v) > $(1)/base_ref.log 2>&1 || { tail -n 20 $(1)/base_ref.log; exit 1; }
+	$(call release_ref,$(2),$(1)/in/rtl.v) > $(1)/rtl_ref.log 2>&1 || { tail -n 20 $(1)/rtl_ref.log; exit 1; }
+	DESIGN=$(DESIGN) OUT_DIR=$(1)/in/synth SETUP_DIR=$(SETUP_DIR) SDC_FILE=$(FUNC_SDC) \
+	  RTL_FILES="$(call design_files,$(2))" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	  taskset -c $(SYNTH_CPUS) $(SYNTH) > $(1)/synth.log 2>&1 || { tail -n 30 $(1)/synth.log; exit 1; }
+	$(call release_job,rtl.v,$(1)/rtl.yaml)
+	$(call release_job,base.v,$(1)/release.yaml)
+	cd $(1) && taskset -c $(SYNTH_CPUS) $(EQUIV) rtl.yaml > rtl.log 2>&1 || { tail -n 20 rtl.log; exit 1; }
+	tail -n 1 $(1)/rtl.log
+	cd $(1) && { taskset -c $(SYNTH_CPUS) $(EQUIV) release.yaml > release.log 2>&1; echo $$? > release.status; }
+	tail -n 1 $(1)/release.log
+endef
+
+.PHONY: equiv-release test-equiv-release
+
+equiv-release: $(SETUP_DIR)/sram_lef.list
+	$(call equiv_release,$(EQUIV_RELEASE_DIR),$(EQUIV_RELEASE_RTL))
+	test $$(cat $(EQUIV_RELEASE_DIR)/release.status) -eq 0
+
+# one term dropped from a clock gate's enable, so that a register misses its load; only a difference passes
+test-equiv-release: $(SETUP_DIR)/sram_lef.list
+	rm -rf $(EQUIV_RELEASE_CASE_DIR)
+	mkdir -p $(EQUIV_RELEASE_CASE_DIR)/damaged
+	cp -r rtl design.json $(EQUIV_RELEASE_CASE_DIR)/damaged/
+	patch -s -p1 -d $(EQUIV_RELEASE_CASE_DIR)/damaged < $(RELEASE_DAMAGE)
+	$(call equiv_release,$(EQUIV_RELEASE_CASE_DIR),$(EQUIV_RELEASE_CASE_DIR)/damaged)
+	@status=$$(cat $(EQUIV_RELEASE_CASE_DIR)/release.status); \
+	  if [ $$status -ne 1 ]; then echo "release check ended with exit $$status on the damaged copy, not with a difference"; exit 1; fi; \
+	  echo "release check fails on its damaged copy as expected"
