@@ -13,7 +13,10 @@ A1 to A6 come from a review of the plan's area changes after the freeze (two
 key copies, staging depth, opening time in ticks, VL bits 9:0 in the key),
 which again worked from the requirements and the changed plan alone. Case
 E1 was found in release 1.0 after hand-off and is fixed by the ECO of release
-1.1. The
+1.1. Cases P1 to P8 come from a review of the power plan of release 1.2
+(specification, Power), which worked from the requirements and the changed
+plan alone, before the RTL was changed, and P9 was found in release 1.2's
+RTL by the lockstep check against release 1.1. The
 severity is one of blocks sign-off, breaks function, area risk, schedule
 risk, power risk and test escape risk.
 
@@ -306,3 +309,99 @@ risk, power risk and test escape risk.
      - bench run "ageout" of the patched bench, which fails on release 1.0's
        RTL, and the updated age phases of runs "fragments" and "review";
        release run of release 1.1
+   * - P1
+     - The plan named no gate enable for the age-out sweep's free, the
+       too-long drop or the copy-out's release. A context that the sweep
+       frees would keep its valid flag, its group's vacancy register and its
+       extent, and after 128 stalled datagrams every new fragment would be
+       refused. A hit register whose context is freed while the key copy is
+       unchanged would stay set.
+     - breaks function
+     - Each group's gate also opens on a free candidate of the group (sweep
+       read, too-long drop, finish or cancel), a superset of the free. The
+       hit and vacancy registers load in the cycle after any context write
+       or key load of their group, by a flag that comes out of reset set.
+     - bench runs "fragments", "review" and "ageout" (age-out, extents
+       exhausted, 128 open datagrams); ``make check-lockstep``
+   * - P2
+     - The plan claims that every register takes its release 1.1 value in
+       every cycle, but the power workload exercises few load conditions (no
+       fragments, no register access meeting a slot, no resets, no time
+       wrap, no aborts), so a wrong enable would pass it.
+     - test escape risk
+     - Release 1.2's RTL runs beside release 1.1's in every bench run, and
+       every output port is compared on every edge of its clock. The locked
+       bench runs every directed case of release 1.1 on the new RTL, the
+       synthesized and the routed netlist. A formal proof against release
+       1.1's RTL was tried and did not settle (``make equiv-release``, a
+       listed miss).
+     - ``make check-lockstep`` and its failing case ``make test-lockstep``;
+       every bench run in sign-off ``bench`` and ``gatesim``
+   * - P3
+     - The working copy of the extent size loads in every cycle in which no
+       extent is in use, which is nearly every cycle of the workload, so it
+       cannot be gated on its load condition, and a narrower enable would let
+       the first allocation after a change use the old size.
+     - breaks function
+     - The working copy stays ungated.
+     - bench run "fragments"; ``make check-lockstep``
+   * - P4
+     - The savings were overstated by about 2 mW. A staging flop takes 4.11
+       uW, not the average 4.63, the host read keeps its reply register
+       ungated, the clock tree leaves little to save once the gated rows have
+       taken their leaf share, and no SRAM read was named for the 1.0 mW.
+       Recomputed, the plan saves about 31 mW, for about 46 mW.
+     - power risk
+     - The plan's total is read as about 46 mW. The only message bank read
+       that no transfer takes is the header read of an empty port (0.06
+       mW), which stays (case P9).
+     - sign-off ``power`` of the release run and its table by group and unit
+       (run record "Release 1.2")
+   * - P5
+     - The duties did not match the stated rates. At the full rate of the
+       stream the reader reads in every cycle, while the plan used 75%.
+     - power risk
+     - The duties are those of the whole run "workload" as the power check
+       sees it (265 us with its set-up and idle phases): the frame FIFO is
+       read in 75% of its cycles over the run.
+     - sign-off ``power``; the activity of its run
+   * - P6
+     - A capture register at an SRAM's outputs that goes behind a gate no
+       longer shares the macro's leaf, so on-chip variation on the split
+       clock path eats into the 0.40 ns read margin.
+     - blocks sign-off
+     - The link-context capture register is gated only in the cycle after a
+       read, and every macro clock still hangs on the free-running tree next
+       to its capture registers. The read paths are timed by sign-off at the
+       slow corner with its derates.
+     - sign-off ``slack`` and ``clocks`` on the release layout; the SRAM
+       read path report of the flow
+   * - P7
+     - The rule "the exact load condition or a superset" cannot gate
+       registers that load in every cycle, yet the plan counted the key
+       copies, the hit and vacancy registers and the time base copies.
+     - power risk
+     - Registers that follow a source that changes rarely load in the cycle
+       after it changes, by a one-bit flag (hit and vacancy, the link-context
+       capture, the head sum). The time base copies load when ``time_us``
+       differs from them, and the key copies on a header request.
+     - ``make check-lockstep``; bench runs "fragments" and "timewrap"
+   * - P8
+     - A leaf buffer of the smallest size driving 8 sinks can reach 125 to
+       140 ps of slew at the slow corner, near the 150 ps limit.
+     - blocks sign-off
+     - Leaf buffers are sized by the tree builder from its list, and the
+       release layout's clock slew is read at sign-off.
+     - sign-off ``clocks`` (clock slew) and the own clock skew check
+   * - P9
+     - With the message bank left idle for the header read of a port that
+       holds no message, the bank's output kept its last word. The host
+       read's output register follows the bank between replies, so
+       ``rd_rsp_tdata`` differed from release 1.1 while ``rd_rsp_tvalid``
+       was low, in 9 of the 12 bench runs (first at 11857 ns in run
+       ``workload``).
+     - breaks function
+     - The read stays, as in release 1.1, at a cost of about 0.06 mW on
+       the workload.
+     - ``make check-lockstep`` (every output port against release 1.1 on
+       every edge of its clock, in all 12 bench runs)

@@ -1069,16 +1069,22 @@ under one condition share a gate, and an array written by index (a buffer or
 FIFO entry) gets one gate for each entry, enabled when that entry is written.
 The gate's enable is exactly the register's load condition, or a superset of
 it with the load condition kept inside, so every register takes the same
-value in every cycle as before. A register with a synchronous clear keeps its
+value in every cycle as before. A register that follows a source that
+changes rarely (the hit and vacancy registers of a context group, the
+link-context capture register, the head sum of the host read) loads in the
+cycle after its source changes, by a one-bit flag. The time base copies load
+when ``time_us`` differs from them. A register with a synchronous clear keeps its
 gate open in the clearing cycle. Each enable is a shallow function of nearby
 registers, never of SRAM read data, because the gate is clocked ahead of its
 flops.
 
-The duties below are those of the workload: both networks at the full rate of
-the stream, which gives about 0.37 payload words a cycle into each staging
-buffer and a frame every 280 cycles on each network, and continuous host
-reads. The workload has no fragments, so the fragment paths of the
-reassembly engine idle, while its context sweep keeps running.
+The duties below are those of the whole bench run ``workload`` as the power
+check sees it, 265 us with its set-up and idle phases. Over the run each
+frame FIFO is read in 75% of the core cycles, each staging buffer takes about
+0.36 payload words a cycle, each network brings a frame every 280 cycles,
+and the host reads continuously. The workload has no fragments, so the
+fragment paths of the reassembly engine idle, while its context sweep keeps
+running.
 
 .. list-table:: Savings planned, by group
    :header-rows: 1
@@ -1142,20 +1148,31 @@ reassembly engine idle, while its context sweep keeps running.
      - **33.8**
 
 The plan thus comes to about 43 mW against the bar of 60 mW. The savings are
-estimates from the cost figures above and the workload's rates. The
-measured figures of release 1.2 are in the run record "Release 1.2".
+estimates from the cost figures above and the workload's rates. The review
+of the plan (design review, cases P1 to P8) recomputed them with each unit's
+own flop power, which is 4.11 uW in the staging buffers, and without the
+registers that stay ungated. It found about 31 mW, for about 46 mW, which
+still leaves 14 mW to the bar. The measured figures of release 1.2 are in the
+run record "Release 1.2".
 
 Registers that load in nearly every cycle stay ungated, because a gate would
-cost more than it saves: each front end reader's 32-bit input word and its
-48-bit packing register, which load on every FIFO read (75% of cycles), the
-host read output register, which loads on every reply beat (69%), and the
-sweep's own index and state registers, which step every slot. Control flops
-of one or two bits that change often, synchronizer stages and the Gray
-pointers that cross clocks are not gated either.
+cost more than it saves: the fetch and word indices of each front end
+reader, which step on every FIFO read, the host read output register, which
+loads on every reply beat while ``rd_rsp_tready`` is high, the context
+sweep's index and read registers, which step in nearly every cycle, and the
+working copy of the extent size. Control flops of one or two bits, small
+counters, synchronizer stages and the Gray pointers that cross clocks are
+not gated either.
 
 An SRAM is enabled only in cycles whose read data is used or whose write is
-needed. The sweep of the link-context table reads one entry in every slot
-that carries no frame, and that read decides the write-back, so it stays.
+needed. On the workload every read of the message banks feeds a reply word
+but one kind: the header read of a port that holds no message, about 0.6
+million reads a second, or 0.06 mW. That read stays, because the host
+read's output register follows the bank between replies, so its word
+reaches ``rd_rsp_tdata`` while ``rd_rsp_tvalid`` is low, and dropping it
+changed the port's value in those cycles (design review, case P9). The sweep of the
+link-context table reads one entry in every slot that carries no frame, and
+that read decides the write-back, so it stays.
 The frame FIFOs read each word once and write it once, so their enables stay
 as they are.
 
