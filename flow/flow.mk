@@ -36,7 +36,7 @@ place: $(PLACE_DIR)/5_detail.odb
 # floorplan, pins and power grid
 $(PLACE_DIR)/1_floorplan.hash: $(SYNTH_NETLIST) $(SETUP_DIR)/sram_lef.list FORCE
 	$(call update_stamp,$(SYNTH_NETLIST) $(SYNTH_SDC) $(SETUP_DIR)/sram_lef.list $(STAGE_SETTINGS) \
-	  $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/pdn.tcl,$(PNR_THREADS))
+	  $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/pdn.tcl constraints/pin_positions.txt,$(PNR_THREADS))
 
 $(PLACE_DIR)/1_floorplan.odb: $(PLACE_DIR)/1_floorplan.hash
 	$(call run_layout,$(FLOW_DIR)/floorplan.tcl,1_floorplan)

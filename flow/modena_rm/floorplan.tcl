@@ -90,6 +90,34 @@ foreach inst [macros] {
 }
 
 source $::env(FLOW_DIR)/pins.tcl
+
+# pins held where the released block has them
+# The pin placer chooses each group's place within its stretch from the netlist, and release 1.2's
+# netlist moved 181 pins by 8 to 68 um. Every signal pin goes back to the place that
+# constraints/pin_positions.txt gives, so that the chip's wiring to the block stays as it is.
+set positions [open constraints/pin_positions.txt]
+set held 0
+foreach line [split [read $positions] "\n"] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+        continue
+    }
+    lassign $line name layer x1 y1 x2 y2
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    incr held
+}
+close $positions
+set signal_pins 0
+foreach port [[block] getBTerms] {
+    if {[[$port getNet] getSigType] ni {POWER GROUND}} {
+        incr signal_pins
+    }
+}
+if {$held != $signal_pins} {
+    error "constraints/pin_positions.txt places $held of $signal_pins signal pins"
+}
+puts "pins held at their released places: $held"
+
 source $::env(FLOW_DIR)/pdn.tcl
 
 report_design_area
