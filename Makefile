@@ -157,7 +157,8 @@ $(HANDOFF_DIR)/$(DESIGN).lef: $(PIN_ORDER)
 
 # pin order, edges and layers of the LEF abstract against the written order
 LEF_FILE ?= $(HANDOFF_DIR)/$(DESIGN).lef
-CHECK_PIN_ORDER = python3 scripts/check_pin_order.py --order $(PIN_ORDER) --netlist $(FINAL_NETLIST)
+PIN_POSITIONS := constraints/pin_positions.txt
+CHECK_PIN_ORDER = python3 scripts/check_pin_order.py --order $(PIN_ORDER) --positions $(PIN_POSITIONS) --netlist $(FINAL_NETLIST)
 PIN_ORDER_CASES_DIR := $(BUILD)/test-check-pin-order
 
 .PHONY: check-pin-order test-check-pin-order
@@ -176,6 +177,7 @@ test-check-pin-order: $(LEF_FILE) $(FINAL_NETLIST)
 	$(call pin_order_case,layer,layer)
 	$(call pin_order_case,edge,edge)
 	$(call pin_order_case,missing,missing)
+	$(call pin_order_case,moved,position)
 
 # the pin tables of the integration notes, from LEF_FILE, named after the run of its layout
 PIN_TABLE_RUN ?=

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Hold a block's LEF abstract to the written pin order, the planned edges and the pin layers."""
+"""Hold a block's LEF abstract to the written pin order, the planned edges and the pin layers, and its
+signal pins to their released places."""
 
 import argparse
 import re
@@ -84,6 +85,21 @@ def read_lef(path, top):
     return float(size.group(1)), float(size.group(2)), pins
 
 
+def read_positions(path):
+    positions = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) != 6:
+                raise ValueError(f"{path}:{number}: unreadable line")
+            positions[fields[0]] = (fields[1], *map(float, fields[2:]))
+    if not positions:
+        raise ValueError(f"{path}: no pin")
+    return positions
+
+
 def edges_of(shape, width, height):
     _, x1, y1, x2, y2 = shape
     touched = set()
@@ -103,6 +119,7 @@ def main():
     parser.add_argument("--order", required=True, help="the written pin order")
     parser.add_argument("--netlist", required=True, help="the routed netlist, for the block's ports")
     parser.add_argument("--top", default="modena_rm")
+    parser.add_argument("--positions", help="the released place of every signal pin")
     parser.add_argument("lef")
     args = parser.parse_args()
 
@@ -170,12 +187,29 @@ def main():
         if name in ports and pin["direction"] != ports[name]:
             failures.append(f"direction: {name} is {pin['direction']} in the LEF, {ports[name]} in the netlist")
 
+    # released places
+    if args.positions:
+        positions = read_positions(args.positions)
+        shapes = {pin["name"]: pin["shapes"] for pin in pins}
+        for name in sorted(set(positions) - set(shapes)):
+            failures.append(f"position: {name} of {args.positions} is no pin of the LEF")
+        for name in sorted(set(shapes) - set(positions) - set(SUPPLY_USE)):
+            failures.append(f"position: LEF pin {name} has no released place")
+        moved = [name for name in positions if name in shapes
+                 and (len(shapes[name]) != 1 or shapes[name][0][0] != positions[name][0]
+                      or max(abs(a - b) for a, b in zip(shapes[name][0][1:], positions[name][1:])) > 1e-6)]
+        for name in moved[:5]:
+            failures.append(f"position: {name} is at {shapes[name]}, released at {positions[name]}")
+        if len(moved) > 5:
+            failures.append(f"position: {len(moved) - 5} more pins away from their released places")
+
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
         print(f"{len(failures)} failure{'s' if len(failures) > 1 else ''}")
         return 1
-    print(f"PASS {len(pins)} pins in the written order, each on its planned edge and layer, supplies on TopMetal1")
+    print(f"PASS {len(pins)} pins in the written order, each on its planned edge and layer, supplies on TopMetal1"
+          + (f", {len(positions)} signal pins at their released places" if args.positions else ""))
     return 0
 
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Write damaged copies of a LEF abstract: two pins swapped, one pin on the wrong layer, one on the wrong edge, one missing."""
+"""Write damaged copies of a LEF abstract: two pins swapped, one pin on the wrong layer, one on the wrong edge, one missing,
+one moved along its edge."""
 
 import argparse
 import os
@@ -51,7 +52,19 @@ def main():
     block = pin_block(text, "reg_ack")
     missing = text[:block.start()] + text[block.end():]
 
-    for name, damaged in (("swapped", swapped), ("layer", layer), ("edge", edge), ("missing", missing)):
+    # rd_req_valid slides one pin pitch along the east edge, keeping its order, edge and layer
+    block = pin_block(text, "rd_req_valid")
+    port = block.group(0).index("    PORT\n")
+
+    def slide(rect):
+        x1, y1, x2, y2 = map(float, rect.group(1).split())
+        return f"RECT  {x1:g} {y1 + 0.84:g} {x2:g} {y2 + 0.84:g} ;"
+
+    slid = block.group(0)[:port] + re.sub(r"RECT\s+([^;]*?)\s*;", slide, block.group(0)[port:])
+    shifted = text[:block.start()] + slid + text[block.end():]
+
+    for name, damaged in (("swapped", swapped), ("layer", layer), ("edge", edge), ("missing", missing),
+                          ("moved", shifted)):
         path = os.path.join(args.out_dir, f"{name}.lef")
         with open(path, "w") as handle:
             handle.write(damaged)
