@@ -81,6 +81,40 @@ def read_gated_flops(path):
     return set(name for name, cell in cells.items() if FLOP.match(cell)), gated
 
 
+# the specification's plan groups, by the instance names of their flops and clock gates
+PLAN_GROUPS = [
+    ("staging words", re.compile(r"^u_rx_[ab]\.u_staging\.(stage_|g_stage_slot|u_write_slot_gate|write_slot)")),
+    ("staging records and sequence numbers", re.compile(r"^u_rx_[ab]\.u_staging\.(records|sequences|g_record_entry|accept)")),
+    ("front end reader and network side", re.compile(r"^u_rx_[ab]\.(u_reader|u_net_side)\.")),
+    ("reassembly copy unit, fragment streams, key copies", re.compile(r"^u_reassembly\.(u_copy|u_stream_[ab]|key_copy|u_key_gate)")),
+    ("reassembly extents", re.compile(r"^u_reassembly\.u_extents\.")),
+    ("reassembly match, groups and engine registers", re.compile(r"^u_reassembly\.")),
+    ("port streams", re.compile(r"^u_ports\.u_stream_[abr]\.")),
+    ("host read", re.compile(r"^u_host_read\.")),
+    ("redundancy manager, register port, time base copies",
+     re.compile(r"^(u_redundancy\.|u_reg_port\.|time_|u_\w*time_gate)")),
+]
+
+
+def plan_group(name):
+    return next((label for label, pattern in PLAN_GROUPS if pattern.search(name)), None)
+
+
+def register_power(rows):
+    """Power of the flops and clock gates of each plan group, and of the clock tree and the SRAMs."""
+    groups = collections.defaultdict(float)
+    for name, cell, internal, switching, leakage, power in rows:
+        if FLOP.match(cell) or cell == GATE:
+            label = plan_group(name)
+            if label:
+                groups[label] += power
+        elif CLOCK_BUFFER.match(name):
+            groups["clock tree buffers"] += power
+        elif any(pattern.search(name) for _, pattern in MACROS):
+            groups["SRAMs"] += power
+    return groups
+
+
 def unit_of(name):
     parts = name.split(".")
     if parts[0] in ("u_rx_a", "u_rx_b", "u_reassembly", "u_ports") and len(parts) > 2:
@@ -94,6 +128,7 @@ def main():
     parser.add_argument("instances", help="power/instances.tsv of a sign-off run")
     parser.add_argument("--netlist", help="the layout's netlist, to count flops behind a gate")
     parser.add_argument("--label", default="layout")
+    parser.add_argument("--before", help="the instance table of the earlier layout, for a table of savings")
     args = parser.parse_args()
 
     rows = read_instances(args.instances)
@@ -136,6 +171,18 @@ def main():
     print(f"{'unit, flops over 3 uW':40s}{'flops':>8s}{'mW':>8s}")
     for unit, (count, power) in sorted(units.items(), key=lambda item: -item[1][1]):
         print(f"{unit:40s}{count:8d}{power * 1e3:8.2f}")
+
+    if args.before:
+        before_rows = read_instances(args.before)
+        before = register_power(before_rows)
+        after = register_power(rows)
+        before_total = sum(row[5] for row in before_rows)
+        print()
+        print(f"{'flops and gates by plan group':54s}{'before':>8s}{'after':>8s}{'saved':>8s}")
+        labels = [label for label, _ in PLAN_GROUPS] + ["clock tree buffers", "SRAMs"]
+        for label in labels:
+            print(f"{label:54s}{before[label] * 1e3:8.2f}{after[label] * 1e3:8.2f}{(before[label] - after[label]) * 1e3:8.2f}")
+        print(f"{'total':54s}{before_total * 1e3:8.2f}{total * 1e3:8.2f}{(before_total - total) * 1e3:8.2f}")
 
     if args.netlist:
         flops, gated = read_gated_flops(args.netlist)
