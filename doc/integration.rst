@@ -332,14 +332,16 @@ netlist in simulation.
 Power
 -----
 
-.. list-table:: Power, run G (sign-off ``power``)
+.. list-table:: Power (sign-off ``power``)
    :header-rows: 1
-   :widths: 50 50
+   :widths: 50 25 25
 
    * - Condition
-     - Power
+     - Release 1.0, run G
+     - Release 1.2, run I
    * - sustained workload of the bench, typical corner
      - 76.98 mW
+     - 41.05 mW
 
 The figure comes from the workload run without cell delays, so glitch
 power is left out.
@@ -453,6 +455,9 @@ takes messages from every VL whose bits 7:0 equal its ``vl_low``.
 Changes between releases
 ------------------------
 
+Release 1.1 against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 Release 1.1 differs from release 1.0 in the age-out rule alone (see the
 specification, Age-out resolution). It is an ECO on release 1.0's routed
 layout, so the outline, the 366 pins of the LEF abstract (equal to release
@@ -490,10 +495,65 @@ least ``T``, and its datagrams are freed up to 63 us later than under
 release 1.0. The identification register reads ``4D52_0001`` in both
 releases, so software cannot tell them apart by it.
 
+Release 1.2 against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 has the function of release 1.1 and takes less power (see the
+specification, Power). The block is built again by the full flow on release
+1.1's floorplan, macros, power grid and constraints, so for the chip it is
+a new layout with the same abstract. Every one of the 366 pins of the LEF
+abstract has the shape and layer of release 1.1's, the outline and the
+supply pins are unchanged, and the pin order is the written one. The
+figures below compare run H (release 1.1) with run I and run J (release
+1.2), which built the same layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 1.1, run H
+     - Release 1.2, run J
+   * - power, sustained workload, typical corner
+     - 76.99 mW
+     - 41.05 mW (run I, on the same layout as run J)
+   * - static IR drop, fed at every TopMetal1 pin
+     - 0.063% (0.75 mV)
+     - 0.057% (0.68 mV)
+   * - flops behind a clock gate
+     - 14,596 of 21,729 (67%), 295 gates
+     - 21,111 of 21,745 (97%), 422 gates
+   * - scan chains
+     - 2,660 and 2,661 flops on ``core_clk``, 406 on ``net_clk``, 39 on
+       ``host_clk``
+     - 2,662 and 2,663 flops on ``core_clk``, 406 on ``net_clk``, 39 on
+       ``host_clk``
+   * - LEF pins
+     - 366
+     - 366, each of the same shape and layer as in release 1.1
+   * - Liberty views
+     - run H layout
+     - rebuilt from the run J layout; ``make check-views`` passes within
+       0.008 ns of the block at every corner
+   * - port slacks at the slow corner, on the port budgets of
+       ``make check-views``
+     - run H layout
+     - from 2.50 ns less (``time_us[26]``, setup) to 2.12 ns more
+       (``reg_addr[0]``, setup) than run H's; hold from 1.75 ns less
+       (``reg_addr[0]``) to 1.24 ns more (``scan_out[5]``)
+
+The Liberty views and the SPEF must be taken again, because the paths
+behind each pin changed with the new layout. The ``time_us`` inputs now
+also feed the compare that opens the time base copies' clock gates, which
+are clocked ahead of their flops, so they keep less setup slack inside the
+block than before, while still meeting their 3.6 ns budget at sign-off. The
+identification register still reads ``4D52_0001``, as the function is
+unchanged, so software cannot tell release 1.2 from 1.1 by it.
+
 Known limits
 ------------
 
-.. list-table:: Known limits of release 1.0 (run G layout, commit e01b2bf) and release 1.1 (run H layout)
+.. list-table:: Known limits of releases 1.0 (run G layout, commit e01b2bf), 1.1 (run H layout) and 1.2 (run I layout); each row names the run of its figure
    :header-rows: 1
    :widths: 34 40 26
 
@@ -533,6 +593,11 @@ Known limits
        the sign-off
      - 27 of 30 caught, 18 of 20 in control logic
      - sign-off ``mutants``, run G
+   * - In release 1.2, ``scan_en`` drives two roots of its buffer tree and
+       a slew buffer that the repair after the clock tree put 1.1 mm from
+       the pin, so the pin presents a large load
+     - 0.34 pF at the pin in the slow view, against 27 fF in release 1.1
+     - hand-off views, run I layout
    * - ``core_rst_n`` reaches its first buffer over a wire of 368 um,
        since its net had more than one load when the clock stage moved the
        port buffers to their pins

@@ -7,8 +7,9 @@ each frame, reassembles fragmented datagrams and stores each message in a
 sampling or queuing port that the host reads. The block is one flat level,
 ``modena_rm``, in IHP SG13G2, with ten SRAM macros from the release memory
 list. Run G, the release run of release 1.0, closed it at 112 MHz at the
-slow corner, and run H closed release 1.1, an ECO of release 1.0's layout
-that changes the age-out rule (see `Releases`_). The plan sized it at
+slow corner, run H closed release 1.1, an ECO of release 1.0's layout
+that changes the age-out rule, and run J closed release 1.2, which takes
+out power with the function of release 1.1 (see `Releases`_). The plan sized it at
 about 105,000 synthesized cells with 96 reassembly contexts. ``RM_CONTEXTS``
 is set to 128, the accepted value nearest that count (see `Size`_).
 
@@ -609,10 +610,11 @@ capture register, which the 0.40 ns read margin below needs, and it saves hold
 buffers at the macro inputs.
 
 Clock gates are instantiated through ``rm_clock_gate`` (sg13g2_slgcp_1, with
-``scan_en`` on the test enable). The released RTL has 295 of them: one for
+``scan_en`` on the test enable). Release 1.1 has 295 of them: one for
 each of the 8 reassembly context groups, two for each of the 128 contexts
 below their group's gate, one for each of the 28 counters, and three for the
-capture and decision registers of the port manager. The counters' gates are
+capture and decision registers of the port manager. Release 1.2 adds 127
+(see `Power`_), for 422 in all, and 97% of its flops are behind a gate. The counters' gates are
 also held open while the core reset is asserted, so that the counters clear
 even where the reset has no falling edge. The port manager's registers load
 only in the cycle after a read of the port table or a message bank and in the
@@ -1178,9 +1180,17 @@ as they are.
 
 The tree builder gives each gate's output net a tree of its own, so the
 buffers below a gate stop with it. Leaf buffers drive at most 8 sinks, and
-each is sized to the smallest buffer that keeps its slew within the 150 ps
-limit at the slow corner with margin. Larger buffers stay only on the trunk,
-where the wire needs them.
+the builder sizes each buffer by its load. A trial that put every leaf on
+sg13g2_buf_2 saved another 0.31 mW but needed 5,513 more buffers and 0.36
+points more utilization after the tree, so the builder's own sizes stand.
+The worst clock slew is 76.6 ps at the slow corner, against the limit of
+150 ps.
+
+Release 1.2 measured 41.05 mW on the same workload (run I, and run J on
+the same layout), 36 mW below release 1.1. The gated groups' flops and gates
+saved 26.5 mW and the clock tree 9.2 mW, and 97% of the flops are now behind
+a gate. The run record "Release 1.2" gives the tables by group, unit and
+clock buffer size.
 
 Releases
 --------
@@ -1193,11 +1203,17 @@ Releases
      - Built by
      - Change
    * - 1.0
-     - ``make signoff``
+     - ``make signoff`` at commit e01b2bf
      - The RTL, bench and design file as frozen, and the layout of run G.
    * - 1.1
-     - ``make signoff-eco``
+     - ``make signoff-eco`` at commit 7f4bcef
      - Age-out frees a context only once ``64 d - 63`` reaches ``age_limit``
        (see `Age-out resolution`_). The change is a functional ECO on release
        1.0's routed layout, with the ports, pins, outline, clock tree and the
        place of every unchanged cell kept.
+   * - 1.2
+     - ``make signoff``
+     - Release 1.1's function with clock gates on the register groups that
+       hold their value in most cycles (see `Power`_), built by the full
+       flow on release 1.1's floorplan, macros, pins, power grid and
+       constraints.

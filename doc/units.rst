@@ -11,7 +11,11 @@ instantiated only through ``rm_sram_1p_1024x64``, ``rm_sram_1p_512x64``,
 Each unit that reads the time takes its own copy of ``time_us``, registered
 in the top one core cycle after the port: bits 15:0 for the redundancy
 manager, bits 15:6 for the reassembly engine and all 32 bits for the port
-manager.
+manager. Every unit with clock gates takes ``scan_en`` for their test
+enables: in release 1.2 the front ends and their network side, reader and
+staging buffer, the redundancy manager, the reassembly engine and its
+units, the port manager and its streams, the host read and the register
+port.
 
 Events
 ------
