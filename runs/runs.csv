@@ -34,3 +34,7 @@ eco_layout_1,release 1.0 layout with the age-out patch (70238 cells synthesized)
 eco_layout_2,release 1.0 layout with the age-out patch (70238 cells synthesized),ECO to GDS,91432,2085742,63.31,-0.164,-4.180,0.087,0,0,eco_age_out.rst
 eco_layout_3,release 1.0 layout with the age-out patch (70238 cells synthesized),ECO to GDS,91461,2086172,63.32,0.064,0.000,0.087,0,0,eco_age_out.rst
 release_run_h,age-out ECO on release 1.0 (70238 cells synthesized),ECO sign-off with release bars (SIGNOFF PASS),91461,2086172,63.32,0.064,0.000,0.087,0,0 in the kit deck; 0 in 862 rules with the extra ones (drc alone),release_1_1.rst
+power_trial_a,first clock-gated RTL (70430 cells),layout to GDS and sign-off power (40.75 mW),91831,2094444,63.44,0.097,0.000,0.096,not read,not run,release_1_2.rst
+power_trial_b,first clock-gated RTL (70430 cells),as trial A with every clock tree leaf on sg13g2_buf_2 (40.44 mW),97485,2119597,63.80,0.171,0.000,0.082,not read,not run,release_1_2.rst
+record_run_i,release 1.2 RTL (70505 cells),sign-off with --record on every check but drc (41.05 mW),92340,2096028,63.46,0.106,0.000,0.077,87,0 in 862 rules with the extra ones (drc alone),release_1_2.rst
+release_run_j,release 1.2 RTL (70505 cells),sign-off with release bars (SIGNOFF PASS),92340,2096028,63.46,0.106,0.000,0.077,87,0 in the kit deck,release_1_2.rst
