@@ -70,7 +70,7 @@ items are listed below.
 Release 1.0 is rebuilt with `git checkout e01b2bf && make signoff`, and
 release 1.1 with `git checkout 7f4bcef && make signoff-eco`. Both commits
 keep release 1.0's bench, which the lock no longer holds, so their `lock`
-check now fails.
+check would now fail; they were not rebuilt after the lock changed.
 
 ## Open
 
