@@ -155,8 +155,75 @@ set scan_buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $scan_loads 
     -buffer_name scan_en_pin_buffer -net_name scan_en_buffered]
 set scan_diode [odb::dbInst_create [block] [[ord::get_db] findMaster sg13g2_antennanp] scan_en_pin_diode]
 [$scan_diode findITerm A] connect $scan_net
-$scan_diode setLocation {*}[$scan_buffer getLocation]
-$scan_diode setPlacementStatus PLACED
+
+# The rows next to the pins hold the input buffers of the pins beside scan_en, and a wire of the
+# port's net run along them adds to their pin capacitance. The buffer therefore stands in the lowest
+# row above the pin that is free over its width and the diode's, with its input right above the pin,
+# so that the port's net is one straight wire up the pin's own track, and the diode at its left.
+proc site_x {x} {
+    set core [[block] getCoreArea]
+    set site [[lindex [[block] getRows] 0] getSite]
+    set width [$site getWidth]
+    return [expr {[$core xMin] + round(double($x - [$core xMin]) / $width) * $width}]
+}
+proc column_boxes {x_min x_max skip} {
+    set boxes {}
+    foreach inst [[block] getInsts] {
+        if {[lsearch -exact $skip $inst] >= 0 || ![$inst isPlaced]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box xMin] < $x_max && [$box xMax] > $x_min} {
+            lappend boxes [list [$box yMin] [$box yMax]]
+        }
+    }
+    return $boxes
+}
+proc span_free {boxes y_min y_max} {
+    foreach box $boxes {
+        lassign $box box_y_min box_y_max
+        if {$box_y_min < $y_max && $box_y_max > $y_min} {
+            return 0
+        }
+    }
+    return 1
+}
+set buffer_master [$scan_buffer getMaster]
+set diode_master [$scan_diode getMaster]
+set input_offset 0
+foreach mpin [[$buffer_master findMTerm A] getMPins] {
+    foreach box [$mpin getGeometry] {
+        set input_offset [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+}
+set buffer_x [site_x [expr {[dbu $pin_x] - $input_offset}]]
+set diode_x [expr {$buffer_x - [$diode_master getWidth]}]
+set rows {}
+foreach row [[block] getRows] {
+    lassign [$row getOrigin] row_x row_y
+    if {[$row getBBox] ne "" && [[$row getBBox] xMin] <= $diode_x && [[$row getBBox] xMax] >= $buffer_x + [$buffer_master getWidth]} {
+        lappend rows [list $row_y [$row getOrient]]
+    }
+}
+set boxes [column_boxes $diode_x [expr {$buffer_x + [$buffer_master getWidth]}] [list $scan_buffer $scan_diode]]
+set placed_row ""
+foreach entry [lsort -integer -index 0 $rows] {
+    lassign $entry row_y orient
+    if {[span_free $boxes $row_y [expr {$row_y + [$buffer_master getHeight]}]]} {
+        set placed_row $entry
+        break
+    }
+}
+if {$placed_row eq ""} {
+    error "eco: no free row above the scan_en pin"
+}
+lassign $placed_row row_y orient
+foreach {inst x} [list $scan_buffer $buffer_x $scan_diode $diode_x] {
+    $inst setOrient $orient
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus PLACED
+}
+puts "eco: scan_en buffer at ([microns $buffer_x], [microns $row_y]) $orient, its diode at [microns $diode_x]"
 foreach inst [list $scan_buffer $scan_diode] {
     lappend added $inst
 }
