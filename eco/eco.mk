@@ -103,7 +103,8 @@ ECO_MAKE = $(MAKE) --no-print-directory ECO_SUB=1 -o $(ECO_LAYOUT_DIR)/9_final.o
   CHECK_CASES_DIR=$(ECO_DIR)/test-own-checks EQUIV_FINAL_DIR=$(shell readlink -f $(BUILD))/eco/equiv-final \
   RTL_FILES="$(ECO_RTL_FILES)" BENCH_FILES="$(ECO_BENCH_FILES)" \
   BENCH_RUNS="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["bench"]["plusargs"]))')" \
-  RESET_BENCH="$(ECO_SRC)/tb/rm_reference_model.sv $(ECO_SRC)/tb/rm_frames.sv scripts/reset_x_tb.sv"
+  RESET_BENCH="$(ECO_SRC)/tb/rm_reference_model.sv $(ECO_SRC)/tb/rm_frames.sv scripts/reset_x_tb.sv" \
+  LOCKSTEP_BASE=$(RELEASE_1_2) LOCKSTEP_PLUSARGS=+except_identification
 
 eco-gds: eco-layout
 	$(ECO_MAKE) gds
@@ -127,14 +128,16 @@ eco-compare-lef-pins: eco-handoff $(RELEASE_LEF)
 	$(COMPARE_LEF_PINS) $(RELEASE_LEF) $(ECO_LEF)
 
 # one pin shape moved by 0.1 um must fail, scan_en's among them
+define lef_pin_case
+	python3 tests/cases/lef_pin_shift.py $(RELEASE_LEF) $(ECO_DIR)/test-compare-lef-pins/$(1).lef $(1)
+	$(COMPARE_LEF_PINS) $(RELEASE_LEF) $(ECO_DIR)/test-compare-lef-pins/$(1).lef > $(ECO_DIR)/test-compare-lef-pins/$(1).log 2>&1; \
+	$(call expect_failure,$(ECO_DIR)/test-compare-lef-pins/$(1).log,^FAIL differs: $(1),LEF pin comparison on $(1))
+endef
+
 test-eco-compare-lef-pins: $(RELEASE_LEF)
 	mkdir -p $(ECO_DIR)/test-compare-lef-pins
-	for pin in core_clk scan_en; do \
-	  python3 tests/cases/lef_pin_shift.py $(RELEASE_LEF) $(ECO_DIR)/test-compare-lef-pins/$$pin.lef $$pin || exit 1; \
-	  $(COMPARE_LEF_PINS) $(RELEASE_LEF) $(ECO_DIR)/test-compare-lef-pins/$$pin.lef \
-	    > $(ECO_DIR)/test-compare-lef-pins/$$pin.log 2>&1; \
-	  $(call expect_failure,$(ECO_DIR)/test-compare-lef-pins/$$pin.log,^FAIL differs: $$pin,LEF pin comparison on $$pin); \
-	done
+	$(call lef_pin_case,core_clk)
+	$(call lef_pin_case,scan_en)
 
 # Input pin capacitance of the hand-off Liberty at each corner against release 1.2's: scan_en at most
 # release 1.1's 27 fF (its slow view, run H layout), and no other input above its release 1.2 figure.
@@ -149,6 +152,14 @@ PIN_CAP_CASES_DIR := $(ECO_DIR)/test-pin-caps
 eco-check-pin-caps: eco-handoff $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib)
 	$(COMPARE_PIN_CAPS) --reference $(HANDOFF_DIR)/$(DESIGN) --candidate $(ECO_HANDOFF_DIR)/$(DESIGN) \
 	  --table $(ECO_DIR)/pin_caps.rst
+
+# the table of the integration notes, named after the run of the ECO layout
+.PHONY: eco-pin-caps-table
+eco-pin-caps-table: eco-handoff $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib)
+	@test -n "$(PIN_TABLE_RUN)" || { echo "PIN_TABLE_RUN must name the run of the ECO layout, such as 'the run K layout'"; exit 1; }
+	$(COMPARE_PIN_CAPS) --reference $(HANDOFF_DIR)/$(DESIGN) --candidate $(ECO_HANDOFF_DIR)/$(DESIGN) \
+	  --table doc/pin_caps.inc.new --run "$(PIN_TABLE_RUN)"
+	mv doc/pin_caps.inc.new doc/pin_caps.inc
 
 # release 1.2's own views must fail on scan_en, and a copy of them with scan_en mended and one other
 # input raised by 1 fF must fail on that input
@@ -186,8 +197,22 @@ eco-checks: eco-handoff
 # (test-reset-x, test-gray, test-lockstep) run on release 1.2's in CI
 eco-test-checks: eco-handoff
 	$(ECO_MAKE) test-check-route test-check-pin-order test-check-views
-	$(call eco_each_check,test-scan-shift test-clock-skew test-topmetal2)
+	$(call eco_each_check,test-scan-shift test-clock-skew test-topmetal2 test-eco-lockstep)
 	$(MAKE) --no-print-directory test-eco-compare-lef-pins test-eco-check-pin-caps test-eco-equiv-release
+
+# The lockstep check against release 1.2 excepts only release 1.3's identification where release
+# 1.2's stands: the patched RTL with another identification must fail it in run registers.
+ECO_LOCKSTEP_CASE_DIR = $(CHECK_CASES_DIR)/lockstep_identification
+.PHONY: test-eco-lockstep
+test-eco-lockstep:
+	rm -rf $(ECO_LOCKSTEP_CASE_DIR)
+	mkdir -p $(ECO_LOCKSTEP_CASE_DIR)
+	cp -r $(ECO_SRC)/rtl $(ECO_LOCKSTEP_CASE_DIR)/
+	python3 eco/expected_difference.py $(ECO_SRC)/rtl/rm_reg_port.v --old "localparam [31:0] IDENTIFICATION = 32'h4D52_0103;" \
+	  --new "localparam [31:0] IDENTIFICATION = 32'h4D52_0104;" --out $(ECO_LOCKSTEP_CASE_DIR)/rtl/rm_reg_port.v
+	$(call lockstep_base,$(ECO_LOCKSTEP_CASE_DIR)/base)
+	$(call lockstep_run,$(ECO_LOCKSTEP_CASE_DIR)/lockstep.log,$(addprefix $(ECO_LOCKSTEP_CASE_DIR)/rtl/,$(notdir $(RTL_FILES))),$(ECO_LOCKSTEP_CASE_DIR)/base,+test=registers +period_ns=$(CORE_PERIOD) $(LOCKSTEP_PLUSARGS)); \
+	$(call expect_failure,$(ECO_LOCKSTEP_CASE_DIR)/lockstep.log,^LOCKSTEP FAIL reg_rdata,lockstep check with the identification excepted)
 
 # release 1.3: release 1.2 rebuilt, the ECO on it, its sign-off, and the own checks on its layout with
 # their failing cases

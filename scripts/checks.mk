@@ -160,7 +160,10 @@ test-gray:
 	$(call expect_failure,$(CHECK_CASES_DIR)/gray.log,^GRAY FAIL a read pointer,Gray check)
 
 # every bench run with release 1.1 beside the dut, each output port compared on every edge of its clock
-LOCKSTEP_BASE := 648b732
+# The release 1.3 ECO runs it against release 1.2 (LOCKSTEP_BASE) with its identification read excepted
+# (LOCKSTEP_PLUSARGS = +except_identification).
+LOCKSTEP_BASE ?= 648b732
+LOCKSTEP_PLUSARGS ?=
 # scripts/lockstep_monitor.sv instantiates the base top by this prefix
 LOCKSTEP_PREFIX := base_
 LOCKSTEP_RUNS ?= $(BENCH_RUNS)
@@ -168,7 +171,7 @@ LOCKSTEP_FILES = $(KIT_CELL_MODELS) $(SRAM_MODELS) $(1) $(2)/rtl/*.v $(BENCH_FIL
 LOCKSTEP_CASE_DIR := $(CHECK_CASES_DIR)/lockstep_gate_term
 LOCKSTEP_CASE_RUN := +test=reset_net
 
-# $(call lockstep_base,FOLDER): release 1.1's RTL, every module of it renamed
+# $(call lockstep_base,FOLDER): the base release's RTL, every module of it renamed
 # A module name left unprefixed would bind the base to release 1.2's module of that name and hide any
 # difference in it, so the copy is refused if a bare name remains.
 define lockstep_base
@@ -193,7 +196,7 @@ check-lockstep:
 	$(call lockstep_base,$(CHECKS_DIR)/lockstep_base)
 	@status=0; for run in $(LOCKSTEP_RUNS); do \
 	  log=$(CHECKS_DIR)/lockstep_$${run#+test=}.log; \
-	  $(call lockstep_run,$$log,$(RTL_FILES),$(CHECKS_DIR)/lockstep_base,$$run +period_ns=$(CORE_PERIOD)) || status=1; \
+	  $(call lockstep_run,$$log,$(RTL_FILES),$(CHECKS_DIR)/lockstep_base,$$run +period_ns=$(CORE_PERIOD) $(LOCKSTEP_PLUSARGS)) || status=1; \
 	done; exit $$status
 
 # one term dropped from a clock gate's enable, so that a register of release 1.2 misses a load

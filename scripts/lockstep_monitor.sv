@@ -64,7 +64,15 @@ module lockstep_monitor;
     longint net_edges;
     longint host_edges;
     longint mismatches;
+    longint excepted;
     int     port_mismatches[string];
+    bit     except_identification;
+
+    // With +except_identification (the release 1.3 ECO against release 1.2), a reg_rdata that holds
+    // release 1.3's identification where the base holds release 1.2's is the one expected difference:
+    // it is counted apart and is no mismatch. Any other value of either side still is.
+    localparam logic [31:0] IDENTIFICATION = 32'h4d52_0103;
+    localparam logic [31:0] BASE_IDENTIFICATION = 32'h4d52_0001;
 
     function automatic void compare(string port, logic [63:0] value, logic [63:0] base_value);
       if (value !== base_value) begin
@@ -80,6 +88,10 @@ module lockstep_monitor;
     function automatic void compare_scan();
       compare("scan_out", modena_rm_tb.dut.scan_out, scan_out);
     endfunction
+
+    initial begin
+      except_identification = $test$plusargs("except_identification");
+    end
 
     initial begin
       forever begin
@@ -109,13 +121,21 @@ module lockstep_monitor;
         @(posedge modena_rm_tb.dut.host_clk);
         host_edges++;
         compare("reg_ack", modena_rm_tb.dut.reg_ack, reg_ack);
-        compare("reg_rdata", modena_rm_tb.dut.reg_rdata, reg_rdata);
+        if (except_identification && modena_rm_tb.dut.reg_rdata === IDENTIFICATION
+            && reg_rdata === BASE_IDENTIFICATION) begin
+          excepted++;
+        end else begin
+          compare("reg_rdata", modena_rm_tb.dut.reg_rdata, reg_rdata);
+        end
         compare_scan();
       end
     end
 
     final begin
       $display("LOCKSTEP edges core_clk %0d net_clk %0d host_clk %0d", core_edges, net_edges, host_edges);
+      if (except_identification) begin
+        $display("LOCKSTEP identification excepted on %0d host_clk edges", excepted);
+      end
       $display("LOCKSTEP %0d cycles, %0d mismatches", core_edges + net_edges + host_edges, mismatches);
     end
 

@@ -242,7 +242,7 @@ module reset_x_tb;
     if (header[16] !== 1'b1 || header[15:0] !== 16'd24) begin
       fail($sformatf("port %0d replies with header %h, expected a 24-byte message", PORT, header));
     end
-    reg_expect(16'h0c42, 32'h4d52_0001);
+    reg_expect(16'h0c42, rm_reference_model::IDENTIFICATION);
   endtask
 
   task automatic configure();
