@@ -16,7 +16,9 @@ E1 was found in release 1.0 after hand-off and is fixed by the ECO of release
 1.1. Cases P1 to P8 come from a review of the power plan of release 1.2
 (specification, Power), which worked from the requirements and the changed
 plan alone, before the RTL was changed, and P9 was found in release 1.2's
-RTL by the lockstep check against release 1.1. The
+RTL by the lockstep check against release 1.1. Cases F1 to F3 were found
+in the review of release 1.2 after its sign-off and are fixed by the ECO of
+release 1.3. The
 severity is one of blocks sign-off, breaks function, area risk, schedule
 risk, power risk and test escape risk.
 
@@ -405,3 +407,35 @@ risk, power risk and test escape risk.
        the workload.
      - ``make check-lockstep`` (every output port against release 1.1 on
        every edge of its clock, in all 12 bench runs)
+   * - F1
+     - The identification register (``0C42``) reads ``4D52_0001`` in
+       releases 1.0, 1.1 and 1.2. Software that must know whether release
+       1.0's early age-out applies (case E1) reads the same value on every
+       release and cannot choose between ``age_limit = T + 63`` and
+       ``age_limit = T``, and every later release would have the same
+       problem.
+     - breaks function
+     - From release 1.3 on the register names the release: ``4D52`` in the
+       high half, the major and minor release numbers a byte each in the
+       low half, so release 1.3 reads ``4D52_0103``. The interface gives
+       the value of every release and the rule for software.
+     - the bench phase "identification names the release" of run
+       ``registers`` in the patched bench, which fails on release 1.2's RTL
+       (``make test-eco-bench``); ``make eco-equiv-release``; release run of
+       release 1.3
+   * - F2
+     - ``scan_en`` presents 0.34 pF at its pin in release 1.2's slow view
+       (27 fF in release 1.1), because the repair after the clock tree put
+       the first buffer of its net 1.1 mm from the pin. A chip that budgets
+       its scan-enable driver from release 1.1's view drives twelve times
+       the load that it planned, through a wire that the block owns.
+     - blocks sign-off
+     - The ECO puts a ``sg13g2_buf_8`` in the lowest free row above the pin,
+       with its input over the pin, and a diode beside it; the buffer takes
+       every load of the port's net. A first placement beside the pin ran
+       the port's wire along the input wires of the pins next to it, and
+       raised eight of them by up to 0.2 fF.
+     - ``make eco-check-pin-caps`` (``scan_en`` at most 27 fF and no other
+       input above release 1.2 at every corner of the hand-off Liberty),
+       with its failing cases in ``make test-eco-check-pin-caps``
+

@@ -550,6 +550,71 @@ block than before, while still meeting their 3.6 ns budget at sign-off. The
 identification register still reads ``4D52_0001``, as the function is
 unchanged, so software cannot tell release 1.2 from 1.1 by it.
 
+Release 1.3 against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is an ECO on release 1.2's routed layout (design review cases
+F1 and F2). Its function differs in one register value: the identification
+register reads ``4D52_0103`` (see the interface, Identification). The
+outline, the supply pins, the clock tree, the pin order and the shape and
+layer of each of the 366 LEF pins are those of release 1.2, and so is the
+place of every cell that release 1.2 has. The ECO adds three gates for the
+new value and, beside the ``scan_en`` pin, a ``sg13g2_buf_8`` that now
+drives the pin's former loads and an antenna diode; eight nets are routed
+again. The figures compare run J (release 1.2) with the release 1.3 layout
+of run K, which the release run L built again from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 1.2, run J
+     - Release 1.3, run K
+   * - identification register (``0C42``)
+     - ``4D52_0001``
+     - ``4D52_0103``
+   * - ``scan_en`` pin capacitance, hand-off Liberty (slow, typical,
+       fast)
+     - 338.3, 303.9 and 269.8 fF
+     - 12.6, 12.9 and 13.4 fF (release 1.1: 27 fF)
+   * - any other input's pin capacitance
+     - as in the table below
+     - none higher than in release 1.2 at any corner
+   * - ``scan_en`` in the LEF abstract
+     - antenna figures of a net of about 2 mm, gate area 0.842 um2 on
+       Metal5
+     - antenna figures of the short net to the buffer, gate area 0.725 um2
+       on Metal4; shape, layer and place unchanged
+   * - cells
+     - 92,340 routed
+     - 92,345 routed (3 gates, the buffer and its diode)
+   * - setup and hold, sign-off
+     - +0.191 ns and +0.077 ns
+     - +0.191 ns and +0.077 ns
+   * - power, sustained workload, typical corner
+     - 41.05 mW
+     - 41.05 mW
+   * - port slacks at the slow corner, on the port budgets of
+       ``make check-views``
+     - run J layout
+     - within 0.014 ns of run J's (``reg_addr[4]``); 0.001 ns or less on
+       every port but ``reg_addr``
+   * - Liberty views
+     - run J layout
+     - rebuilt from the run K layout; ``make check-views`` passes within
+       0.008 ns of the block at every corner
+
+The largest input pin capacitances of the hand-off Liberty at each corner,
+before and after the ECO, as ``make eco-check-pin-caps`` writes them on the
+run K layout:
+
+.. include:: pin_caps.inc
+
+A chip that budgeted its scan-enable driver from release 1.2's view now
+drives 13 fF. The Liberty views and the SPEF must be taken again, for the
+new ``scan_en`` load and the port slacks above.
+
 Known limits
 ------------
 

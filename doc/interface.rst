@@ -438,13 +438,49 @@ to an unlisted address is acknowledged; it reads 0 and writes nothing.
    * - ``0C42``
      - identification
      - read
-     - ``4D52_0001``
+     - ``4D52_0103`` in release 1.3: ``4D52`` in bits 31:16 and the release
+       in bits 15:0 (see `Identification`_)
 
 The two tables are in SRAM and are not cleared by any reset. An entry that
 was being written when ``core_rst_n`` was asserted is undefined, so the host
 rewrites the tables after a core reset. After power-up
 the host must write every entry that the block will use, and disable the
 others by writing 0 to their bits 63:32.
+
+Identification
+~~~~~~~~~~~~~~
+
+From release 1.3 on, the identification register names the release. Bits
+31:16 hold ``4D52``. Bits 15:8 hold the major release number and bits 7:0
+the minor one, so release 1.3 reads ``4D52_0103`` and a release 1.4 would
+read ``4D52_0104``. Releases 1.0 to 1.2 were built before this encoding and
+all read ``4D52_0001``.
+
+.. list-table:: Identification by release
+   :header-rows: 1
+
+   * - Release
+     - ``0C42`` reads
+     - Age-out rule (specification, Age-out resolution)
+   * - 1.0
+     - ``4D52_0001``
+     - early age-out of design review case E1: write ``age_limit = T + 63``
+       for a lifetime of at least ``T`` us
+   * - 1.1
+     - ``4D52_0001``
+     - never before ``age_limit``: write ``age_limit = T``
+   * - 1.2
+     - ``4D52_0001``
+     - as release 1.1
+   * - 1.3
+     - ``4D52_0103``
+     - as release 1.1
+
+Software compares bits 15:0 as a number. ``0001`` means release 1.0, 1.1
+or 1.2, which the register cannot tell apart, so software that must hold a
+lifetime of ``T`` us writes ``T + 63`` there, release 1.0's advice, which
+gives at least ``T`` on all three. ``0103`` or more means release 1.3 or a
+later one, where ``age_limit = T`` holds.
 
 Link-context entry
 ~~~~~~~~~~~~~~~~~~
