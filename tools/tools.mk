@@ -86,7 +86,12 @@ equiv-final: $(FINAL_NETLIST)
 
 # equivalence with release 1.1's RTL, at the ports and the SRAM pins, scan held off
 # The checker reads only gate netlists as its second design, so the RTL under test is synthesized and its
-# netlist is proved equal both to that RTL and to release 1.1's.
+# netlist is proved equal both to that RTL and to release 1.1's. The proof against release 1.1 runs
+# from all three resets at once with a clear that ends at a clock edge taken as settled (race: hold),
+# and both copies take the SRAM wrappers of scripts/proof, whose output holds between reads as the
+# macros' does: the checker's box gives a new output word in every frame, on which the two releases'
+# capture registers differ (tools/README.rst, Equivalence). Release 1.2's clock gates are read as the
+# enables that release 1.1 has in their place.
 RELEASE_BASE := 648b732
 EQUIV_RELEASE_DIR = $(shell readlink -f $(BUILD))/equiv-release
 # the RTL under test: a folder that holds its rtl/ and design.json
@@ -100,7 +105,9 @@ design_files = $$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/"
 release_ref = gatesyn ref --top $(DESIGN) --lib $(CELL_LIB_SLOW) $$(sed 's/^/--lib /' $(SETUP_DIR)/sram_lib_slow.list) \
   $(addprefix -G ,$(SYNTH_PARAMETERS)) -o $(2) --findings $(basename $(2)).findings $(call design_files,$(1))
 
-# $(call release_job,GOLDEN,JOB FILE)
+PROOF_SRAMS := $(wildcard scripts/proof/rm_sram_*.v)
+
+# $(call release_job,GOLDEN,JOB FILE,MODE KEYS)
 define release_job
 	{ echo "input_paths:"; \
 	  echo "  - ['in/$(1)', 'in/$(1).boxes']"; \
@@ -109,7 +116,7 @@ define release_job
 	  echo "verilog_design2_top: '$(DESIGN)'"; \
 	  echo "liberty_files: [$$(for lib in $(CELL_LIB_SLOW) $$(cat $(SETUP_DIR)/sram_lib_slow.list); do printf "'%s', " $$lib; done | sed 's/, $$//')]"; \
 	  echo "registers: free"; \
-	  echo "mode: strict"; \
+	  $(3) \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['core_clk', 'net_clk', 'host_clk']"; \
@@ -117,24 +124,32 @@ define release_job
 	  echo "constants: {scan_en: 0, scan_mode: 0}"; \
 	  echo "hints: ['in/synth/stages']"; \
 	  echo "threads: $(SYNTH_THREADS)"; \
-	  echo "budget_wall_s: 1800"; \
+	  echo "budget_wall_s: 3600"; \
 	  echo "report_json: '$(basename $(2)).json'"; \
 	} > $(2)
 endef
 
+RELEASE_MODE = echo "mode: reset"; echo "reset: {core_rst_n: 0, net_rst_n: 0, host_rst_n: 0}"; echo "reset_cycles: 4"; \
+  echo "race: hold"; echo "clock_gates: as_enables"; echo "trace_vcd: 'release.vcd'";
+
 # $(call equiv_release,WORK FOLDER,FOLDER OF rtl/ AND design.json); the second proof's exit status ends up in
 # release.status, so that the failing case can tell a difference from a run that gave no answer
 define equiv_release
-	rm -rf $(1)/in $(1)/base
-	mkdir -p $(1)/in/synth $(1)/base
+	rm -rf $(1)/in $(1)/base $(1)/under-test
+	mkdir -p $(1)/in/synth $(1)/base $(1)/under-test
 	git archive $(RELEASE_BASE) rtl design.json | tar -x -C $(1)/base
+	cp -r $(2)/rtl $(2)/design.json $(1)/under-test/
+	test $(words $(PROOF_SRAMS)) -eq 3 || { echo "scripts/proof holds $(words $(PROOF_SRAMS)) SRAM models, not 3"; exit 1; }
+	for copy in base under-test; do for model in $(PROOF_SRAMS); do \
+	  test -f $(1)/$$copy/rtl/$$(basename $$model) || { echo "$$copy has no $$(basename $$model)"; exit 1; }; \
+	  cp $$model $(1)/$$copy/rtl/; done; done
 	$(call release_ref,$(1)/base,$(1)/in/base.v) > $(1)/base_ref.log 2>&1 || { tail -n 20 $(1)/base_ref.log; exit 1; }
-	$(call release_ref,$(2),$(1)/in/rtl.v) > $(1)/rtl_ref.log 2>&1 || { tail -n 20 $(1)/rtl_ref.log; exit 1; }
+	$(call release_ref,$(1)/under-test,$(1)/in/rtl.v) > $(1)/rtl_ref.log 2>&1 || { tail -n 20 $(1)/rtl_ref.log; exit 1; }
 	DESIGN=$(DESIGN) OUT_DIR=$(1)/in/synth SETUP_DIR=$(SETUP_DIR) SDC_FILE=$(FUNC_SDC) \
-	  RTL_FILES="$(call design_files,$(2))" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	  RTL_FILES="$(call design_files,$(1)/under-test)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_THREADS=$(SYNTH_THREADS) \
 	  taskset -c $(SYNTH_CPUS) $(SYNTH) > $(1)/synth.log 2>&1 || { tail -n 30 $(1)/synth.log; exit 1; }
-	$(call release_job,rtl.v,$(1)/rtl.yaml)
-	$(call release_job,base.v,$(1)/release.yaml)
+	$(call release_job,rtl.v,$(1)/rtl.yaml,echo "mode: strict";)
+	$(call release_job,base.v,$(1)/release.yaml,$(RELEASE_MODE))
 	cd $(1) && taskset -c $(SYNTH_CPUS) $(EQUIV) rtl.yaml > rtl.log 2>&1 || { tail -n 20 rtl.log; exit 1; }
 	tail -n 1 $(1)/rtl.log
 	cd $(1) && { taskset -c $(SYNTH_CPUS) $(EQUIV) release.yaml > release.log 2>&1; echo $$? > release.status; }
