@@ -253,13 +253,13 @@ test-eco-bench:
 	$(call expect_failure,$(ECO_DIR)/test-eco-bench.log,^ *fail run/test=registers,patched bench on release 1.2's RTL)
 	grep -rh -m 1 'identification read 4d520001, expected 4d520103' $(ECO_DIR)/signoff-release-rtl
 
-# CI: the patches on a copy of the sources, the patched bench through sign-off and on release 1.2's
-# RTL, and the failing cases of the LEF and pin capacitance comparisons. The ECO stage, its
-# equivalence proofs and the checks on its layout run in signoff-eco.
+# CI: the patches on a copy of the sources, the patched bench through sign-off, and the failing cases
+# of the LEF and pin capacitance comparisons. The patched bench on release 1.2's RTL (test-eco-bench),
+# the ECO stage, its equivalence proofs and the checks on its layout run in signoff-eco; with the
+# first, a CI dry run took 47 minutes.
 .PHONY: eco-ci
 eco-ci: eco-src
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j 6 --out $(ECO_DIR)/signoff-ci
-	$(MAKE) test-eco-bench
 	$(MAKE) test-eco-compare-lef-pins test-eco-check-pin-caps
 
 # the ECO layout drawn from its DEF, with a ring on each cell that the ECO added
