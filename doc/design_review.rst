@@ -438,4 +438,25 @@ risk, power risk and test escape risk.
      - ``make eco-check-pin-caps`` (``scan_en`` at most 27 fF and no other
        input above release 1.2 at every corner of the hand-off Liberty),
        with its failing cases in ``make test-eco-check-pin-caps``
+   * - F3
+     - The proof of release 1.2's RTL against release 1.1's ends
+       NOT-EQUIVALENT at ``reg_rdata`` in strict and reset modes, with no
+       cause found, so the claim that the low-power revision changed no
+       function rests on the traffic of 12 bench runs.
+     - test escape risk
+     - The reset-mode traces show two faults of the checker's model, not
+       of the design: a clock edge that coincides with the end of a clear
+       counts (``race: free``), and an SRAM box's output takes a new word in
+       every frame, while release 1.2's gated capture of the link-context
+       word, ``u_redundancy.ram_q``, loads only after a read. The job now
+       holds races and passes each SRAM's word through a proof wrapper that
+       holds it between reads, as the macro does. No difference is found
+       then, but the proof ends without an answer, so it stays a listed
+       miss (tools README, Equivalence). The ECO's own proof against
+       release 1.2 settles.
+     - ``make equiv-release`` (miss, outside CI); ``make
+       eco-equiv-release`` (EQUIVALENT in replace and reset modes) with
+       ``make test-eco-equiv-release``; ``make check-lockstep`` against
+       release 1.1 on release 1.2 and against release 1.2 on the ECO, with
+       only the identification read excepted
 

@@ -618,7 +618,7 @@ new ``scan_en`` load and the port slacks above.
 Known limits
 ------------
 
-.. list-table:: Known limits of releases 1.0 (run G layout, commit e01b2bf), 1.1 (run H layout) and 1.2 (run I layout); each row names the run of its figure
+.. list-table:: Known limits of releases 1.0 (run G layout, commit e01b2bf), 1.1 (run H layout), 1.2 (run I layout) and 1.3 (run K layout); each row names the run of its figure
    :header-rows: 1
    :widths: 34 40 26
 
@@ -660,9 +660,12 @@ Known limits
      - sign-off ``mutants``, run G
    * - In release 1.2, ``scan_en`` drives two roots of its buffer tree and
        a slew buffer that the repair after the clock tree put 1.1 mm from
-       the pin, so the pin presents a large load
-     - 0.34 pF at the pin in the slow view, against 27 fF in release 1.1
-     - hand-off views, run I layout
+       the pin, so the pin presents a large load. Release 1.3 buffers it at
+       the pin
+     - 0.34 pF at the pin in the slow view, against 27 fF in release 1.1;
+       12.6 fF in release 1.3
+     - hand-off views, run I layout; ``make eco-check-pin-caps``, run K
+       layout
    * - ``core_rst_n`` reaches its first buffer over a wire of 368 um,
        since its net had more than one load when the clock stage moved the
        port buffers to their pins

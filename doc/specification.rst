@@ -660,7 +660,8 @@ stage of a synchronizer, since that stage can be metastable and would drive
 ``scan_out`` directly. While ``scan_mode`` is 1 the reset synchronizers pass
 the reset port through, and while ``scan_en`` is 1 the clock gates are open.
 The SRAMs are not scanned, and their read data is observed through the
-capture registers. ``scan_en`` has its own buffer tree.
+capture registers. ``scan_en`` has its own buffer tree; from release 1.3 a
+buffer beside the pin drives its roots, so that the pin's load stays small.
 
 Sizes and margins
 -----------------

@@ -38,3 +38,5 @@ power_trial_a,first clock-gated RTL (70430 cells),layout to GDS and sign-off pow
 power_trial_b,first clock-gated RTL (70430 cells),as trial A with every clock tree leaf on sg13g2_buf_2 (40.44 mW),97485,2119597,63.80,0.171,0.000,0.082,not read,not run,release_1_2.rst
 record_run_i,release 1.2 RTL (70505 cells),sign-off with --record on every check but drc (41.05 mW),92340,2096028,63.46,0.106,0.000,0.077,87,0 in 862 rules with the extra ones (drc alone),release_1_2.rst
 release_run_j,release 1.2 RTL (70505 cells),sign-off with release bars (SIGNOFF PASS),92340,2096028,63.46,0.106,0.000,0.077,87,0 in the kit deck,release_1_2.rst
+record_run_k,release 1.3 ECO (3 cells on release 1.2 and the scan_en buffer),ECO to GDS and sign-off with --record on every check but drc (41.05 mW),92345,2096080,63.46,0.106,0.000,0.077,not read,0 in 862 rules with the extra ones (drc alone),release_1_3.rst
+release_run_l,release 1.3 ECO (3 cells on release 1.2 and the scan_en buffer),sign-off of the ECO configuration with release bars (SIGNOFF PASS),92345,2096080,63.46,0.106,0.000,0.077,not read,0 in the kit deck,release_1_3.rst
