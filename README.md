@@ -8,56 +8,74 @@ that the host reads. It is one flat level, `modena_rm`, in IHP SG13G2 at
 112 MHz, with ten SRAM macros from the release memory list, which leaves out
 the withdrawn 2048x64 single-port shape.
 
-![release 1.2 layout after detailed routing](doc/images/modena_rm_release_1_2.png)
+![release 1.3 layout, the ECO's cells ringed](doc/images/modena_rm_release_1_3.png)
 
-The picture (`make picture-final` on run I's build, whose layout is run J's) shows release 1.2 on its
-5290 x 1322 um outline: the frame FIFOs at the west end, the link-context
-table and the fragment and message banks along the north and south edges
-with their pins facing the logic band, and the port table at the east.
+The picture (`make eco-picture` on run K's build, whose layout run L built
+again) shows release 1.3 on its 5290 x 1322 um outline: the frame FIFOs at
+the west end, the link-context table and the fragment and message banks
+along the north and south edges with their pins facing the logic band, and
+the port table at the east. Rings mark the cells that the ECO added: three
+gates in the logic band and, on the south edge, the buffer and diode at the
+`scan_en` pin.
 
 ## Status
 
-Main is release 1.2, commit 47aeb23: release 1.1's function with clock
-gates on the register groups that hold their value in most cycles
-(specification, Power). Its release run, run J, is
-`make signoff SIGNOFF_FLAGS="-j 8 --release"` from a clean clone with an
-empty build folder. It gave **SIGNOFF PASS** with 30 checks passed and
-nothing open, in both modes at the slow, typical and fast corners, and the
-own checks passed on the same layout. Later commits change only documents,
-the tools README and the Gray check's damage case, which `make signoff`
-does not use. Every figure below comes from run J
-unless its row names another run. The record is
-[runs/release_1_2.rst](runs/release_1_2.rst).
+Release 1.3 is commit 14d3d66: release 1.2's layout with an ECO that
+makes the identification register name the release (`4D52_0103`) and puts a
+buffer at the `scan_en` pin (design review F1 and F2). Its release run, run
+L, is `make signoff-eco SIGNOFF_FLAGS="-j 8 --release"` from a clean clone
+with an empty build folder. It gave **SIGNOFF PASS** with 31 checks
+passed and nothing open, in both modes at the slow, typical and fast
+corners, and the own checks and their failing cases passed on the same
+layout. The same run rebuilt release 1.2 first, and its final DEF is
+identical to run J's. Every figure below comes from run L unless its row
+names another run. The record is [runs/release_1_3.rst](runs/release_1_3.rst).
+The commits after 14d3d66 add the SRAM proof wrappers of `scripts/proof`,
+change the proof against release 1.1 in `tools/tools.mk`, which neither
+`make signoff` nor `make signoff-eco` runs, and change documents.
+`tools/tools.mk` is an input of every stage's stamp, so a checkout of main
+runs the stages again; the CI dry run on 05b1d82 rebuilt release 1.2's final
+DEF identical to run J's.
 
-**Signed off:** every sign-off check with the release bars, and the power
-goal of at most 60 mW. The release bars leave out the kit's extra DRC rules
-at this size. The `drc` check ran them alone on run I's build, whose layout
-is identical to run J's, and found no violation in 862 rules (125 minutes).
+Main's `rtl/`, `tb/` and `design.json` stay release 1.2's, which the lock
+holds; `make signoff` still builds and signs off release 1.2 (run J,
+[runs/release_1_2.rst](runs/release_1_2.rst)). Release 1.3 is the patches
+in `eco/`, which make applies to a copy under the build folder, and the ECO
+stage on release 1.2's routed database.
+
+**Signed off:** every sign-off check of the ECO configuration
+(`signoff/modena_rm_eco.toml`) with the release bars, the power goal of at
+most 60 mW and the ECO's goals on cells and nets. The release bars leave out
+the kit's extra DRC rules at this size: the `drc` check ran them alone on
+run K's build, whose layout is run L's, and found no violation in 862 rules
+(146 minutes).
 
 **Not signed off:** nothing that sign-off judges. The project's own open
 items are listed below.
 
-| Target | Limit | Release 1.2 | Run |
+| Target | Limit | Release 1.3 | Run |
 |---|---|---|---|
-| Power, sustained workload, typical corner | at most 60 mW (release 1.1: 76.99 mW) | 41.05 mW | sign-off `power`, `goals` |
+| Identification register | names the release | `4D52_0103` (releases 1.0 to 1.2: `4D52_0001`) | bench `registers` of the patched bench, which fails on release 1.2's RTL |
+| `scan_en` pin capacitance, hand-off Liberty | at most 27 fF at every corner (release 1.1) | 12.6, 12.9 and 13.4 fF (slow, typical, fast; release 1.2: 338.3 fF slow) | `make eco-check-pin-caps` |
+| Other inputs' pin capacitance | none above release 1.2 | none above, at every corner | `make eco-check-pin-caps` |
+| ECO size | goals set from the netlist update's count (3 cells, 6 nets) and the buffer | 4 cells added as sign-off counts them (5 in the layout's list, the diode included), none removed, moved or resized; 8 nets rerouted | sign-off `frozen`, `goals` |
+| Ports, pins, outline, clock tree, placement | as release 1.2 | unchanged; all 366 LEF pins equal release 1.2's, only `scan_en`'s antenna figures changed | sign-off `frozen`; `make eco-compare-lef-pins`, `make check-pin-order` |
+| Power, sustained workload, typical corner | at most 60 mW | 41.05 mW (as release 1.2) | sign-off `power`, `goals` |
 | Setup, every clock and mode, slow corner | 0 ns slack | +0.191 ns (`core_clk`, func) | sign-off `slack` |
 | Hold, every clock and mode, every corner | 0 ns slack | +0.077 ns (fast corner) | sign-off `slack` |
-| Setup on `core_clk`, slow corner, flow's own timing | within its correlation with sign-off (about 0.1 ns worse) | +0.106 ns, 0.085 ns below sign-off's | final stage report of `make gds` |
 | Port register skew | 0.5 ns (0.6 ns on `host_clk`) | 0.103 ns | sign-off `clocks` |
 | Clock slew | 150 ps | 76.6 ps | sign-off `clocks` |
-| Clock spread over all sinks (own check) | 0.5 ns | 0.472 ns (run I build) | `make check-clock-skew` |
+| Clock spread over all sinks (own check) | 0.5 ns | 0.472 ns | `make check-clock-skew` on the ECO layout |
 | Static IR drop | 3% a rail | 0.057% (0.68 mV), fed at every TopMetal1 pin (estimate of the block's own share) | sign-off `ir` |
-| Utilization before the clock tree | 62% | 61.82% | `make place` |
-| Outline, pins | 5290 x 1322 um; every pin where release 1.1 has it | as release 1.1; 366 pins in the written order, each of release 1.1's shape | sign-off `goals`; `make check-pin-order` |
-| Cells | about 105,000 | 70,505 synthesized (21,745 flops, 422 clock gates) at 128 contexts; 92,340 routed | sign-off `size`, `placement` |
+| Utilization before the clock tree | 62% | 61.82% (release 1.2's placement, kept) | `make place` |
 | Receive rate, port read, link-context access | 7.9 bytes a cycle, 8 cycles, 4 cycles | 7.994, 6, 4 | bench `workload` |
-| Ports against release 1.1, every bench run | no difference on any edge | 0 mismatches in all 12 runs | `make check-lockstep` |
-| Equivalence with the RTL, scan held off | proved | proved | sign-off `equiv`, `rtl`; `make equiv-final` |
+| Equivalence | proved | the ECO layout's netlist equal to the patched RTL (sign-off `equiv`, `rtl`, `make equiv-final`) and to release 1.2's RTL with only the identification changed, in replace and reset modes (`make eco-equiv-release`) | |
+| Ports against release 1.2, every bench run | only the identification read differs | 0 mismatches in all 12 runs, the identification excepted on 4 or 5 host edges a run | `make check-lockstep` on the ECO |
 | Router violations, antennas, DRC (kit deck), LVS | none | none | sign-off `routing`, `antenna`, `drc`, `lvs` |
 | Line and branch coverage | 90% | 99.5% lines, 94.5% branches | sign-off `coverage` |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30, 18 of 20 | sign-off `mutants` |
-| Hand-off views against the block | within 0.020 ns optimistic, 0.050 ns pessimistic | within 0.008 ns at every corner (run I build) | `make check-views` |
-| Scan shift, unknowns after reset, no TopMetal2, Gray steps, withdrawn shape | pass | pass | `make own-checks`, `make check-withdrawn` |
+| Hand-off views against the block | within 0.020 ns optimistic, 0.050 ns pessimistic | within 0.008 ns at every corner | `make check-views` on the ECO |
+| Scan shift, unknowns after reset, no TopMetal2, Gray steps, withdrawn shape | pass | pass | own checks on the ECO layout |
 
 ## Releases
 
@@ -66,6 +84,16 @@ items are listed below.
 | 1.0 | e01b2bf | first release | run G, `make signoff` | [runs/release_1_0.rst](runs/release_1_0.rst) |
 | 1.1 | 7f4bcef | age-out never before `age_limit` (design review E1), as an ECO on release 1.0's layout | run H, `make signoff-eco` | [runs/release_1_1.rst](runs/release_1_1.rst) |
 | 1.2 | 47aeb23 | clock gates, 76.99 to 41.05 mW on the sustained workload | run J, `make signoff` | [runs/release_1_2.rst](runs/release_1_2.rst) |
+| 1.3 | 14d3d66 | identification `4D52_0103` and a buffer at the `scan_en` pin (design review F1, F2), as an ECO on release 1.2's layout | run L, `make signoff-eco` | [runs/release_1_3.rst](runs/release_1_3.rst) |
+
+`make signoff` builds release 1.2 from `rtl/` and signs it off with
+`signoff/modena_rm.toml`, then runs the own checks. `make signoff-eco`
+builds release 1.2 the same way, applies the patches of `eco/` to a copy,
+runs the ECO stage on release 1.2's routed database into `build/eco`, signs
+the ECO layout off with `signoff/modena_rm_eco.toml`, rebuilds its hand-off
+views, and runs the own checks, the pin capacitance and LEF comparisons and
+the proofs against the patched RTL and release 1.2's, each with its failing
+case, and the patched bench on release 1.2's RTL.
 
 Release 1.0 is rebuilt with `git checkout e01b2bf && make signoff`, and
 release 1.1 with `git checkout 7f4bcef && make signoff-eco`. Both commits
@@ -87,22 +115,25 @@ documents. None of them is a sign-off failure.
   | `mutant.15` | a constant inverted in the extent search | it changes only the choice among extents 320 to 351, which no legal traffic reaches |
   | `mutant.93` | the link-context write enable without its reset | the one write it allows after a core reset has its byte masks cleared |
   | `mutant.107` | the register port's request synchronizer without its reset on the first stage | it moves the first sight of a request raised during a core reset by one cycle, which the interface leaves free |
-- The proof of the RTL against release 1.1's (`make equiv-release`) does
-  not pass: it ends NOT-EQUIVALENT at `reg_rdata` in the checker's strict
-  and reset modes, and the cause was not found. The two releases are
-  compared by `make check-lockstep` instead, which covers the traffic of the
-  12 bench runs only.
+- The proof of release 1.2's RTL against release 1.1's (`make
+  equiv-release`) does not settle. Its two counterexamples came from the
+  checker's model: a clock edge at the end of a clear that counted, and an
+  SRAM box whose output changes in every frame while release 1.2 loads the
+  link-context word only after a read (design review F3; the cause is in
+  [tools/README.rst](tools/README.rst)). With both constrained it finds no
+  difference but ends without an answer within its budget. It runs in
+  neither CI nor `make signoff`; `make check-lockstep` compares the two
+  releases on the 12 bench runs. The ECO's proof against release 1.2
+  settles.
 - The power figure comes from the bench's workload at the typical corner,
   without cell delays, so glitch power is left out. Other traffic, such as
   fragments, opens more of the gates and was not measured.
-- `scan_en` presents 0.34 pF at its pin in the slow view (27 fF in release
-  1.1), because the repair after the clock tree put a slew buffer of its net
-  1.1 mm from the pin.
-- Branch coverage fell from 98.9% to 94.5%, because each gated register
-  keeps its load condition inside its always block and the gate never lets
-  the other branch through. It stays above the bar of 90%.
-- The bench's runs take 54 s in all in sign-off's simulator, over the
-  40 s that sign-off notes as slow for gate-level simulation and mutants.
+- Branch coverage fell from 98.9% to 94.5% in release 1.2, because each
+  gated register keeps its load condition inside its always block and the
+  gate never lets the other branch through. It stays above the bar of 90%.
+- The bench's runs took 47 s in all in sign-off's simulator in run L, over
+  the 40 s that sign-off notes as slow for gate-level simulation and
+  mutants.
 - At the slow corner the flow reads setup 0.085 ns worse than sign-off on
   its worst path (+0.106 against +0.191 ns), because the layout tool's
   extractor gives long wires more capacitance
@@ -120,8 +151,12 @@ documents. None of them is a sign-off failure.
   the ports allow to a rewrite before the fragment reaches the engine.
 - The static IR figure feeds the block at every TopMetal1 pin, as a chip's
   TopMetal2 grid would, so it leaves out the chip's own drop.
-- The identification register reads `4D52_0001` in releases 1.0 to 1.2, so
-  software cannot tell them apart by it.
+- Releases 1.0 to 1.2 all read `4D52_0001`, so software tells release 1.3
+  and later from them but not them from one another; the interface gives
+  the rule.
+- `core_rst_n` reaches its first buffer over a wire of 368 um and presents
+  41.5 fF in the slow view, the largest input after `scan_en`'s former
+  load; the ECO leaves it as release 1.2 has it.
 - The run `ageout` holds the age-out rule strictly only at the boundary
   less 1 us, and of its limits only 63, 10000 and 65410 tell release 1.1's
   rule from release 1.0's. The bench has no run `held_request`: its steps
@@ -135,16 +170,19 @@ the project's sign-off. `make` rebuilds every result from this checkout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants through `signoff`, synthesis and its equivalence proof, floorplan and placement, the early sign-off run and the floorplan check, the flow through routing, the hold ECO and GDS, the hand-off views and their checks, the routed-design gate, the withdrawn-shape check, the equivalence proof of the routed netlist, the own checks and the hold buffer classes, each check with its failing case |
+| `make ci` | the test command: testbench, coverage and mutants through `signoff`, synthesis and its equivalence proof, floorplan and placement, the early sign-off run and the floorplan check, the flow through routing, the hold ECO and GDS, the hand-off views and their checks, the routed-design gate, the withdrawn-shape check, the equivalence proof of the routed netlist, the own checks and the hold buffer classes, each check with its failing case; then for release 1.3 the patches applied to a copy, the patched bench through `signoff`, and the failing cases of the LEF and pin capacitance comparisons. The ECO stage, the checks on its layout and the patched bench on release 1.2's RTL run in `make signoff-eco` |
 | `make test` | the testbench alone, through `signoff` |
 | `make synth`, `make place`, `make gds` | synthesis into `build/synth`; floorplan, pins held at their released places, power grid, scan and placement into `build/place`; clock trees, routing, the hold ECO, fill, extraction and the GDS into `build/final` |
 | `make handoff` | the hand-off views (GDS, LEF abstract in the written pin order, Liberty and SPEF at each corner, netlist, SDC of each mode) into `build/handoff` |
 | `make check-views`, `make check-pin-order` | each corner's Liberty view timed against the routed block; the LEF held to `constraints/pin_order.txt` and every signal pin to its released place in `constraints/pin_positions.txt` |
 | `make own-checks` | scan shift through every chain, unknown outputs after reset, clock spread, no TopMetal2 shape, every bench run with the Gray-step monitor, and every bench run with release 1.1's RTL in lockstep (`check-lockstep`) |
-| `make equiv-release` | a proof of the RTL against release 1.1's, which does not pass (see Open) |
+| `make equiv-release` | a proof of the RTL against release 1.1's, with the SRAM proof wrappers of `scripts/proof`, which does not settle (see Open) |
 | `make corner-timing`, `make hold-classes`, `make check-route` | slack of every endpoint at each corner; hold buffers by the endpoint they serve; the routed-design gate |
 | `make model` | the two Murphi models of the redundancy protocol (needs `rumur`; outside CI) |
-| `make signoff` | every sign-off check on a layout rebuilt from this checkout, then the own checks; `SIGNOFF_FLAGS` passes `--record` or `--release` |
+| `make signoff` | release 1.2: every sign-off check on a layout rebuilt from this checkout, then the own checks; `SIGNOFF_FLAGS` passes `--record` or `--release` |
+| `make eco-count`, `make eco-gds`, `make eco-handoff` | release 1.3: the netlist update's count on release 1.2's database; the ECO stage to GDS in `build/eco/final`; its hand-off views in `build/eco/handoff` |
+| `make eco-checks`, `make eco-test-checks` | the release's checks and own checks on the ECO layout, the pin capacitance and LEF comparisons against release 1.2, the proof against release 1.2's RTL (`eco-equiv-release`); their failing cases |
+| `make signoff-eco` | release 1.3: release 1.2 rebuilt, the ECO, `signoff` with `signoff/modena_rm_eco.toml`, then `eco-checks`, `eco-test-checks` and the patched bench on release 1.2's RTL |
 | `python3 scripts/power_breakdown.py` | the power check's instance table by group, unit and clock buffer size, with a table of savings against an earlier layout |
 
 `build/` may be a link to a cache folder; every stage reruns only when the
