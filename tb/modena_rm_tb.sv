@@ -1956,6 +1956,13 @@ module modena_rm_tb;
     reg_check(16'h0c40);
     reg_check(16'h0c41);
     reg_check(16'h0c42);
+
+    // the identification names the release: 4D52, then major and minor release a byte each
+    phase = "identification names the release";
+    reg_read(16'h0c42, value);
+    if (value !== 32'h4d52_0104) begin
+      fail($sformatf("identification read %08h, expected 4d520104 for release 1.4", value));
+    end
     unmapped = '{16'h0c1c, 16'h0c3f, 16'h0c43, 16'h0c7f, 16'h0d00, 16'h1000, 16'h8000, 16'hffff};
     foreach (unmapped[i]) begin
       reg_check(unmapped[i]);

@@ -36,7 +36,7 @@ package rm_reference_model;
   localparam int COUNTERS = 28;
 
   localparam int MAX_FRAME = 1514;
-  localparam bit [31:0] IDENTIFICATION = 32'h4d52_0001;
+  localparam bit [31:0] IDENTIFICATION = 32'h4d52_0104;
 
   typedef enum int {
     OUTCOME_FCS_ERROR,
