@@ -13,20 +13,31 @@ open_stage 5_detail
 
 # port buffers
 # Every port that switches gets a buffer of its own. buffer_ports leaves out inputs under case
-# analysis, so scan_mode gets its buffer by hand. scan_en already drives its own tree.
-buffer_ports -inputs -outputs
+# analysis, so scan_mode and scan_en get theirs by hand. Without one, the port's own net ran to the
+# roots of the scan_en tree and to a slew buffer across the block, 0.34 pF at the pin in release 1.2.
+# The sg13g2_buf_8 is the cell that release 1.3 put at that pin.
+set port_buffer_cell sg13g2_buf_1
+set placed_buffers {}
+foreach inst [[block] getInsts] {
+    if {[is_buffer $inst]} {
+        dict set placed_buffers [$inst getName] 1
+    }
+}
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 insert_buffer -net scan_mode -buffer_cell sg13g2_buf_2 -buffer_name scan_mode_buffer -net_name scan_mode_buffered
+insert_buffer -net $scan_enable_port -buffer_cell sg13g2_buf_8 -buffer_name scan_en_buffer -net_name scan_en_buffered
 
 # An input that already drove one buffer from placement's repairs gets none from buffer_ports, and
 # that buffer sat up to 1.7 mm from the pin, so the neighbour's driver saw up to 0.3 pF of wire.
-# Such a buffer is moved to its pin, and the repairs below buffer the wire behind it.
+# Such a buffer is moved to its pin, and the repairs below buffer the wire behind it. It also takes
+# the port buffers' cell, since placement had sized net_rst_n's up to sg13g2_buf_8 (11 fF at the pin).
 set core [[block] getCoreArea]
 set margin [ord::microns_to_dbu 2.0]
 set moved 0
+set resized 0
 foreach port [[block] getBTerms] {
     set net [$port getNet]
-    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
-        || [$port getName] eq $scan_enable_port} {
+    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
         continue
     }
     set loads [net_loads $net]
@@ -34,6 +45,10 @@ foreach port [[block] getBTerms] {
         continue
     }
     set inst [[lindex $loads 0] getInst]
+    if {[dict exists $placed_buffers [$inst getName]] && [[$inst getMaster] getName] ne $port_buffer_cell} {
+        replace_cell [sta::db_inst_to_sta $inst] $port_buffer_cell
+        incr resized
+    }
     set pin [$port getBBox]
     set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin)}]
     set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $margin), [$core yMax] - $margin)}]
@@ -43,22 +58,33 @@ foreach port [[block] getBTerms] {
         incr moved
     }
 }
-puts "port buffers moved to their pins: $moved"
+puts "port buffers moved to their pins: $moved, given $port_buffer_cell: $resized"
 
 # Timing repair removed the buffer of reg_addr[4] as redundant, which sign-off's electrical check
-# fails. The buffer on each port, from buffer_ports or from placement, is kept out of the repairs.
-# The scan_en tree's root buffers are not, so that the port's own net can still be repaired for slew.
+# fails. The buffer on each port, from buffer_ports, by hand or from placement, is kept out of the
+# repairs. The nets behind it, the scan_en tree's root net among them, can still be repaired.
+# An input's own net is held as well, because hold repair had put its cells between 19 pins and
+# their buffers (an sg13g2_dlygate4sd3_1 38 um from time_us[14]). Hold is then padded behind the
+# buffer, and the pin keeps its load.
+set held_inputs 0
 foreach port [[block] getBTerms] {
     set net [$port getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getName] eq $scan_enable_port} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
         continue
     }
+    set buffers 0
     foreach iterm [$net getITerms] {
         if {[is_buffer [$iterm getInst]]} {
             [$iterm getInst] setDoNotTouch 1
+            incr buffers
         }
     }
+    if {[$port getIoType] eq "INPUT" && $buffers > 0 && $buffers == [llength [net_loads $net]]} {
+        $net setDoNotTouch 1
+        incr held_inputs
+    }
 }
+puts "input nets held with their port buffers: $held_inputs"
 
 # tie cells
 puts "buffers and inverters removed from constant nets: [collapse_constant_trees]"
