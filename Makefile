@@ -130,7 +130,6 @@ ci:
 	$(MAKE) own-checks
 	$(MAKE) hold-classes
 	$(MAKE) test-checks test-check-floorplan test-check-route test-check-pin-order test-own-checks test-hold-classes test-compare-timing test-check-views
-	$(MAKE) eco-ci
 
 tool-versions:
 	@$(TOOL_VERSIONS)
@@ -150,8 +149,6 @@ include model/model.mk
 endif
 
 include scripts/checks.mk
-
-include eco/eco.mk
 
 # the hand-off LEF lists its pins in the written order
 PIN_ORDER := constraints/pin_order.txt

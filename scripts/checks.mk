@@ -29,11 +29,11 @@ SRAM_MODELS := $(foreach macro,$(MACRO_NAMES),$(SRAM_KIT)/verilog/$(macro).v) \
   $(wildcard $(SRAM_KIT)/verilog/*_core_behavioral_bm_bist*.v)
 RESET_BENCH := tb/rm_reference_model.sv tb/rm_frames.sv scripts/reset_x_tb.sv
 
-.PHONY: own-checks check-scan-shift check-reset-x check-clock-skew check-topmetal2 check-gray check-lockstep
-.PHONY: test-own-checks test-scan-shift test-reset-x test-clock-skew test-topmetal2 test-gray test-lockstep
+.PHONY: own-checks check-scan-shift check-reset-x check-clock-skew check-topmetal2 check-gray check-lockstep check-pin-caps
+.PHONY: test-own-checks test-scan-shift test-reset-x test-clock-skew test-topmetal2 test-gray test-lockstep test-pin-caps
 
 # every check runs, and the target fails at the end if any did
-OWN_CHECKS := scan-shift reset-x clock-skew topmetal2 gray lockstep
+OWN_CHECKS := scan-shift reset-x clock-skew topmetal2 gray lockstep pin-caps
 SUB_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 own-checks:
@@ -160,8 +160,7 @@ test-gray:
 	$(call expect_failure,$(CHECK_CASES_DIR)/gray.log,^GRAY FAIL a read pointer,Gray check)
 
 # every bench run with release 1.1 beside the dut, each output port compared on every edge of its clock
-# The release 1.3 ECO runs it against release 1.2 (LOCKSTEP_BASE) with its identification read excepted
-# (LOCKSTEP_PLUSARGS = +except_identification).
+# LOCKSTEP_BASE and LOCKSTEP_PLUSARGS take another base release and the monitor's options.
 LOCKSTEP_BASE ?= 648b732
 LOCKSTEP_PLUSARGS ?=
 # scripts/lockstep_monitor.sv instantiates the base top by this prefix
@@ -208,3 +207,43 @@ test-lockstep:
 	$(call lockstep_base,$(CHECK_CASES_DIR)/lockstep_base)
 	$(call lockstep_run,$(CHECK_CASES_DIR)/lockstep.log,$(addprefix $(LOCKSTEP_CASE_DIR)/,$(RTL_FILES)),$(CHECK_CASES_DIR)/lockstep_base,$(LOCKSTEP_CASE_RUN) +period_ns=$(CORE_PERIOD)); \
 	$(call expect_failure,$(CHECK_CASES_DIR)/lockstep.log,^LOCKSTEP FAIL,lockstep check)
+
+# input pin capacitance of the hand-off Liberty views against release 1.3's figures
+# scan_en must stay within release 1.1's 27 fF at every corner, and every other input within
+# PIN_CAP_TOLERANCE of constraints/pin_caps.txt. A new placement can legalize a port buffer up to
+# 20 um further from its pin, the distance within which the clock stage takes a buffer as at its pin.
+# At the flow's 0.173 fF/um and the slow corner's factor of 1.12 that wire adds 3.88 fF.
+PIN_CAPS := constraints/pin_caps.txt
+PIN_CAP_CORNERS := slow typ fast
+PIN_CAP_MAX := 27.0
+PIN_CAP_TOLERANCE := 3.88
+PIN_CAP_VIEWS = $(PIN_CAP_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib)
+COMPARE_PIN_CAPS = python3 scripts/compare_pin_caps.py --table $(PIN_CAPS) --reference "release 1.3" \
+  --pin scan_en --pin-max $(PIN_CAP_MAX) --tolerance $(PIN_CAP_TOLERANCE) $(addprefix --corner ,$(PIN_CAP_CORNERS))
+PIN_CAP_CASES_DIR := $(CHECK_CASES_DIR)/pin_caps
+
+check-pin-caps: $(PIN_CAP_VIEWS) $(PIN_CAPS)
+	$(COMPARE_PIN_CAPS) --top 10 $(HANDOFF_DIR)/$(DESIGN)
+
+# the table of the integration notes, named after the run of the layout; it is written whatever the
+# verdict, which the target then returns
+.PHONY: pin-caps-table
+pin-caps-table: $(PIN_CAP_VIEWS) $(PIN_CAPS)
+	@test -n "$(PIN_TABLE_RUN)" || { echo "PIN_TABLE_RUN must name the run of the layout, such as 'the run M layout'"; exit 1; }
+	status=0; $(COMPARE_PIN_CAPS) --top 5 --rst doc/pin_caps_1_4.inc.new --run "$(PIN_TABLE_RUN)" $(HANDOFF_DIR)/$(DESIGN) \
+	  || status=1; mv doc/pin_caps_1_4.inc.new doc/pin_caps_1_4.inc; exit $$status
+
+# Copies of the views must fail with scan_en at 30 fF in the fast view alone, and with rd_req_valid
+# 0.1 fF over its tolerance in the slow view alone.
+define pin_cap_case
+	rm -rf $(PIN_CAP_CASES_DIR)/$(1)
+	mkdir -p $(PIN_CAP_CASES_DIR)/$(1)
+	for corner in $(PIN_CAP_CORNERS); do cp $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib $(PIN_CAP_CASES_DIR)/$(1)/; done
+	python3 tests/cases/pin_cap_damage.py $(HANDOFF_DIR)/$(DESIGN)_$(2).lib $(PIN_CAP_CASES_DIR)/$(1)/$(DESIGN)_$(2).lib --set $(3)
+	$(COMPARE_PIN_CAPS) $(PIN_CAP_CASES_DIR)/$(1)/$(DESIGN) > $(PIN_CAP_CASES_DIR)/$(1).log 2>&1; \
+	$(call expect_failure,$(PIN_CAP_CASES_DIR)/$(1).log,^FAIL $(4) at $(2):,pin capacitance check on $(1))
+endef
+
+test-pin-caps: $(PIN_CAP_VIEWS) $(PIN_CAPS)
+	$(call pin_cap_case,scan_en,fast,scan_en=0.030,scan_en)
+	$(call pin_cap_case,raised,slow,rd_req_valid=$$(awk '$$1 == "rd_req_valid" { printf "%.6f", ($$2 + $(PIN_CAP_TOLERANCE) + 0.1) / 1000 }' $(PIN_CAPS)),rd_req_valid)

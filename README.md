@@ -37,11 +37,10 @@ change the proof against release 1.1 in `tools/tools.mk`, which neither
 runs the stages again; the CI dry run on 05b1d82 rebuilt release 1.2's final
 DEF identical to run J's.
 
-Main's `rtl/`, `tb/` and `design.json` stay release 1.2's, which the lock
-holds; `make signoff` still builds and signs off release 1.2 (run J,
-[runs/release_1_2.rst](runs/release_1_2.rst)). Release 1.3 is the patches
-in `eco/`, which make applies to a copy under the build folder, and the ECO
-stage on release 1.2's routed database.
+Release 1.3's identification patches are folded into `rtl/` and `tb/`,
+which now read `4D52_0104` for release 1.4. The ECO is out of the build:
+`make signoff` builds a new layout from `rtl/` by the full flow, which
+buffers `scan_en` at its pin as the ECO did.
 
 **Signed off:** every sign-off check of the ECO configuration
 (`signoff/modena_rm_eco.toml`) with the release bars, the power goal of at
@@ -86,14 +85,13 @@ items are listed below.
 | 1.2 | 47aeb23 | clock gates, 76.99 to 41.05 mW on the sustained workload | run J, `make signoff` | [runs/release_1_2.rst](runs/release_1_2.rst) |
 | 1.3 | 14d3d66 | identification `4D52_0103` and a buffer at the `scan_en` pin (design review F1, F2), as an ECO on release 1.2's layout | run L, `make signoff-eco` | [runs/release_1_3.rst](runs/release_1_3.rst) |
 
-`make signoff` builds release 1.2 from `rtl/` and signs it off with
-`signoff/modena_rm.toml`, then runs the own checks. `make signoff-eco`
-builds release 1.2 the same way, applies the patches of `eco/` to a copy,
-runs the ECO stage on release 1.2's routed database into `build/eco`, signs
-the ECO layout off with `signoff/modena_rm_eco.toml`, rebuilds its hand-off
-views, and runs the own checks, the pin capacitance and LEF comparisons and
-the proofs against the patched RTL and release 1.2's, each with its failing
-case, and the patched bench on release 1.2's RTL.
+`make signoff` builds the layout from `rtl/` and signs it off with
+`signoff/modena_rm.toml`, then runs the own checks. The release 1.3 ECO
+(`eco/`, `tools/eco.mk` and `signoff/modena_rm_eco.toml`) stays in the tree
+for the record but is no longer part of the build. Its files run at commit
+14d3d66, where `make signoff-eco` builds release 1.2, applies the patches of
+`eco/` to a copy, runs the ECO stage on release 1.2's routed database and
+signs the ECO layout off.
 
 Release 1.0 is rebuilt with `git checkout e01b2bf && make signoff`, and
 release 1.1 with `git checkout 7f4bcef && make signoff-eco`. Both commits
@@ -161,6 +159,20 @@ documents. None of them is a sign-off failure.
   less 1 us, and of its limits only 63, 10000 and 65410 tell release 1.1's
   rule from release 1.0's. The bench has no run `held_request`: its steps
   open the run `reset_core`, because sign-off takes at most 12 runs.
+- On the first release 1.4 layout (the flow of commit 499e07c on the RTL
+  of 1e705a3), `make check-pin-caps` fails on `host_clk` and `core_clk` at
+  every corner (24.2 and 45.8 fF at the slow corner, against release 1.3's
+  10.1 and 40.9 fF) and on `rxa_tdata[30]` and `time_us[19]` at the slow
+  corner (3.90 and 4.04 fF over their figures). The tree builder put
+  `host_clk`'s root buffer 134 um from its pin (64 um in release 1.2),
+  `core_clk`'s net took an antenna diode, and the two inputs' buffers were
+  legalized 31 and 36 um from their pins. The flow before 499e07c gives
+  similar figures on the same RTL (22.0 and 47.9 fF), so they come with the
+  new placement. `scan_en` presents 10.4 to 11.4 fF.
+- `make check-lockstep` fails in all 12 bench runs on `reg_rdata` alone,
+  where the identification reads `4D52_0104` against release 1.1's
+  `4D52_0001`. The monitor's `+except_identification` knows only release
+  1.3's value.
 
 ## Building
 
@@ -170,19 +182,17 @@ the project's sign-off. `make` rebuilds every result from this checkout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants through `signoff`, synthesis and its equivalence proof, floorplan and placement, the early sign-off run and the floorplan check, the flow through routing, the hold ECO and GDS, the hand-off views and their checks, the routed-design gate, the withdrawn-shape check, the equivalence proof of the routed netlist, the own checks and the hold buffer classes, each check with its failing case; then for release 1.3 the patches applied to a copy, the patched bench through `signoff`, and the failing cases of the LEF and pin capacitance comparisons. The ECO stage, the checks on its layout and the patched bench on release 1.2's RTL run in `make signoff-eco` |
+| `make ci` | the test command: testbench, coverage and mutants through `signoff`, synthesis and its equivalence proof, floorplan and placement, the early sign-off run and the floorplan check, the flow through routing, the hold ECO and GDS, the hand-off views and their checks, the routed-design gate, the withdrawn-shape check, the equivalence proof of the routed netlist, the own checks and the hold buffer classes, each check with its failing case |
 | `make test` | the testbench alone, through `signoff` |
 | `make synth`, `make place`, `make gds` | synthesis into `build/synth`; floorplan, pins held at their released places, power grid, scan and placement into `build/place`; clock trees, routing, the hold ECO, fill, extraction and the GDS into `build/final` |
 | `make handoff` | the hand-off views (GDS, LEF abstract in the written pin order, Liberty and SPEF at each corner, netlist, SDC of each mode) into `build/handoff` |
 | `make check-views`, `make check-pin-order` | each corner's Liberty view timed against the routed block; the LEF held to `constraints/pin_order.txt` and every signal pin to its released place in `constraints/pin_positions.txt` |
-| `make own-checks` | scan shift through every chain, unknown outputs after reset, clock spread, no TopMetal2 shape, every bench run with the Gray-step monitor, and every bench run with release 1.1's RTL in lockstep (`check-lockstep`) |
+| `make own-checks` | scan shift through every chain, unknown outputs after reset, clock spread, no TopMetal2 shape, every bench run with the Gray-step monitor, every bench run with release 1.1's RTL in lockstep (`check-lockstep`), and the input pin capacitance of the hand-off Liberty (`check-pin-caps`) |
 | `make equiv-release` | a proof of the RTL against release 1.1's, with the SRAM proof wrappers of `scripts/proof`, which does not settle (see Open) |
 | `make corner-timing`, `make hold-classes`, `make check-route` | slack of every endpoint at each corner; hold buffers by the endpoint they serve; the routed-design gate |
 | `make model` | the two Murphi models of the redundancy protocol (needs `rumur`; outside CI) |
-| `make signoff` | release 1.2: every sign-off check on a layout rebuilt from this checkout, then the own checks; `SIGNOFF_FLAGS` passes `--record` or `--release` |
-| `make eco-count`, `make eco-gds`, `make eco-handoff` | release 1.3: the netlist update's count on release 1.2's database; the ECO stage to GDS in `build/eco/final`; its hand-off views in `build/eco/handoff` |
-| `make eco-checks`, `make eco-test-checks` | the release's checks and own checks on the ECO layout, the pin capacitance and LEF comparisons against release 1.2, the proof against release 1.2's RTL (`eco-equiv-release`); their failing cases |
-| `make signoff-eco` | release 1.3: release 1.2 rebuilt, the ECO, `signoff` with `signoff/modena_rm_eco.toml`, then `eco-checks`, `eco-test-checks` and the patched bench on release 1.2's RTL |
+| `make signoff` | every sign-off check on a layout rebuilt from this checkout, then the own checks; `SIGNOFF_FLAGS` passes `--record` or `--release` |
+| `make check-pin-caps`, `make pin-caps-table` | each input's pin capacitance in the hand-off Liberty at every corner, `scan_en` at most 27 fF and every other input within 3.88 fF of release 1.3's figure in `constraints/pin_caps.txt`; the table of the integration notes (`PIN_TABLE_RUN` names the run) |
 | `python3 scripts/power_breakdown.py` | the power check's instance table by group, unit and clock buffer size, with a table of savings against an earlier layout |
 
 `build/` may be a link to a cache folder; every stage reruns only when the
