@@ -99,7 +99,7 @@ def write_rst(args, views, table, shown):
         out.write(f".. list-table:: {title}\n   :header-rows: 1\n\n")
         out.write("   * - Input\n")
         for corner in args.corner:
-            out.write(f"     - {corner}, {args.reference}\n     - {corner}, now\n")
+            out.write(f"     - {corner}, {args.reference}\n     - {corner}, this layout\n")
         for name in shown:
             out.write(f"   * - ``{name}``\n")
             for corner in args.corner:
