@@ -29,7 +29,21 @@ detailed_placement
 global_route -end_incremental
 
 # antennas
+# Port nets are held out of the diode repair, because a diode adds its capacitance and wire to the
+# pin's load (core_clk took one at the end of its 370 um of wire between two macros). The detailed
+# router bridges such a net instead. Input nets, which the clock stage already holds, stay held.
+set port_nets {}
+foreach port [[block] getBTerms] {
+    set net [$port getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend port_nets $net
+    }
+}
 repair_antennas sg13g2_antennanp -ratio_margin 10
+foreach net $port_nets {
+    $net setDoNotTouch 0
+}
 detailed_placement
 check_placement
 check_antennas -report_file $route_dir/reports/antenna_groute.txt
