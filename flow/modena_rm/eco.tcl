@@ -39,16 +39,18 @@ foreach net [[block] getNets] {
 
 # Each corner now has the parasitics that sign-off times it with. On the routed layout of run E no
 # endpoint within 0.5 ns of the worst read better here than at sign-off, and the extraction alone
-# read at most 0.011 ns better, so 0.05 ns covers setup. Register hold at the fast corner read at
-# most 0.012 ns better, which the 0.02 ns hold margin covers. The cells that both repairs add are
-# legalized beside the routed ones.
+# read at most 0.011 ns better. Setup is repaired to 0.15 ns even so, because routing the changed
+# nets again took up to 0.054 ns from the worst path of release 1.4's layouts (a clock gate's
+# enable in the reassembly), and a margin of 0.05 ns left the flow's final setup anywhere from
+# +0.008 to +0.230 ns. Register hold at the fast corner read at most 0.012 ns better, which the
+# 0.02 ns hold margin covers. The cells that both repairs add are legalized beside the routed ones.
 global_route -start_incremental
 
 # Capacitance and slew are repaired on the extracted routes too, since the estimate before routing
 # left one inverter at 303.5 fF against the 300 fF limit, as sign-off reads it. The 5% margin
 # covers that difference.
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.15
 repair_timing -hold -hold_margin 0.02
 detailed_placement
 
