@@ -11,6 +11,129 @@ set_thread_count $::env(PNR_THREADS)
 set cts_dir $::env(CTS_DIR)
 open_stage 5_detail
 
+# Each cell takes the free site nearest its pin, the cell whose best site lies farthest first, so
+# that the pins of a crowded stretch share its rows. FIRM cells are kept clear, and the cells
+# placed here become FIRM, so that every later legalization moves the logic round them.
+proc place_at_pins {pairs} {
+    set rows {}
+    foreach row [[block] getRows] {
+        set box [$row getBBox]
+        lappend rows [list [$box yMin] [$box yMax] [lindex [$row getOrigin] 0] [$row getSpacing] [$row getOrient] \
+            [list [list [$box xMin] [$box xMax]]]]
+    }
+    set placing {}
+    foreach pair $pairs {
+        dict set placing [[lindex $pair 0] getName] 1
+    }
+    foreach inst [[block] getInsts] {
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER} || [dict exists $placing [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        for {set i 0} {$i < [llength $rows]} {incr i} {
+            lassign [lindex $rows $i] bottom top
+            if {[$box yMin] < $top && [$box yMax] > $bottom} {
+                lset rows $i 5 [take_gap [lindex $rows $i 5] [$box xMin] [$box xMax]]
+            }
+        }
+    }
+
+    set pending {}
+    foreach pair $pairs {
+        lassign $pair inst port
+        set box [$port getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        dict set pending [$inst getName] [list $inst [[$inst getMaster] getWidth] $x $y]
+    }
+    set best {}
+    dict for {name entry} $pending {
+        dict set best $name [nearest_site $rows {*}[lrange $entry 1 3]]
+    }
+    set farthest 0
+    set farthest_name ""
+    while {[dict size $pending]} {
+        set name ""
+        dict for {candidate site} $best {
+            if {$name eq "" || [lindex $site 0] > [lindex [dict get $best $name] 0]} {
+                set name $candidate
+            }
+        }
+        lassign [dict get $best $name] distance index x
+        lassign [dict get $pending $name] inst width
+        if {$index < 0} {
+            error "no free site for [$inst getName]"
+        }
+        lset rows $index 5 [take_gap [lindex $rows $index 5] $x [expr {$x + $width}]]
+        $inst setOrient [lindex $rows $index 4]
+        $inst setLocation $x [lindex $rows $index 0]
+        $inst setPlacementStatus FIRM
+        if {$distance > $farthest} {
+            set farthest $distance
+            set farthest_name [$inst getName]
+        }
+        dict unset pending $name
+        dict unset best $name
+
+        # only the cells whose best site the new one covers look again
+        dict for {other site} $best {
+            lassign $site other_distance other_index other_x
+            set other_width [lindex [dict get $pending $other] 1]
+            if {$other_index == $index && $other_x < $x + $width && $other_x + $other_width > $x} {
+                dict set best $other [nearest_site $rows {*}[lrange [dict get $pending $other] 1 3]]
+            }
+        }
+    }
+    return [format "%d cells, the farthest %.1f um from its pin (%s)" [llength $pairs] [microns $farthest] \
+        $farthest_name]
+}
+
+# free stretches of a row less one taken span
+proc take_gap {gaps from to} {
+    set left {}
+    foreach gap $gaps {
+        lassign $gap start end
+        if {$to <= $start || $from >= $end} {
+            lappend left $gap
+            continue
+        }
+        if {$from > $start} {
+            lappend left [list $start $from]
+        }
+        if {$to < $end} {
+            lappend left [list $to $end]
+        }
+    }
+    return $left
+}
+
+# distance from the cell's centre to the point, the row and the left edge of the nearest free site
+proc nearest_site {rows width x y} {
+    set best [list inf -1 0]
+    for {set i 0} {$i < [llength $rows]} {incr i} {
+        lassign [lindex $rows $i] bottom top origin pitch orient gaps
+        set dy [expr {abs(($bottom + $top) / 2 - $y)}]
+        if {$dy >= [lindex $best 0]} {
+            continue
+        }
+        foreach gap $gaps {
+            lassign $gap start end
+            set low [expr {int(ceil(double($start - $origin) / $pitch))}]
+            set high [expr {int(floor(double($end - $width - $origin) / $pitch))}]
+            if {$low > $high} {
+                continue
+            }
+            set site [expr {min(max(round(double($x - $width / 2 - $origin) / $pitch), $low), $high)}]
+            set left [expr {$origin + $site * $pitch}]
+            set distance [expr {abs($left + $width / 2 - $x) + $dy}]
+            if {$distance < [lindex $best 0]} {
+                set best [list $distance $i $left]
+            }
+        }
+    }
+    return $best
+}
+
 # port buffers
 # Every port that switches gets a buffer of its own. buffer_ports leaves out inputs under case
 # analysis, so scan_mode and scan_en get theirs by hand. Without one, the port's own net ran to the
@@ -125,6 +248,40 @@ foreach pair $macro_clocks {
     puts "macro clock [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from $net"
 }
 puts "clocks given a root buffer: [buffer_bare_clocks sg13g2_buf_8]"
+
+# clock roots at their pins
+# The tree builder put host_clk's root buffer 140 um from its pin, whose load rose from 10 to 24 fF
+# with that wire. Each clock's root now takes the free site nearest its pin, and keeps its cell,
+# since a larger root would raise the pin's load again.
+set pin_cells {}
+foreach port [[block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set cells {}
+    if {[$port getIoType] eq "INPUT"} {
+        foreach iterm [net_loads $net] {
+            lappend cells [$iterm getInst]
+        }
+    } elseif {[net_driver $net] ne ""} {
+        lappend cells [[net_driver $net] getInst]
+    }
+    set others 0
+    foreach inst $cells {
+        if {![is_repeater $inst]} {
+            incr others
+        }
+    }
+    if {![llength $cells] || $others} {
+        continue
+    }
+    foreach inst $cells {
+        $inst setDoNotTouch 1
+        lappend pin_cells [list $inst $port]
+    }
+}
+puts "clock roots placed at their pins: [place_at_pins $pin_cells]"
 
 # propagated clocks
 # The constraints are read again once the tree stands, so that the port budgets count from the
