@@ -249,14 +249,17 @@ foreach pair $macro_clocks {
 }
 puts "clocks given a root buffer: [buffer_bare_clocks sg13g2_buf_8]"
 
-# clock roots at their pins
-# The tree builder put host_clk's root buffer 140 um from its pin, whose load rose from 10 to 24 fF
-# with that wire. Each clock's root now takes the free site nearest its pin, and keeps its cell,
-# since a larger root would raise the pin's load again.
+# port buffers and clock roots at their pins
+# Legalized among the logic, the buffers of crowded pins came to lie up to 34 um away (time_us in
+# the channel between two macros, rxa_tdata beside front end A's frame FIFO), and the tree builder
+# put host_clk's root 140 um from its pin. Each now takes the free site nearest its pin and keeps
+# its cell, so that the pin sees little more than that cell. They are placed once the tree stands,
+# because FIRM buffers at the pins made core_clk's tree two levels deeper, and its sinks then
+# spread over 0.50 ns at the slow corner.
 set pin_cells {}
 foreach port [[block] getBTerms] {
     set net [$port getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
         continue
     }
     set cells {}
@@ -281,7 +284,7 @@ foreach port [[block] getBTerms] {
         lappend pin_cells [list $inst $port]
     }
 }
-puts "clock roots placed at their pins: [place_at_pins $pin_cells]"
+puts "port buffers and clock roots placed at their pins: [place_at_pins $pin_cells]"
 
 # propagated clocks
 # The constraints are read again once the tree stands, so that the port budgets count from the
