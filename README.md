@@ -101,7 +101,8 @@ check would now fail; they were not rebuilt after the lock changed.
 ## Open
 
 These items are the project's own and stand in `signoff/pending` or in the
-documents. None of them is a sign-off failure.
+documents. Only the item on sign-off's electrical check, which concerns
+release 1.4's layouts, is a sign-off failure.
 
 - Four mutants survive: two of the 30 (28 caught, bar 85%) and two of the
   20 in control logic (18 caught, bar 70%). These are the rows of
@@ -160,15 +161,25 @@ documents. None of them is a sign-off failure.
   rule from release 1.0's. The bench has no run `held_request`: its steps
   open the run `reset_core`, because sign-off takes at most 12 runs.
 - On the first release 1.4 layout (the flow of commit 499e07c on the RTL
-  of 1e705a3), `make check-pin-caps` fails on `host_clk` and `core_clk` at
-  every corner (24.2 and 45.8 fF at the slow corner, against release 1.3's
-  10.1 and 40.9 fF) and on `rxa_tdata[30]` and `time_us[19]` at the slow
-  corner (3.90 and 4.04 fF over their figures). The tree builder put
-  `host_clk`'s root buffer 134 um from its pin (64 um in release 1.2),
-  `core_clk`'s net took an antenna diode, and the two inputs' buffers were
-  legalized 31 and 36 um from their pins. The flow before 499e07c gives
-  similar figures on the same RTL (22.0 and 47.9 fF), so they come with the
-  new placement. `scan_en` presents 10.4 to 11.4 fF.
+  of 1e705a3), `make check-pin-caps` failed on `host_clk` and `core_clk` at
+  every corner and on `rxa_tdata[30]` and `time_us[19]` at the slow
+  corner. The tree builder had put `host_clk`'s root buffer far from its
+  pin, `core_clk`'s net took an antenna diode, and the two inputs' buffers
+  were legalized away from their crowded pins. The clock stage now places
+  every port buffer and clock root on the free site nearest its pin once
+  the tree stands, and global routing leaves port nets to the router's
+  antenna bridges. On the same RTL the check passes at every corner, with
+  the largest rise over release 1.3 at +2.10 fF (`time_us[14]`, slow
+  corner), and `scan_en` presents 10.3 to 11.4 fF. `core_clk` and
+  `core_rst_n` still reach their first cells over about 365 um, since no
+  row lies nearer their pins, which sit between two south macros.
+- Sign-off's electrical check fails on release 1.4's layouts at the slow
+  corner, in both modes, on the slew at two roots of the `scan_en` tree
+  (`scan_enable_tree_3162` and `scan_enable_tree_3163`): 2.64 ns on the
+  first release 1.4 layout and 2.77 ns on the present one, against
+  2.51 ns. The port buffer drives the tree's six roots, which lie up to
+  3.3 mm apart, over one net, and the repair after the clock tree, which
+  lifts the case analysis, leaves that net unbuffered.
 - `make check-lockstep` fails in all 12 bench runs on `reg_rdata` alone,
   where the identification reads `4D52_0104` against release 1.1's
   `4D52_0001`. The monitor's `+except_identification` knows only release
