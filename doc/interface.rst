@@ -173,7 +173,7 @@ Frames are dropped and counted, with no further effect, in these cases:
    * - ``rx*_tuser`` high on the last beat
      - ``fcs_error_a`` or ``_b``
    * - more than 1514 bytes; the rest of the frame, through ``tlast``, is taken and discarded
-     - ``oversize_a`` or ``_b``
+     - ``oversize_a`` or ``_b``, counted there only, whatever ``tuser`` is on its last beat
    * - any check of the table above fails
      - ``header_error_a`` or ``_b``
    * - the VL's link-context entry is not enabled or its tag differs from VL bits 15:10
@@ -291,6 +291,9 @@ datagram content, but the context still completes or ages out.
      - datagram to the port manager
      - ``reassembled``
 
+An opening fragment to which several of the first three rows apply is
+counted in the first of them only.
+
 Age-out counts ticks of 64 us. The opening tick is ``time_us[15:6]`` in the
 cycle in which the fragment opens the context. Both ticks of the rule are
 taken through a register, one core cycle after ``time_us``. A sweep applies
@@ -314,8 +317,10 @@ contexts one after the other. Which of the two is served first is free.
 Message ports
 -------------
 
-A message is the UDP payload of an accepted datagram. Its port is the port
-table entry at index UDP destination port bits 8:0. The message is dropped
+A message is the UDP payload of an accepted datagram. Its length is the IP
+payload length of the datagram less the 8-byte UDP header; the UDP length
+field is not read. Its port is the port table entry at index UDP destination
+port bits 8:0. The message is dropped
 and counted in ``port_miss`` when that entry is not enabled or its ``vl_low``
 differs from VL bits 7:0. Messages to one port are written one at a time. A
 message whose port already has a message being written is dropped and
@@ -361,9 +366,9 @@ Host read
 
 A request is taken on a rising edge of ``core_clk`` with ``rd_req_valid``
 and ``rd_req_ready`` high. ``rd_req_data[8:0]`` is the port index; bits 63:9
-are reserved and should be zero. ``rd_req_ready`` is low while a read is in
-progress and while the core domain is in reset, so one read is served at a
-time.
+are reserved and should be zero, and are ignored. ``rd_req_ready`` is low
+while a read is in progress and while the core domain is in reset, so one
+read is served at a time.
 
 The reply is a packet on ``rd_rsp_*``. Its first word is a reply header,
 followed by the message's data words. The first word is valid within 8 core
@@ -382,7 +387,7 @@ where it marks ``length mod 8`` bytes (``FF`` when that is 0).
    * - 16
      - message present
    * - 17
-     - the port is a queuing port
+     - the entry's ``queuing`` bit, also for a disabled port
    * - 18
      - the port is not enabled
    * - 31:19
@@ -721,7 +726,9 @@ transfer in the first cycle in which its ready signal is high.
        ``rd_rsp_tvalid`` are low, so a reply in progress is cut off without
        ``rd_rsp_tlast`` and a queuing port's ``head`` does not move. A
        register request waits for the core and is then served; a request
-       already acknowledged is not served again.
+       already acknowledged is not served again. A request that the core
+       has done when the reset comes is either acknowledged after the
+       reset, with its read data, or served once more; which one is free.
    * - ``host_rst_n``
      - the host side of the register port
      - ``reg_ack`` is low. An access whose request had reached the core may
