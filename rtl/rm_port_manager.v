@@ -130,6 +130,7 @@ module rm_port_manager (
   wire        a_in_progress;
   wire        a_close;
   wire        a_close_aborted;
+  wire        a_close_dropped;
   wire        a_close_queuing;
   wire [1:0]  a_close_slot;
   wire [10:0] a_close_tail;
@@ -147,6 +148,7 @@ module rm_port_manager (
   wire        b_in_progress;
   wire        b_close;
   wire        b_close_aborted;
+  wire        b_close_dropped;
   wire        b_close_queuing;
   wire [1:0]  b_close_slot;
   wire [10:0] b_close_tail;
@@ -164,6 +166,7 @@ module rm_port_manager (
   wire        r_in_progress;
   wire        r_close;
   wire        r_close_aborted;
+  wire        r_close_dropped;
   wire        r_close_queuing;
   wire [1:0]  r_close_slot;
   wire [10:0] r_close_tail;
@@ -176,6 +179,8 @@ module rm_port_manager (
 
   wire        close_grant;
   wire [1:0]  pick_stream;
+  wire        config_written;
+  wire [8:0]  config_port;
 
   rm_port_stream u_stream_a (
     .core_clk               (core_clk),
@@ -204,9 +209,12 @@ module rm_port_manager (
     .decided_ring_end       (decision_ring_end),
     .decided_header_address (decision_header_address),
     .decided_write_address  (decided_write_address),
+    .config_written         (config_written),
+    .config_port            (config_port),
     .close_request          (a_close),
     .close_grant            (close_grant & (pick_stream == STREAM_A)),
     .close_aborted          (a_close_aborted),
+    .close_dropped          (a_close_dropped),
     .close_queuing          (a_close_queuing),
     .close_slot             (a_close_slot),
     .close_tail             (a_close_tail),
@@ -247,9 +255,12 @@ module rm_port_manager (
     .decided_ring_end       (decision_ring_end),
     .decided_header_address (decision_header_address),
     .decided_write_address  (decided_write_address),
+    .config_written         (config_written),
+    .config_port            (config_port),
     .close_request          (b_close),
     .close_grant            (close_grant & (pick_stream == STREAM_B)),
     .close_aborted          (b_close_aborted),
+    .close_dropped          (b_close_dropped),
     .close_queuing          (b_close_queuing),
     .close_slot             (b_close_slot),
     .close_tail             (b_close_tail),
@@ -290,9 +301,12 @@ module rm_port_manager (
     .decided_ring_end       (decision_ring_end),
     .decided_header_address (decision_header_address),
     .decided_write_address  (decided_write_address),
+    .config_written         (config_written),
+    .config_port            (config_port),
     .close_request          (r_close),
     .close_grant            (close_grant & (pick_stream == STREAM_R)),
     .close_aborted          (r_close_aborted),
+    .close_dropped          (r_close_dropped),
     .close_queuing          (r_close_queuing),
     .close_slot             (r_close_slot),
     .close_tail             (r_close_tail),
@@ -325,19 +339,48 @@ module rm_port_manager (
   wire [8:0] pick_port = (pick_stream == STREAM_A) ? a_port : (pick_stream == STREAM_B) ? b_port : r_port;
 
   wire        pick_aborted = (close_stream == STREAM_A) ? a_close_aborted : (close_stream == STREAM_B) ? b_close_aborted : r_close_aborted;
+  wire        pick_dropped = (close_stream == STREAM_A) ? a_close_dropped : (close_stream == STREAM_B) ? b_close_dropped : r_close_dropped;
   wire        pick_queuing = (close_stream == STREAM_A) ? a_close_queuing : (close_stream == STREAM_B) ? b_close_queuing : r_close_queuing;
   wire [1:0]  pick_slot    = (close_stream == STREAM_A) ? a_close_slot : (close_stream == STREAM_B) ? b_close_slot : r_close_slot;
   wire [10:0] pick_tail    = (close_stream == STREAM_A) ? a_close_tail : (close_stream == STREAM_B) ? b_close_tail : r_close_tail;
 
-  assign close_grant = issue & pick_close;
+  assign close_grant = issue & pick_close & ~config_written;
 
-  wire publish        = close_grant & ~pick_aborted;
+  wire publish        = close_grant & ~pick_aborted & ~pick_dropped;
   wire register_issue = issue & pick_register;
   wire lookup_issue   = issue & pick_lookup;
 
+  // A write to the configuration half of an entry drops the message of every stream, and the head
+  // update of the host read, that read the entry before the write. The drop is taken from done in
+  // the cycle after the write, so that no arbitration path reaches the flags, and no publish is
+  // granted in that cycle.
+  assign config_written = done & table_write & table_address[0];
+  assign config_port    = table_address[9:1];
+
+  reg  host_hold_delayed;
+  reg  host_dropped;
+  wire host_hit = config_written & host_hold_delayed & (host_hold_port == config_port);
+
+  always @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_hold_delayed <= 1'b0;
+      host_dropped      <= 1'b0;
+    end else begin
+      host_hold_delayed <= host_hold_valid;
+      if (host_hit) begin
+        host_dropped <= 1'b1;
+      end else if (~host_hold_valid & ~host_head_write) begin
+        host_dropped <= 1'b0;
+      end
+    end
+  end
+
+  // a dropped head update still takes its cycle, so the arbitration does not wait on the flag
+  wire head_write = host_head_write & ~host_dropped & ~host_hit;
+
   // port table
-  wire        port_en = host_active | publish | register_issue | lookup_issue;
-  wire        port_we = host_head_write | publish | (register_issue & table_write);
+  wire        port_en = host_table_read | head_write | publish | register_issue | lookup_issue;
+  wire        port_we = head_write | publish | (register_issue & table_write);
   wire [8:0]  port_address;
   wire [63:0] port_wdata;
   wire [63:0] port_wmask;
@@ -624,7 +667,7 @@ module rm_port_manager (
       published      <= 1'b0;
       aborted        <= 1'b0;
     end else begin
-      port_miss      <= deciding & decision_miss;
+      port_miss      <= (deciding & decision_miss) | (close_grant & ~pick_aborted & pick_dropped);
       port_busy      <= deciding & ~decision_miss & decision_busy;
       too_long       <= deciding & checked & ~decision_queuing & decision_too_long;
       queue_overflow <= deciding & checked & decision_queuing & overflow;

@@ -29,9 +29,13 @@ module rm_port_stream (
   input  wire [10:0] decided_header_address,
   input  wire [10:0] decided_write_address,
 
+  input  wire        config_written,
+  input  wire [8:0]  config_port,
+
   output wire        close_request,
   input  wire        close_grant,
   output wire        close_aborted,
+  output wire        close_dropped,
   output wire        close_queuing,
   output wire [1:0]  close_slot,
   output wire [10:0] close_tail,
@@ -56,6 +60,7 @@ module rm_port_stream (
   reg  [2:0]  state;
   reg         single_word;
   reg         aborted;
+  reg         dropped;
   reg  [8:0]  port_index;
   reg  [7:0]  message_vl_low;
   reg  [15:0] message_length;
@@ -72,6 +77,10 @@ module rm_port_stream (
   reg         pending_valid_1;
   reg  [9:0]  pending_address_1;
   reg  [63:0] pending_data_1;
+
+  // configuration write to the entry under the message
+  wire writing  = (state == WRITE) | (state == HEADER) | (state == CLOSE);
+  wire drop_hit = config_written & writing & (config_port == port_index);
 
   // input handshake
   wire write_bank_busy = write_address[0] ? pending_valid_1 : pending_valid_0;
@@ -94,8 +103,14 @@ module rm_port_stream (
   wire [15:0] stored_length = message_length - 16'd8;
   wire [63:0] push_data    = (state == HEADER) ? {time_us, 16'd0, stored_length} : in_data;
 
+  // A dropped message keeps taking its words, but they are cancelled in the cycle after the
+  // configuration write, so none reaches a bank later than that. The bank requests and the push
+  // enables are kept free of the drop for timing.
   always @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
+      pending_valid_0 <= 1'b0;
+      pending_valid_1 <= 1'b0;
+    end else if (drop_hit | dropped) begin
       pending_valid_0 <= 1'b0;
       pending_valid_1 <= 1'b0;
     end else begin
@@ -151,7 +166,11 @@ module rm_port_stream (
       state       <= IDLE;
       single_word <= 1'b0;
       aborted     <= 1'b0;
+      dropped     <= 1'b0;
     end else begin
+      if (drop_hit) begin
+        dropped <= 1'b1;
+      end
       case (state)
         IDLE: begin
           if (take & in_first & ~in_abort) begin
@@ -187,6 +206,7 @@ module rm_port_stream (
         CLOSE: begin
           if (close_grant) begin
             aborted <= 1'b0;
+            dropped <= 1'b0;
             state   <= IDLE;
           end
         end
@@ -254,11 +274,12 @@ module rm_port_stream (
   assign port           = port_index;
   assign vl_low         = message_vl_low;
   assign length         = message_length;
-  assign in_progress    = (state == WRITE) | (state == HEADER) | (state == CLOSE);
+  assign in_progress    = writing & ~dropped;
 
   // publish once both bank queues are empty
   assign close_request = (state == CLOSE) & ~pending_valid_0 & ~pending_valid_1;
   assign close_aborted = aborted;
+  assign close_dropped = dropped;
   assign close_queuing = queuing;
   assign close_slot    = slot;
   assign close_tail    = {write_address[10:3] - base, write_address[2:0]};
