@@ -317,7 +317,9 @@ Message ports
 A message is the UDP payload of an accepted datagram. Its port is the port
 table entry at index UDP destination port bits 8:0. The message is dropped
 and counted in ``port_miss`` when that entry is not enabled or its ``vl_low``
-differs from VL bits 7:0. Messages to one port are written one at a time. A
+differs from VL bits 7:0, and also when the entry's configuration is written
+after the message looked it up and before it is published (see
+`Requests that meet`_). Messages to one port are written one at a time. A
 message whose port already has a message being written is dropped and
 counted in ``port_busy``. Conforming traffic, whose frames on one VL are a
 bandwidth allocation gap apart, never meets this case.
@@ -393,8 +395,10 @@ where it marks ``length mod 8`` bytes (``FF`` when that is 0).
 A read of a sampling port returns the message in the slot named at the
 read's table access, and leaves it in place. A read of a queuing port
 returns the message at ``head``, and removes it when the reply's last word
-is taken. A disabled port, an empty sampling port (``slot`` is 3) and an
-empty queue give a reply of one header word with bit 16 clear.
+is taken. It removes nothing when the port's configuration is written after
+the read's table access (see `Requests that meet`_). A disabled port, an
+empty sampling port (``slot`` is 3) and an empty queue give a reply of one
+header word with bit 16 clear.
 
 Register port
 -------------
@@ -565,7 +569,12 @@ port index is bits 8:0 of the UDP destination port, the destination ports in
 use must differ in those bits. To set up a
 port, the host writes the state (3 for a sampling port, 0 for a queuing one)
 and then the configuration with ``enable`` set. The configuration of an
-enabled port must not be changed; disable the port first.
+enabled port must not be changed; disable the port first. A message or host
+read in progress on the port when its configuration is written leaves the
+entry as the host wrote it (see `Requests that meet`_). Once the write that
+disabled a port has been acknowledged (``reg_ack``) and no host read of the
+port is in progress, nothing more is written into the port's region, and the
+region can be given to another port.
 
 Counters
 ~~~~~~~~
@@ -626,7 +635,8 @@ cannot be written.
      - datagrams completed
    * - ``0C14``
      - ``port_miss``
-     - messages to a disabled or foreign port
+     - messages to a disabled or foreign port, or to a port whose
+       configuration was written under them
    * - ``0C15``
      - ``port_busy``
      - messages to a port that was being written
@@ -668,9 +678,24 @@ Requests that meet
      - The write is ordered either before the frame (the decision sees it)
        or after it (the write's 32 bits survive the frame's update). Never
        a mix, and the write is never lost. Which order is free.
-   * - register write and a message publish on one port-table entry
-     - Either order; the publish rewrites only ``slot`` or ``tail``. A write
-       to the state half of an enabled port can therefore be overwritten.
+   * - register write to the state half of a port-table entry, and a
+       message publish or a queuing read's removal on that entry
+     - Either order. The publish rewrites only ``slot`` or ``tail`` and the
+       removal only ``head``, so a write to the state half of an enabled
+       port can be overwritten.
+   * - register write to the configuration half of port-table entry ``P``
+       (``0800 + 2P + 1``), and a message to ``P`` or a host read of ``P``
+     - A message or read whose table access comes after the write sees the
+       new entry. Whatever value is written, a message that looked the entry
+       up before the write and is not yet published is dropped. It is not
+       published, none of its data words is written once the register write
+       has been acknowledged, and it is counted in ``port_miss`` at the point
+       where it would have been published. When a network reset cuts it
+       before that point, it is counted in ``aborted`` alone. From the write
+       on, it no longer counts as a message being written (``port_busy``).
+       A read whose table access came before the write returns its reply as
+       read, but removes nothing, so a queuing port's ``head`` is not
+       written.
    * - host read and a sampling overwrite of the same port
      - The reply is one whole message: the one named at the read's table
        access. A message that arrives during the read never overwrites the

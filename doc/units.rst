@@ -135,4 +135,6 @@ The host read raises ``host_hold_valid`` in the cycle of its table read and
 keeps it until the reply's last word is taken. The port manager never starts
 a sampling message whose port equals ``host_hold_port`` while
 ``host_hold_valid`` is high and ``host_hold_slot_valid`` is low, and never
-writes into the held slot.
+writes into the held slot. A register write to the configuration half of the
+held entry while ``host_hold_valid`` is high cancels the ``host_head_write``
+that ends the read.
