@@ -3,6 +3,7 @@
   "files": [
     "rtl/rm_sync.v",
     "rtl/rm_reset_sync.v",
+    "rtl/rm_dual_reset_sync.v",
     "rtl/rm_clock_gate.v",
     "rtl/rm_sram_1p_1024x64.v",
     "rtl/rm_sram_1p_512x64.v",

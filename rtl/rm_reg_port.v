@@ -120,7 +120,9 @@ module rm_reg_port #(
   reg [15:0] access_address;
   reg [31:0] access_data;
 
-  wire busy   = decode | context_request | table_request | done;
+  reg        finish;
+
+  wire busy   = decode | context_request | table_request | finish | done;
   wire accept = request_sync & ~busy;
 
   wire in_context  = access_address[15:11] == 5'd0;
@@ -150,12 +152,12 @@ module rm_reg_port #(
                            at_id       ? IDENTIFICATION : 32'd0;
 
   // access, read data and setting gates
-  // The gates are open in reset, so the registers take their reset values even where the reset
-  // never has a falling edge.
+  // The access and setting gates are open in reset, so those registers take their reset values even
+  // where the reset never has a falling edge.
   wire context_finish = context_request & context_done;
   wire table_finish   = table_request & table_done;
   wire access_load    = accept | ~core_reset_n;
-  wire read_load      = decode | context_finish | table_finish | ~core_reset_n;
+  wire read_load      = decode | context_finish | table_finish;
   wire setting_load   = local_write | ~core_reset_n;
   wire access_clk;
   wire read_clk;
@@ -194,10 +196,10 @@ module rm_reg_port #(
     end
   end
 
-  always @(posedge read_clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      read_data <= 32'd0;
-    end else if (decode) begin
+  // No reset clears the read data, since a done flag already in the host synchronizer can still
+  // acknowledge it after a core reset.
+  always @(posedge read_clk) begin
+    if (decode) begin
       read_data <= local_data;
     end else if (context_finish) begin
       read_data <= context_read_data;
@@ -225,9 +227,11 @@ module rm_reg_port #(
       decode          <= 1'b0;
       context_request <= 1'b0;
       table_request   <= 1'b0;
+      finish          <= 1'b0;
       done            <= 1'b0;
     end else begin
       decode <= accept;
+      finish <= (decode & ~in_context & ~in_table) | context_finish | table_finish;
       if (decode & in_context) begin
         context_request <= 1'b1;
       end else if (context_done) begin
@@ -238,7 +242,9 @@ module rm_reg_port #(
       end else if (table_done) begin
         table_request <= 1'b0;
       end
-      if ((decode & ~in_context & ~in_table) | context_finish | table_finish) begin
+      // Done rises a cycle after the read data is stored. A core reset that cuts it short can then
+      // only show the host a finished access, whose data nothing changes until the next request.
+      if (finish) begin
         done <= 1'b1;
       end else if (~request_sync) begin
         done <= 1'b0;

@@ -47,8 +47,8 @@ module rm_rx_front #(
   output wire        event_header_error
 );
 
-  // resets: either port empties both sides of the fifos
-  wire either_rst_n = net_rst_n & core_rst_n;
+  // resets: either port empties both sides of the fifos. The other domain's reset arrives through two
+  // stages on this side's clock, so that it clears nothing here between clock edges.
   wire net_reset_n;
   wire net_fifo_reset_n;
   wire core_reset_n;
@@ -61,11 +61,12 @@ module rm_rx_front #(
     .rst_n_out (net_reset_n)
   );
 
-  rm_reset_sync u_net_fifo_reset_sync (
-    .clk       (net_clk),
-    .rst_n_in  (either_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (net_fifo_reset_n)
+  rm_dual_reset_sync u_net_fifo_reset_sync (
+    .clk         (net_clk),
+    .rst_n_in    (net_rst_n),
+    .other_rst_n (core_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n_out   (net_fifo_reset_n)
   );
 
   rm_reset_sync u_core_reset_sync (
@@ -75,11 +76,12 @@ module rm_rx_front #(
     .rst_n_out (core_reset_n)
   );
 
-  rm_reset_sync u_core_fifo_reset_sync (
-    .clk       (core_clk),
-    .rst_n_in  (either_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (core_fifo_reset_n)
+  rm_dual_reset_sync u_core_fifo_reset_sync (
+    .clk         (core_clk),
+    .rst_n_in    (core_rst_n),
+    .other_rst_n (net_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n_out   (core_fifo_reset_n)
   );
 
   // frame fifo

@@ -201,7 +201,9 @@ module rm_rx_net_side (
     .sync_out (read_gray_sync)
   );
 
-  rm_sync #(.WIDTH(3)) u_descriptor_sync (
+  // a core reset reaches this side through two stages, so the descriptor count, which it clears at
+  // once, takes three and cannot show here cleared before the reset has arrived
+  rm_sync #(.WIDTH(3), .STAGES(3)) u_descriptor_sync (
     .clk      (net_clk),
     .rst_n    (fifo_reset_n),
     .async_in (descriptor_read_gray),
@@ -228,6 +230,7 @@ module rm_rx_net_side (
     end
   endgenerate
 
+  // a cleared read pointer reaches ready only through this register, so a core reset arrives first
   reg [9:0] read_pointer;
 
   always @(posedge net_clk or negedge fifo_reset_n) begin

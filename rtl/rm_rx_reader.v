@@ -40,9 +40,11 @@ module rm_rx_reader #(
 );
 
   // descriptor head
+  // A network reset clears the count at once but reaches this reader through two stages, so the count
+  // takes three. The reader is then in reset before a cleared or half-cleared count can show here.
   wire [2:0] write_gray_sync;
 
-  rm_sync #(.WIDTH(3)) u_descriptor_sync (
+  rm_sync #(.WIDTH(3), .STAGES(3)) u_descriptor_sync (
     .clk      (core_clk),
     .rst_n    (rst_n),
     .async_in (descriptor_write_gray),

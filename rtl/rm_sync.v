@@ -1,5 +1,6 @@
 module rm_sync #(
-  parameter WIDTH = 1
+  parameter WIDTH  = 1,
+  parameter STAGES = 2
 ) (
   input  wire             clk,
   input  wire             rst_n,
@@ -20,6 +21,22 @@ module rm_sync #(
     end
   end
 
-  assign sync_out = stage2;
+  generate
+    if (STAGES == 3) begin : g_third
+      reg [WIDTH-1:0] stage3;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          stage3 <= {WIDTH{1'b0}};
+        end else begin
+          stage3 <= stage2;
+        end
+      end
+
+      assign sync_out = stage3;
+    end else begin : g_two
+      assign sync_out = stage2;
+    end
+  endgenerate
 
 endmodule

@@ -81,12 +81,18 @@ reason = "scan flops are swapped in after the floorplan and the ten chains are s
 
 # Clock-domain crossings (specification, Clocks and modes). Each front end's frame FIFO is a
 # two-port SRAM written on net_clk and read on core_clk; its pointers and descriptor counts cross as
-# Gray codes through two-flop synchronisers. The register port crosses host_clk and core_clk by a
-# four-phase request and done handshake.
+# Gray codes through synchronisers. The register port crosses host_clk and core_clk by a four-phase
+# request and done handshake.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_a.u_reader.read_gray", "u_rx_b.u_reader.read_gray", "u_rx_a.u_net_side.descriptor_write_gray", "u_rx_b.u_net_side.descriptor_write_gray", "u_rx_a.u_reader.descriptor_read_gray", "u_rx_b.u_reader.descriptor_read_gray"]
-reason = "frame FIFO word and descriptor pointers, Gray coded, so that one bit changes per step"
+from = ["u_rx_a.u_reader.read_gray", "u_rx_b.u_reader.read_gray"]
+reason = "frame FIFO read pointer, Gray coded, so that one bit changes per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_a.u_net_side.descriptor_write_gray", "u_rx_b.u_net_side.descriptor_write_gray", "u_rx_a.u_reader.descriptor_read_gray", "u_rx_b.u_reader.descriptor_read_gray"]
+stages = 3
+reason = "descriptor counts, Gray coded; three stages, one more than the other side's reset takes to the same clock, so that a reset that clears a count at once reaches the receiving side before the cleared count does"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -111,15 +117,28 @@ reason = "the host holds a register access from reg_req until the done answer; t
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.read_data"]
-reason = "read data held on the core side from before the done level rises until the next request; the host side samples it once done has passed its synchroniser"
+reason = "read data, cleared by no reset, stored a core cycle before the done level rises and held until the next request; the host side samples it once done has passed its synchroniser"
 
-# The three reset inputs reach only their reset synchronisers; scan_mode bypasses those in test
+# Each reset input reaches only reset synchronisers: it clears their stages in its own domain and
+# drives the first stage of those on the other clock of a front end. scan_mode bypasses them in test
 # modes, which are checked by the scan shift simulation of the project's own checks.
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "net_rst_n", "host_rst_n"]
+from = ["net_rst_n"]
 modes = ["func"]
-reason = "asynchronous assertion, release through two flops on each clock that the reset clears"
+reason = "asserts asynchronously on the network side of both front ends and releases after two net_clk flops; reaches the core side of each front end only through two core_clk flops, so that it asserts and releases there at core_clk edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asserts asynchronously in the core domain and releases after two core_clk flops; reaches the network side of each front end only through two net_clk flops, so that it asserts and releases there at net_clk edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["host_rst_n"]
+modes = ["func"]
+reason = "asserts asynchronously on the host side of the register port and releases after two host_clk flops; no other domain takes it, since the request level that the core reads passes a synchroniser"
 
 # Inputs that the design does not read (interface, receive ports and host read port)
 [[allow]]
