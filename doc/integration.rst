@@ -232,13 +232,17 @@ Each is bounded by one period of its own clock in ``func`` and by 40 ns in
 Resets
 ------
 
-Every reset is active low, asserts asynchronously and is released through a
-two-stage synchronizer two cycles after the port rises. Each can be
-asserted alone at any time and released by the chip without
-synchronization. A reset must stay low for at least 400 ns with all three
-clocks running. The Interface, section Resets, gives what each reset clears
-and what the other domains see, and the Specification, section Resets, how
-the 400 ns are derived.
+Every reset is active low, asserts asynchronously in its own domain and is
+released through a two-stage synchronizer two cycles after the port rises.
+The other side of each front end takes ``net_rst_n`` or ``core_rst_n``
+through a two-stage synchronizer on its own clock, so there the reset
+asserts and releases at the second or third rising edge of that clock after
+the port changes. Each reset can be asserted alone at any time and released
+by the chip without synchronization. A reset must stay low for at least
+400 ns with all three clocks running. A shorter pulse can clear one side of
+a front end and miss the other. The Interface, section Resets, gives what
+each reset clears and what the other domains see, and the Specification,
+section Resets, how the 400 ns are derived.
 
 .. list-table::
    :header-rows: 1
@@ -249,16 +253,20 @@ the 400 ns are derived.
      - Effect when asserted alone
    * - ``net_rst_n``
      - 400 ns
-     - Clears the network side of both front ends and empties both frame
-       FIFOs. A frame that the core is reading is cut off and its message
-       discarded. ``rx*_tready`` stays low until both the network and the
-       core domain are out of reset.
+     - Clears the network side of both front ends at once and their core
+       sides two or three core cycles later, which empties both frame FIFOs.
+       A frame that the core is reading then is cut off and its message
+       discarded. ``rx*_tready`` falls at once and stays low until both the
+       network and the core domain are out of reset.
    * - ``core_rst_n``
      - 400 ns
      - Clears every core unit, the counters, ``extent_log2``,
-       ``age_limit``, open reassembly contexts and messages being written,
-       and empties both frame FIFOs. The SRAM tables keep their contents. A
-       reply in progress is cut off without ``rd_rsp_tlast``.
+       ``age_limit``, open reassembly contexts and messages being written at
+       once, and the network sides of both front ends two or three network
+       cycles later, which empties both frame FIFOs. ``rx*_tready`` falls at
+       that ``net_clk`` edge and stays low until both domains are out of
+       reset. The SRAM tables keep their contents. A reply in progress is cut
+       off without ``rd_rsp_tlast``.
    * - ``host_rst_n``
      - 400 ns
      - Clears the host side of the register port, and ``reg_ack`` is low.

@@ -187,10 +187,12 @@ Every other frame is accepted and counted in ``accepted``. Its IP payload
 goes to the port manager when it is unfragmented, and to the reassembly
 engine when it is a fragment.
 
-A stream keeps ``tready`` low while either the network or the core domain is
-in reset. Each frame FIFO holds 2048 bytes and four frames that the core side
-has not begun to read, so ``tready`` also falls while the FIFO has no room
-for the next beat or already holds four such frames. The core side reads one
+A stream's ``tready`` falls at once with ``net_rst_n``, and at the second or
+third rising ``net_clk`` edge after ``core_rst_n`` falls. It stays low until
+both domains are out of reset (see `Resets`_). Each frame FIFO holds 2048
+bytes and four frames that the core side has not begun to read, so
+``tready`` also falls while the FIFO has no room for the next beat or
+already holds four such frames. The core side reads one
 32-bit word from each FIFO per core cycle, with no idle cycle between frames,
 while the decisions and downstream units keep up. A frame's port-table lookup
 that waits for a host read, a publish, a register access or the lookup of a
@@ -688,11 +690,15 @@ Requests that meet
 Resets
 ------
 
-Each reset is asynchronous in assertion and synchronous in release, and must
-stay low for at least 400 ns, with all three clocks running. That is longer
-than every synchronizer, pipeline and handshake that a reset must clear
-(Specification, section Resets). After a reset, every port accepts a
-transfer in the first cycle in which its ready signal is high.
+Each reset is asynchronous in assertion in its own domain and synchronous in
+release. The core side of each front end takes ``net_rst_n``, and its network
+side ``core_rst_n``, through a synchronizer on its own clock, so that there the
+reset asserts and releases at the second or third rising edge of that clock
+after the port changes. Each reset must stay low for at least 400 ns, with
+all three clocks running. That is longer than every synchronizer, pipeline
+and handshake that a reset must clear (Specification, section Resets).
+After a reset, every port accepts a transfer in the first cycle in which its
+ready signal is high.
 
 .. list-table::
    :header-rows: 1
@@ -703,25 +709,31 @@ transfer in the first cycle in which its ready signal is high.
      - Seen by the other domains
    * - ``net_rst_n``
      - the network side of both front ends
-     - Both frame FIFOs are emptied, their core sides too. A frame that the
-       core is reading is cut off and its message is discarded (counter
+     - Both frame FIFOs are emptied, their core sides at the second or third
+       rising ``core_clk`` edge after ``net_rst_n`` falls. A frame that the
+       core is reading then is cut off and its message is discarded (counter
        ``aborted`` when it had reached a port). A frame counts as being read
        until its last word has left the frame FIFO, so a frame read in full
-       before the reset is delivered. A fragment that is cut off frees the
-       reassembly context it opened, unless the other network's stream is
-       writing a fragment into that context. Where one reset cuts the
-       fragments of both networks on one context, the context can stay open
-       with no data until it ages out. ``rx*_tready`` stays low until both
-       domains are out of reset.
+       before the reset reaches the core side is delivered. A fragment that
+       is cut off frees the reassembly context it opened, unless the other
+       network's stream is writing a fragment into that context. Where one
+       reset cuts the fragments of both networks on one context, the context
+       can stay open with no data until it ages out. ``rx*_tready`` stays
+       low until both domains are out of reset.
    * - ``core_rst_n``
      - every core unit, the counters, ``extent_log2`` and ``age_limit``,
        open reassembly contexts and messages being written; not the tables
-     - Both frame FIFOs are emptied. A frame that a stream is delivering is
-       discarded through its ``tlast``. ``rd_req_ready`` and
-       ``rd_rsp_tvalid`` are low, so a reply in progress is cut off without
-       ``rd_rsp_tlast`` and a queuing port's ``head`` does not move. A
-       register request waits for the core and is then served; a request
-       already acknowledged is not served again.
+     - Both frame FIFOs are emptied, their network sides at the second or
+       third rising ``net_clk`` edge after ``core_rst_n`` falls. ``rx*_tready``
+       falls at that edge, and a beat offered there is still taken. A frame
+       that a stream is delivering then is discarded through its ``tlast``.
+       ``rx*_tready`` stays low until both domains are out of reset.
+       ``rd_req_ready`` and ``rd_rsp_tvalid`` are low, so a reply in progress
+       is cut off without ``rd_rsp_tlast`` and a queuing port's ``head`` does
+       not move. A register request waits for the core and is then served; a
+       request already acknowledged is not served again. A request that the
+       core has done when the reset comes is either acknowledged after the
+       reset, with its read data, or served once more; which one is free.
    * - ``host_rst_n``
      - the host side of the register port
      - ``reg_ack`` is low. An access whose request had reached the core may

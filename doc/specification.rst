@@ -65,8 +65,9 @@ Units
      - request and acknowledge handshake, table access, counters
 
 Every macro, clock gate and synchronizer is instantiated through its wrapper
-(Unit interfaces). The synchronizers ``rm_sync`` and ``rm_reset_sync`` have
-two stages.
+(Unit interfaces). The synchronizers ``rm_sync``, ``rm_reset_sync`` and
+``rm_dual_reset_sync`` have two stages, except the ``rm_sync`` of each
+descriptor count, which has three (see `Resets`_).
 
 Data flow
 ---------
@@ -264,14 +265,16 @@ that. A request that a core reset meets after its acknowledgement is
 therefore not served again. The core side samples ``reg_we``, ``reg_addr``
 and ``reg_wdata`` only after the synchronized request, because the host
 holds them stable while ``reg_req`` is high. The core side performs the
-access, raises its done flag and holds the read data until the request
-level falls. The done flag returns to ``host_clk`` through ``rm_sync``, and
+access, stores the read data in a register that no reset clears, raises its
+done flag one core cycle later and holds the read data until the next
+request. The done flag returns to ``host_clk`` through ``rm_sync``, and
 the host side raises ``reg_ack`` with the read data in a ``host_clk``
 register. ``reg_ack`` stays high until ``reg_req`` and the done flag are
 both low.
 The core side completes an access within 16 core cycles of the
-synchronized request. The longest is a link-context access that waits for
-the free RAM cycles of the next slot.
+synchronized request and raises the done flag in the cycle after. The
+longest is a link-context access that waits for the free RAM cycles of the
+next slot.
 
 Memories
 --------
@@ -400,8 +403,9 @@ without clock latency, and is not checked for hold.
      - ``core_clk`` to ``host_clk``
      - 20.0 ns
    * - each reset port
-     - its own clock
-     - one period in ``func``, 40 ns in ``shift``
+     - its own clock, and for ``net_rst_n`` and ``core_rst_n`` the other
+       clock of each front end
+     - one period of its own clock in ``func``, 40 ns in ``shift``
 
 A Gray pointer is bounded by one network period so that only one bit is in
 flight at the receiver. The register port crossings are bounded by one host
@@ -411,28 +415,53 @@ bound must also contain the input delay of the register port.
 Resets
 ------
 
-Each clock domain can be reset alone. Every reset asserts asynchronously and
-is released through ``rm_reset_sync`` two cycles after the port rises. What
-each reset clears and what the other domains see is given in the Interface,
-section Resets. Inside the block it works as follows.
+Each clock domain can be reset alone. Every reset asserts asynchronously in
+its own domain and is released through ``rm_reset_sync`` two cycles after
+the port rises. What each reset clears and what the other domains see is
+given in the Interface, section Resets. Inside the block it works as
+follows.
 
-Each front end combines ``net_rst_n`` and ``core_rst_n`` and releases the
-combination through ``rm_reset_sync`` on each of its two clocks. Either
-reset therefore empties both sides of both FIFOs, clears both pointer
-synchronizers and keeps ``rx*_tready`` low until both domains are out of
-reset.
+Each front end clears its network side with ``net_rst_n`` and its reader
+with ``core_rst_n`` at once. Each side takes the other domain's reset
+through ``rm_dual_reset_sync`` (``u_net_fifo_reset_sync`` on ``net_clk``,
+``u_core_fifo_reset_sync`` on ``core_clk``). Its two stages are cleared by
+the side's own reset and pass the other reset at clock edges, so the other
+reset asserts at the second or third rising edge after its port falls and
+is released likewise. ``rx*_tready`` therefore changes only at a rising
+``net_clk`` edge or at a fall of ``net_rst_n``, and the reader's outputs
+into the staging buffer and the counters only at a rising ``core_clk`` edge
+or at a fall of ``core_rst_n``. Either reset empties both sides of both
+FIFOs, clears both pointer synchronizers and keeps ``rx*_tready`` low until
+both domains are out of reset.
+
+A reset clears the counts that its side sends at once, while the other side
+runs on for two or three cycles. The descriptor counts therefore cross
+through three stages in both directions, one more than the reset, and the
+network side registers the frame FIFO's read pointer after its two stages
+before ``ready`` uses it. A cleared or partly cleared count or pointer
+reaches the registers of the receiving side only after that side's own
+reset has. The reader's other inputs from the network side, the descriptor
+entries and the FIFO words, do not change at a network reset. The network
+side's in-frame flag loads from the beats taken with the registered
+``ready``, so it agrees with the beats that the sender saw taken.
 
 ``net_rst_n`` clears the network side of both front ends. A frame that the
-core side was streaming is ended on the payload stream with
-``payload_abort`` and ``payload_last``, if its first word had gone out, and
-its receiver discards it. The decision for a record already taken still
-arrives and is absorbed.
+core side was streaming when the reset reaches the reader is ended on the
+payload stream with ``payload_abort`` and ``payload_last``, if its first
+word had gone out, and its receiver discards it. The decision for a record
+already taken still arrives and is absorbed.
 
 ``core_rst_n`` reaches the core units through ``u_core_reset_sync``, or
 through an ``rm_reset_sync`` in the unit. The network side keeps an in-frame
 flag that only ``net_rst_n`` clears, so the rest of a frame cut by a core
 reset is discarded through ``tlast`` instead of being stored as a new
-frame.
+frame. In the register port the core reset clears everything on the core
+side but the read data. Because the done flag rises a cycle after the read
+data is stored, any part of a done flag that reaches the host's synchronizer
+before the reset clears it, however short, belongs to a finished access
+whose data stays in place. The host side then either acknowledges the
+request with that data or keeps the request level high, and the core serves
+the request again after the reset.
 
 ``host_rst_n`` clears the host side of the register port. The core side sees
 ``reg_req`` fall, finishes the access it has begun and lowers its done flag.
@@ -449,22 +478,25 @@ held. All three clocks must run during a reset.
      - Time
    * - register handshake after ``host_rst_n``
      - request low through the core's synchronizer (3 core cycles), the
-       access in progress (16), done low (1)
-     - 179 ns
+       access in progress (16), done high (1), done low (1)
+     - 188 ns
    * - register handshake after ``core_rst_n``
      - done low through the host's synchronizer (3 host cycles)
      - 60 ns
    * - decision in flight after ``net_rst_n``
-     - the slot that holds the frame ends (4 core cycles)
-     - 36 ns
-   * - FIFO pointers and their synchronizers
-     - cleared asynchronously on both sides
-     - none
-   * - reset synchronizers
+     - the reset through the reader's synchronizer (3 core cycles), then
+       the slot that holds the frame ends (4)
+     - 63 ns
+   * - reset of the other side of a front end, with its FIFO pointers and
+       their synchronizers
+     - the port through two stages of the other clock (3 core cycles or 3
+       network cycles)
+     - 27 ns
+   * - reset synchronizers of a reset's own domain
      - assert asynchronously, release after the reset
      - none
 
-The longest need is 179 ns. 400 ns gives more than twice that and covers at
+The longest need is 188 ns. 400 ns gives more than twice that and covers at
 least 20 host cycles, 44 core cycles and 50 network cycles.
 
 Floorplan

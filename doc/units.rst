@@ -4,10 +4,12 @@ Unit interfaces
 The top level ``modena_rm`` (``rtl/modena_rm.v``) connects the units below.
 Port names are fixed by that file. Every core unit takes ``core_reset_n``,
 the output of the top's core reset synchronizer, as ``rst_n``. Units that
-cross clocks take the raw reset ports and synchronize them through
-``rm_reset_sync`` themselves. Every macro, clock gate and synchronizer is
-instantiated only through ``rm_sram_1p_1024x64``, ``rm_sram_1p_512x64``,
-``rm_sram_2p_512x32``, ``rm_clock_gate``, ``rm_sync`` and ``rm_reset_sync``.
+cross clocks take the raw reset ports and synchronize them themselves,
+through ``rm_reset_sync``, or through ``rm_dual_reset_sync`` where a side of
+a front end also takes the other domain's reset. Every macro, clock gate and
+synchronizer is instantiated only through ``rm_sram_1p_1024x64``,
+``rm_sram_1p_512x64``, ``rm_sram_2p_512x32``, ``rm_clock_gate``,
+``rm_sync``, ``rm_reset_sync`` and ``rm_dual_reset_sync``.
 Each unit that reads the time takes its own copy of ``time_us``, registered
 in the top one core cycle after the port: bits 15:0 for the redundancy
 manager, bits 15:6 for the reassembly engine and all 32 bits for the port
