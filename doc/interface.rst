@@ -173,7 +173,7 @@ Frames are dropped and counted, with no further effect, in these cases:
    * - ``rx*_tuser`` high on the last beat
      - ``fcs_error_a`` or ``_b``
    * - more than 1514 bytes; the rest of the frame, through ``tlast``, is taken and discarded
-     - ``oversize_a`` or ``_b``
+     - ``oversize_a`` or ``_b``, counted there only, whatever ``tuser`` is on its last beat
    * - any check of the table above fails
      - ``header_error_a`` or ``_b``
    * - the VL's link-context entry is not enabled or its tag differs from VL bits 15:10
@@ -187,10 +187,12 @@ Every other frame is accepted and counted in ``accepted``. Its IP payload
 goes to the port manager when it is unfragmented, and to the reassembly
 engine when it is a fragment.
 
-A stream keeps ``tready`` low while either the network or the core domain is
-in reset. Each frame FIFO holds 2048 bytes and four frames that the core side
-has not begun to read, so ``tready`` also falls while the FIFO has no room
-for the next beat or already holds four such frames. The core side reads one
+A stream's ``tready`` falls at once with ``net_rst_n``, and at the second or
+third rising ``net_clk`` edge after ``core_rst_n`` falls. It stays low until
+both domains are out of reset (see `Resets`_). Each frame FIFO holds 2048
+bytes and four frames that the core side has not begun to read, so
+``tready`` also falls while the FIFO has no room for the next beat or
+already holds four such frames. The core side reads one
 32-bit word from each FIFO per core cycle, with no idle cycle between frames,
 while the decisions and downstream units keep up. A frame's port-table lookup
 that waits for a host read, a publish, a register access or the lookup of a
@@ -291,6 +293,9 @@ datagram content, but the context still completes or ages out.
      - datagram to the port manager
      - ``reassembled``
 
+An opening fragment to which several of the first three rows apply is
+counted in the first of them only.
+
 Age-out counts ticks of 64 us. The opening tick is ``time_us[15:6]`` in the
 cycle in which the fragment opens the context. Both ticks of the rule are
 taken through a register, one core cycle after ``time_us``. A sweep applies
@@ -314,10 +319,14 @@ contexts one after the other. Which of the two is served first is free.
 Message ports
 -------------
 
-A message is the UDP payload of an accepted datagram. Its port is the port
-table entry at index UDP destination port bits 8:0. The message is dropped
+A message is the UDP payload of an accepted datagram. Its length is the IP
+payload length of the datagram less the 8-byte UDP header; the UDP length
+field is not read. Its port is the port table entry at index UDP destination
+port bits 8:0. The message is dropped
 and counted in ``port_miss`` when that entry is not enabled or its ``vl_low``
-differs from VL bits 7:0. Messages to one port are written one at a time. A
+differs from VL bits 7:0, and also when the entry's configuration is written
+after the message looked it up and before it is published (see
+`Requests that meet`_). Messages to one port are written one at a time. A
 message whose port already has a message being written is dropped and
 counted in ``port_busy``. Conforming traffic, whose frames on one VL are a
 bandwidth allocation gap apart, never meets this case.
@@ -361,9 +370,9 @@ Host read
 
 A request is taken on a rising edge of ``core_clk`` with ``rd_req_valid``
 and ``rd_req_ready`` high. ``rd_req_data[8:0]`` is the port index; bits 63:9
-are reserved and should be zero. ``rd_req_ready`` is low while a read is in
-progress and while the core domain is in reset, so one read is served at a
-time.
+are reserved and should be zero, and are ignored. ``rd_req_ready`` is low
+while a read is in progress and while the core domain is in reset, so one
+read is served at a time.
 
 The reply is a packet on ``rd_rsp_*``. Its first word is a reply header,
 followed by the message's data words. The first word is valid within 8 core
@@ -382,7 +391,7 @@ where it marks ``length mod 8`` bytes (``FF`` when that is 0).
    * - 16
      - message present
    * - 17
-     - the port is a queuing port
+     - the entry's ``queuing`` bit, also for a disabled port
    * - 18
      - the port is not enabled
    * - 31:19
@@ -393,8 +402,10 @@ where it marks ``length mod 8`` bytes (``FF`` when that is 0).
 A read of a sampling port returns the message in the slot named at the
 read's table access, and leaves it in place. A read of a queuing port
 returns the message at ``head``, and removes it when the reply's last word
-is taken. A disabled port, an empty sampling port (``slot`` is 3) and an
-empty queue give a reply of one header word with bit 16 clear.
+is taken. It removes nothing when the port's configuration is written after
+the read's table access (see `Requests that meet`_). A disabled port, an
+empty sampling port (``slot`` is 3) and an empty queue give a reply of one
+header word with bit 16 clear.
 
 Register port
 -------------
@@ -565,7 +576,12 @@ port index is bits 8:0 of the UDP destination port, the destination ports in
 use must differ in those bits. To set up a
 port, the host writes the state (3 for a sampling port, 0 for a queuing one)
 and then the configuration with ``enable`` set. The configuration of an
-enabled port must not be changed; disable the port first.
+enabled port must not be changed; disable the port first. A message or host
+read in progress on the port when its configuration is written leaves the
+entry as the host wrote it (see `Requests that meet`_). Once the write that
+disabled a port has been acknowledged (``reg_ack``) and no host read of the
+port is in progress, nothing more is written into the port's region, and the
+region can be given to another port.
 
 Counters
 ~~~~~~~~
@@ -626,7 +642,8 @@ cannot be written.
      - datagrams completed
    * - ``0C14``
      - ``port_miss``
-     - messages to a disabled or foreign port
+     - messages to a disabled or foreign port, or to a port whose
+       configuration was written under them
    * - ``0C15``
      - ``port_busy``
      - messages to a port that was being written
@@ -668,9 +685,24 @@ Requests that meet
      - The write is ordered either before the frame (the decision sees it)
        or after it (the write's 32 bits survive the frame's update). Never
        a mix, and the write is never lost. Which order is free.
-   * - register write and a message publish on one port-table entry
-     - Either order; the publish rewrites only ``slot`` or ``tail``. A write
-       to the state half of an enabled port can therefore be overwritten.
+   * - register write to the state half of a port-table entry, and a
+       message publish or a queuing read's removal on that entry
+     - Either order. The publish rewrites only ``slot`` or ``tail`` and the
+       removal only ``head``, so a write to the state half of an enabled
+       port can be overwritten.
+   * - register write to the configuration half of port-table entry ``P``
+       (``0800 + 2P + 1``), and a message to ``P`` or a host read of ``P``
+     - A message or read whose table access comes after the write sees the
+       new entry. Whatever value is written, a message that looked the entry
+       up before the write and is not yet published is dropped. It is not
+       published, none of its data words is written once the register write
+       has been acknowledged, and it is counted in ``port_miss`` at the point
+       where it would have been published. When a network reset cuts it
+       before that point, it is counted in ``aborted`` alone. From the write
+       on, it no longer counts as a message being written (``port_busy``).
+       A read whose table access came before the write returns its reply as
+       read, but removes nothing, so a queuing port's ``head`` is not
+       written.
    * - host read and a sampling overwrite of the same port
      - The reply is one whole message: the one named at the read's table
        access. A message that arrives during the read never overwrites the
@@ -688,11 +720,15 @@ Requests that meet
 Resets
 ------
 
-Each reset is asynchronous in assertion and synchronous in release, and must
-stay low for at least 400 ns, with all three clocks running. That is longer
-than every synchronizer, pipeline and handshake that a reset must clear
-(Specification, section Resets). After a reset, every port accepts a
-transfer in the first cycle in which its ready signal is high.
+Each reset is asynchronous in assertion in its own domain and synchronous in
+release. The core side of each front end takes ``net_rst_n``, and its network
+side ``core_rst_n``, through a synchronizer on its own clock, so that there the
+reset asserts and releases at the second or third rising edge of that clock
+after the port changes. Each reset must stay low for at least 400 ns, with
+all three clocks running. That is longer than every synchronizer, pipeline
+and handshake that a reset must clear (Specification, section Resets).
+After a reset, every port accepts a transfer in the first cycle in which its
+ready signal is high.
 
 .. list-table::
    :header-rows: 1
@@ -703,25 +739,31 @@ transfer in the first cycle in which its ready signal is high.
      - Seen by the other domains
    * - ``net_rst_n``
      - the network side of both front ends
-     - Both frame FIFOs are emptied, their core sides too. A frame that the
-       core is reading is cut off and its message is discarded (counter
+     - Both frame FIFOs are emptied, their core sides at the second or third
+       rising ``core_clk`` edge after ``net_rst_n`` falls. A frame that the
+       core is reading then is cut off and its message is discarded (counter
        ``aborted`` when it had reached a port). A frame counts as being read
        until its last word has left the frame FIFO, so a frame read in full
-       before the reset is delivered. A fragment that is cut off frees the
-       reassembly context it opened, unless the other network's stream is
-       writing a fragment into that context. Where one reset cuts the
-       fragments of both networks on one context, the context can stay open
-       with no data until it ages out. ``rx*_tready`` stays low until both
-       domains are out of reset.
+       before the reset reaches the core side is delivered. A fragment that
+       is cut off frees the reassembly context it opened, unless the other
+       network's stream is writing a fragment into that context. Where one
+       reset cuts the fragments of both networks on one context, the context
+       can stay open with no data until it ages out. ``rx*_tready`` stays
+       low until both domains are out of reset.
    * - ``core_rst_n``
      - every core unit, the counters, ``extent_log2`` and ``age_limit``,
        open reassembly contexts and messages being written; not the tables
-     - Both frame FIFOs are emptied. A frame that a stream is delivering is
-       discarded through its ``tlast``. ``rd_req_ready`` and
-       ``rd_rsp_tvalid`` are low, so a reply in progress is cut off without
-       ``rd_rsp_tlast`` and a queuing port's ``head`` does not move. A
-       register request waits for the core and is then served; a request
-       already acknowledged is not served again.
+     - Both frame FIFOs are emptied, their network sides at the second or
+       third rising ``net_clk`` edge after ``core_rst_n`` falls. ``rx*_tready``
+       falls at that edge, and a beat offered there is still taken. A frame
+       that a stream is delivering then is discarded through its ``tlast``.
+       ``rx*_tready`` stays low until both domains are out of reset.
+       ``rd_req_ready`` and ``rd_rsp_tvalid`` are low, so a reply in progress
+       is cut off without ``rd_rsp_tlast`` and a queuing port's ``head`` does
+       not move. A register request waits for the core and is then served; a
+       request already acknowledged is not served again. A request that the
+       core has done when the reset comes is either acknowledged after the
+       reset, with its read data, or served once more; which one is free.
    * - ``host_rst_n``
      - the host side of the register port
      - ``reg_ack`` is low. An access whose request had reached the core may
