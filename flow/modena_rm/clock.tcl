@@ -304,7 +304,11 @@ repair_timing -hold -hold_margin 0.1
 # Repairs leave alone the nets that the functional case analysis holds constant, so the fan-out of
 # scan_mode kept an sg13g2_inv_1 driving 0.6 pF over 3 mm, which sign-off read at 4.4 ns of slew.
 # The case analysis is lifted for one more repair of slew and load, and read again after it.
+# The estimate leaves out the nets that the case analysis holds constant, so it is made again once
+# that is lifted. Without it the repair saw no wire behind the scan_en port buffer, whose net
+# reaches the six roots of the tree over 3.3 mm, at up to 6.0 ns of slew.
 unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
 repair_design
 read_constraints
 detailed_placement
