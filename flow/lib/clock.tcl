@@ -163,7 +163,19 @@ proc hang_macro_clock {iterm root levels max_fanout buffer_name} {
     $iterm connect $output
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
-    return [list [$net getName] $nearest]
+
+    # The tree builder sized the net's driver for the loads that it had. The buffer of message
+    # bank 1 was hung 370 um from an sg13g2_buf_1 with one load beside it, which took 0.50 ns and
+    # clocked that macro 0.3 ns after any other. A driver narrower than the macro's buffer, and so
+    # weaker within the kit's buffer family, takes the macro buffer's cell.
+    set resized ""
+    set driver [net_driver $net]
+    if {$driver ne "" && [is_buffer [$driver getInst]]
+        && [[[$driver getInst] getMaster] getWidth] < [[$buffer getMaster] getWidth]} {
+        set resized [[[$driver getInst] getMaster] getName]
+        replace_cell [sta::db_inst_to_sta [$driver getInst]] $buffer_name
+    }
+    return [list [$net getName] $nearest $resized]
 }
 
 # The tree builder can leave a clock of a few registers with none, which sign-off takes for a

@@ -244,8 +244,12 @@ clock_tree_synthesis -sink_clustering_size $max_fanout {*}$clock_tree_options
 set macro_clock_levels 1
 foreach pair $macro_clocks {
     lassign $pair iterm root
-    lassign [hang_macro_clock $iterm $root $macro_clock_levels $max_fanout sg13g2_buf_4] net register
-    puts "macro clock [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from $net"
+    lassign [hang_macro_clock $iterm $root $macro_clock_levels $max_fanout sg13g2_buf_4] net register resized
+    set line "macro clock [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from $net"
+    if {$resized ne ""} {
+        append line ", its driver resized from $resized"
+    }
+    puts $line
 }
 puts "clocks given a root buffer: [buffer_bare_clocks sg13g2_buf_8]"
 
