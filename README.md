@@ -101,8 +101,7 @@ check would now fail; they were not rebuilt after the lock changed.
 ## Open
 
 These items are the project's own and stand in `signoff/pending` or in the
-documents. Only the item on sign-off's electrical check, which concerns
-release 1.4's layouts, is a sign-off failure.
+documents. None of them is a sign-off failure.
 
 - Four mutants survive: two of the 30 (28 caught, bar 85%) and two of the
   20 in control logic (18 caught, bar 70%). These are the rows of
@@ -173,13 +172,13 @@ release 1.4's layouts, is a sign-off failure.
   corner), and `scan_en` presents 10.3 to 11.4 fF. `core_clk` and
   `core_rst_n` still reach their first cells over about 365 um, since no
   row lies nearer their pins, which sit between two south macros.
-- Sign-off's electrical check fails on release 1.4's layouts at the slow
-  corner, in both modes, on the slew at two roots of the `scan_en` tree
-  (`scan_enable_tree_3162` and `scan_enable_tree_3163`): 2.64 ns on the
-  first release 1.4 layout and 2.77 ns on the present one, against
-  2.51 ns. The port buffer drives the tree's six roots, which lie up to
-  3.3 mm apart, over one net, and the repair after the clock tree, which
-  lifts the case analysis, leaves that net unbuffered.
+- `make check-route` fails its gate on unconstrained endpoints on the RTL
+  of ffb9ca7. The gate counts the data inputs of the four synchronizers
+  that take the other domain's reset (`u_rx_a.u_core_fifo_reset_sync.stage1`
+  and its like), because `core_rst_n` and `net_rst_n` have no input delay.
+  The constraints bound these paths with the `set_max_delay` from the reset
+  ports, and they keep at least 5.2 ns of slack at the slow corner. Sign-off's
+  constraint check finds no unconstrained endpoint.
 - `make check-lockstep` fails in all 12 bench runs on `reg_rdata` alone,
   where the identification reads `4D52_0104` against release 1.1's
   `4D52_0001`. The monitor's `+except_identification` knows only release
