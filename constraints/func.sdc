@@ -78,7 +78,8 @@ set_output_delay {*}$host_reference -min 0.0 [get_ports {scan_out[9]}]
 
 # asynchronous resets
 foreach {reset bound} {core_rst_n 8.928 net_rst_n 8.0 host_rst_n 20.0} {
-    # each reset port reaches only the first stages of its synchronizers, so its delay is bounded by its own clock period
+    # each reset port reaches only its synchronizers: their clears in its own domain, and the first stage's data input
+    # on the other clock of each front end. Its delay is bounded by its own clock period.
     set_max_delay -ignore_clock_latency $bound -from [get_ports $reset]
     # the synchronizer takes the deassertion at any phase, so no hold check applies
     set_false_path -hold -from [get_ports $reset]

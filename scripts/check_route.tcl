@@ -154,13 +154,19 @@ if {$unconstrained eq ""} {
 
 # An input that drives nothing is listed as an endpoint too. Those are left to the unread-input
 # list of the sign-off configuration.
+# A synchronizer's first stage that takes another domain's reset as data has no clocked path, and
+# is listed as well, but the set_max_delay on the reset port bounds it. Such an endpoint counts as
+# constrained when the timer finds a constrained path to it.
 set unread 0
+set bounded 0
 set reached {}
 foreach endpoint $endpoints {
     set bterm [[block] findBTerm $endpoint]
     if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" &&
         ([$bterm getNet] eq "NULL" || ![llength [[$bterm getNet] getITerms]])} {
         incr unread
+    } elseif {$bterm eq "NULL" && [llength [find_timing_paths -to [get_pins $endpoint] -path_delay max]]} {
+        incr bounded
     } else {
         lappend reached $endpoint
     }
@@ -169,7 +175,7 @@ if {[llength $endpoints] != $unconstrained} {
     result 0 constrained unconstrained_endpoints "$unconstrained counted but [llength $endpoints] named"
 } else {
     result [expr {![llength $reached]}] constrained unconstrained_endpoints \
-        "[llength $reached] endpoints [lrange $reached 0 4], besides $unread inputs that drive nothing"
+        "[llength $reached] endpoints [lrange $reached 0 4], besides $unread inputs that drive nothing and $bounded endpoints bounded by a path delay"
 }
 
 # slack of every path group at both corners, with the extracted parasitics
