@@ -105,6 +105,7 @@ module modena_rm_tb;
   longint rx_beats[2];
   longint rx_last_cycle[2];
   bit rx_pushback[2];
+  realtime rx_last_time[2];
 
   // time base
   int time_mode;
@@ -114,6 +115,7 @@ module modena_rm_tb;
   // host read state
   bit read_active;
   bit read_hold;
+  int read_pause;
   int read_latency_max;
   int read_count;
 
@@ -129,6 +131,17 @@ module modena_rm_tb;
   bit resets_applied;
   int net_reset_events;
   bit odd_read[COUNTERS];
+  bit skip_release_1_4;
+
+  // first rising edge of each clock
+  realtime core_start;
+  realtime net_start;
+  realtime host_start;
+
+  realtime net_reset_fall;
+  logic ready_last[2];
+  int ready_steps;
+  int ready_steps_off_edge;
 
   function automatic int keep_bytes(bit [3:0] keep);
     return int'(keep[0]) + int'(keep[1]) + int'(keep[2]) + int'(keep[3]);
@@ -148,6 +161,7 @@ module modena_rm_tb;
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
     #(0.37 + 0.001 * $urandom_range(0, 900));
+    core_start = $realtime;
     forever begin
       core_clk = 1'b1;
       #(core_period / 2.0);
@@ -158,6 +172,7 @@ module modena_rm_tb;
 
   initial begin
     #(1.91 + 0.001 * $urandom_range(0, 900));
+    net_start = $realtime;
     forever begin
       net_clk = 1'b1;
       #(net_period / 2.0);
@@ -168,6 +183,7 @@ module modena_rm_tb;
 
   initial begin
     #(3.13 + 0.001 * $urandom_range(0, 900));
+    host_start = $realtime;
     forever begin
       host_clk = 1'b1;
       #(host_period / 2.0);
@@ -179,6 +195,18 @@ module modena_rm_tb;
   always @(posedge core_clk) begin
     core_cycle = core_cycle + 1;
   end
+
+  // rising edges, counted from a clock's first
+  function automatic longint edge_after(realtime t, realtime start, real period);
+    return longint'($floor((t - start) / period + 1.0e-6)) + 1;
+  endfunction
+
+  function automatic bit near_edge(realtime t, realtime start, real period, real margin);
+    real edges;
+    edges = (t - start) / period;
+    edges = edges - $floor(edges + 0.5);
+    return (edges < 0.0 ? -edges : edges) * period < margin;
+  endfunction
 
   // time base, updated just after the core edge
   always @(posedge core_clk) begin
@@ -258,20 +286,25 @@ module modena_rm_tb;
           rx_tvalid[n] = 1'b1;
           @(negedge net_clk);
           taken = (n == 0 ? rxa_tready : rxb_tready) === 1'b1;
-          generation = core_reset_events + net_reset_events;
+          generation = net_reset_events;
           if (!taken && rx_tvalid[n]) begin
             rx_pushback[n] = 1'b1;
           end
 
-          // a reset before the edge takes ready away
+          // A net reset before the edge takes ready away. A core reset reaches the network side two or
+          // three edges later, and the frame that takes a beat meanwhile is discarded.
           @(posedge net_clk);
-          if (taken && !rx_abort[n] && generation == core_reset_events + net_reset_events) begin
+          if (taken && core_rst_n === 1'b0) begin
+            rx_discard[n] = 1'b1;
+          end
+          if (taken && !rx_abort[n] && generation == net_reset_events) begin
             rx_bytes[n] += (beat == beats - 1) ? keep_bytes(keep) : 4;
             rx_beats[n]++;
             beat++;
             rx_beats_taken[n] = beat;
             if (beat == beats && !rx_discard[n]) begin
               rx_last_cycle[n] = core_cycle;
+              rx_last_time[n] = $realtime;
               frame_sent(n, frame);
             end
           end
@@ -566,8 +599,10 @@ module modena_rm_tb;
       accepted = accepted && generation == core_reset_events;
       if (accepted) begin
         model.counter[HOST_READS]++;
+        model.read_started(port);
         foreach (shadow[i]) begin
           shadow[i].counter[HOST_READS]++;
+          shadow[i].read_started(port);
         end
       end
       #1;
@@ -587,7 +622,8 @@ module modena_rm_tb;
     last = 0;
     guard = 0;
     while (!last) begin
-      rd_rsp_tready = !(read_hold && words.size() > 0) && $urandom_range(0, 99) >= stall_percent;
+      rd_rsp_tready = !(read_hold && words.size() > 0) && core_cycle - accept_cycle >= read_pause
+                      && $urandom_range(0, 99) >= stall_percent;
       @(negedge core_clk);
       if (core_rst_n !== 1'b1) begin
         aborted = 1;
@@ -658,6 +694,20 @@ module modena_rm_tb;
     end
   end
 
+  // rx*_tready changes only at a rising net_clk edge or at a fall of net_rst_n
+  function automatic void ready_changed(int n, logic value);
+    if (!$isunknown(value) && !$isunknown(ready_last[n])) begin
+      ready_steps++;
+      if (!near_edge($realtime, net_start, net_period, 0.0005) && $realtime != net_reset_fall) begin
+        ready_steps_off_edge++;
+        if (ready_steps_off_edge <= 3) begin
+          fail($sformatf("%s changed to %b off a net_clk edge", n == 0 ? "rxa_tready" : "rxb_tready", value));
+        end
+      end
+    end
+    ready_last[n] = value;
+  endfunction
+
   // ack rises only on a request, and one read at a time
   always @(negedge host_clk) begin
     if (resets_applied && host_rst_n === 1'b1 && reg_ack === 1'b1 && !ack_seen && reg_req !== 1'b1) begin
@@ -682,20 +732,33 @@ module modena_rm_tb;
 
   // resets
 
-  // resets never land on a clock edge, where they would race the flops
+  // A reset falls at a random point of the clock periods, but never within 20 ps of a clock edge,
+  // where it would race the flops.
+  function automatic real reset_offset();
+    real offset;
+    offset = 0.05 + 0.001 * $urandom_range(0, 8900);
+    while (near_edge($realtime + offset, core_start, core_period / 2.0, 0.02)
+           || near_edge($realtime + offset, net_start, net_period / 2.0, 0.02)
+           || near_edge($realtime + offset, host_start, host_period / 2.0, 0.02)) begin
+      offset += 0.037;
+    end
+    return offset;
+  endfunction
+
   task automatic assert_net_reset();
-    #0.31;
+    #(reset_offset());
     net_reset_events++;
     for (int n = 0; n < 2; n++) begin
       if (rx_busy[n]) begin
         rx_abort[n] = 1'b1;
       end
     end
+    net_reset_fall = $realtime;
     net_rst_n = 1'b0;
   endtask
 
-  task automatic assert_core_reset();
-    #0.29;
+  task automatic assert_core_reset(real offset = -1.0);
+    #(offset < 0.0 ? reset_offset() : offset);
     core_reset_events++;
     core_in_reset = 1'b1;
     core_rst_n = 1'b0;
@@ -848,6 +911,7 @@ module modena_rm_tb;
     reg_check(16'h0c42);
     report_odd_totals();
     check_odd_reads();
+    $display("receive ready: %0d changes, %0d off a net_clk edge", ready_steps, ready_steps_off_edge);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1474,6 +1538,434 @@ module modena_rm_tb;
     $display("FIGURE fragment_words_per_cycle %0.3f", rate[0] < rate[1] ? rate[0] : rate[1]);
   endtask
 
+  // ports configured again under a message or a read
+
+  localparam int REWRITE_PORT = 'h151;
+  localparam bit [15:0] REWRITE_VL = 16'h0151;
+  localparam bit [15:0] LATER_VL = 16'h0251;
+  localparam int REUSE_PORT = 'h152;
+  localparam bit [15:0] REUSE_VL = 16'h0152;
+  localparam int REWRITE_LENGTH = 1000;
+  localparam int KIND_SAMPLING = 0;
+  localparam int KIND_QUEUE_MOVED = 1;
+  localparam int KIND_QUEUE_IN_PLACE = 2;
+  localparam int STREAM_DATAGRAM = 2;
+
+  typedef struct {
+    int stream;
+    int kind;
+    bit queuing;
+    bit [31:0] old_state;
+    bit [31:0] old_configuration;
+    bit [31:0] new_configuration;
+    int settle;
+    int later_cycles;
+  } rewrite_plan_t;
+
+  // core cycles from the disable's request to the configuration's, in the last trial
+  int rewrite_write_span;
+
+  // trial still to be finished
+  rm_model rewrite_candidates[3];
+  int rewrite_cycles;
+  bit rewrite_reuse;
+
+  task automatic wait_network_idle(int n);
+    while (rx_queue[n].size() != 0 || rx_busy[n]) begin
+      @(posedge net_clk);
+    end
+  endtask
+
+  task automatic free_regions(int ports[$]);
+    foreach (ports[i]) begin
+      reg_write(16'h0800 + 2 * ports[i] + 1, 32'd0);
+    end
+  endtask
+
+  // The frame's start is chosen so that its last beat lies 0.5 to 6 ns before a core edge whose index is
+  // a multiple of four, the decision slot's length, and reg_req rises inside the core cycle that ends
+  // the given number of cycles after that edge. Without the slot phase, trials of one offset gave
+  // outcomes up to two cycles apart.
+  function automatic bit plan_timed_frame(int beats, int cycles, realtime earliest, output realtime pickup,
+                                          output realtime last_beat, output realtime request);
+    longint net_edge;
+    longint core_edge;
+    realtime target;
+    net_edge = edge_after(earliest, net_start, net_period);
+    for (int tries = 0; tries < 5000; tries++) begin
+      pickup = net_start + net_edge * net_period;
+      last_beat = pickup + beats * net_period;
+      core_edge = edge_after(last_beat, core_start, core_period);
+      target = core_start + core_edge * core_period;
+      if (core_edge % 4 == 0 && target - last_beat >= 0.5 && target - last_beat <= 6.0) begin
+        target += cycles * core_period;
+        request = host_start + edge_after(target - 8.9, host_start, host_period) * host_period;
+        if (target - request >= 1.1) begin
+          return 1;
+        end
+      end
+      net_edge++;
+    end
+    return 0;
+  endfunction
+
+  // later message to the present configuration, then the old one written back
+  task automatic rewrite_later_message(int network, bit restore, rewrite_plan_t plan);
+    send(network, message_frame(LATER_VL, REWRITE_PORT, 24, next_sn(LATER_VL)));
+    wait_network_idle(network);
+    repeat (plan.later_cycles) @(posedge core_clk);
+    model.settle_ports(core_cycle);
+    read_port(REWRITE_PORT);
+    if (restore) begin
+      reg_write(16'h0800 + 2 * REWRITE_PORT + 1, 32'd0);
+      reg_write(16'h0800 + 2 * REWRITE_PORT, plan.old_state);
+      reg_write(16'h0800 + 2 * REWRITE_PORT + 1, plan.old_configuration);
+    end
+  endtask
+
+  // Outcomes, in the order of the disable's moment: all three writes before the message's table access
+  // (0), the disable before its publish (1, dropped) and after it (2). The counters and a queue's state
+  // tell them apart.
+  task automatic rewrite_finish(rewrite_plan_t plan, output int outcome);
+    bit [15:0] state_address;
+    bit [31:0] missed;
+    bit [31:0] published;
+    bit [31:0] state;
+    string why;
+
+    state_address = 16'h0800 + 2 * REWRITE_PORT;
+    reg_read(16'h0c00 + PORT_MISS, missed);
+    reg_read(16'h0c00 + PUBLISHED, published);
+    if (plan.queuing) begin
+      reg_read(state_address, state);
+    end
+    outcome = -1;
+    for (int c = 2; c >= 0; c--) begin
+      if (rewrite_candidates[c].check_counter(PORT_MISS, missed, why)
+          && rewrite_candidates[c].check_counter(PUBLISHED, published, why)
+          && (!plan.queuing || rewrite_candidates[c].check_register(state_address, state, why))) begin
+        outcome = c;
+      end
+    end
+    if (outcome < 0) begin
+      fail($sformatf("port %03h configured again %0d cycles after the last beat: port_miss %0d, published %0d%s fit no outcome (before the access %0d and %0d, dropped %0d and %0d, published %0d and %0d)",
+                     REWRITE_PORT, rewrite_cycles, missed, published,
+                     plan.queuing ? $sformatf(", state %08h", state) : "",
+                     rewrite_candidates[0].counter[PORT_MISS], rewrite_candidates[0].counter[PUBLISHED],
+                     rewrite_candidates[1].counter[PORT_MISS], rewrite_candidates[1].counter[PUBLISHED],
+                     rewrite_candidates[2].counter[PORT_MISS], rewrite_candidates[2].counter[PUBLISHED]));
+      outcome = 2;
+    end
+    model = rewrite_candidates[outcome];
+    model.settle_ports(core_cycle);
+    read_port(REWRITE_PORT);
+    if (plan.queuing && model.ports[REWRITE_PORT].queue.size() > 0) begin
+      read_port(REWRITE_PORT);
+    end
+    if (rewrite_reuse) begin
+      read_port(REUSE_PORT);
+      reg_write(16'h0800 + 2 * REUSE_PORT + 1, 32'd0);
+    end
+  endtask
+
+  // One trial: the disable lands the given number of core cycles after the message's last beat. The
+  // previous trial is finished while this frame arrives. With reuse, another queue takes the port's old
+  // region once the writes are acknowledged.
+  task automatic rewrite_trial(rewrite_plan_t plan, int cycles, bit [31:0] new_state, bit finish_previous,
+                               bit check_previous, bit reuse, real lead, output int previous_outcome);
+    int network;
+    int later;
+    byte_queue_t datagram;
+    rm_fragment pieces[$];
+    rm_frame opening;
+    rm_frame timed;
+    realtime pickup;
+    realtime last_beat;
+    realtime request;
+    realtime requested[3];
+    bit [15:0] addresses[3];
+    bit [31:0] writes[3];
+    bit [31:0] unused;
+    bit done;
+
+    network = plan.stream == STREAM_DATAGRAM ? 0 : plan.stream;
+    later = plan.stream == STREAM_DATAGRAM ? 0 : 1 - plan.stream;
+    addresses = '{16'h0800 + 2 * REWRITE_PORT + 1, 16'h0800 + 2 * REWRITE_PORT, 16'h0800 + 2 * REWRITE_PORT + 1};
+    writes = '{32'd0, new_state, plan.new_configuration};
+    previous_outcome = -1;
+    serial_counter++;
+    datagram = udp_datagram(REWRITE_PORT, make_message(serial_counter, REWRITE_LENGTH));
+    if (plan.stream == STREAM_DATAGRAM) begin
+      split_datagram(datagram, 504, pieces);
+      opening = make_frame(REWRITE_VL, next_sn(REWRITE_VL), 16'(serial_counter), 32'h0a00_0151,
+                           pieces[0].offset, pieces[0].more, pieces[0].data);
+      timed = make_frame(REWRITE_VL, next_sn(REWRITE_VL), 16'(serial_counter), 32'h0a00_0151,
+                         pieces[1].offset, pieces[1].more, pieces[1].data);
+    end else begin
+      timed = make_frame(REWRITE_VL, next_sn(REWRITE_VL), 16'(serial_counter), 32'h0a00_0151, 13'd0, 1'b0,
+                         datagram);
+    end
+
+    // the opening fragment on B is read in full before the timed one ends on A
+    if (plan.stream == STREAM_DATAGRAM && lead < 1350.0) begin
+      lead = 1350.0;
+    end else if (lead < 50.0) begin
+      lead = 50.0;
+    end
+    if (!plan_timed_frame((timed.data.size() + 3) / 4, cycles, $realtime + lead, pickup, last_beat, request)) begin
+      fail("bench: no start found for the timed frame");
+      return;
+    end
+    fork
+      begin
+        if (finish_previous) begin
+          rewrite_finish(plan, previous_outcome);
+        end
+        if (check_previous) begin
+          rewrite_later_message(later, 1'b1, plan);
+        end
+      end
+      begin
+        if (plan.stream == STREAM_DATAGRAM) begin
+          send(1, opening);
+          wait_network_idle(1);
+        end
+      end
+      begin
+        #(pickup - 6.0 - $realtime);
+        send(network, timed);
+      end
+    join
+    if ($realtime > last_beat - 1.0 || $realtime > request - 10.0) begin
+      fail($sformatf("bench: the previous trial's checks ended at %0.3f ns, after the timed frame's last beat at %0.3f ns or its writes at %0.3f ns",
+                     $realtime, last_beat, request));
+      wait_network_idle(network);
+      return;
+    end
+
+    rewrite_cycles = cycles;
+    rewrite_reuse = reuse;
+    rewrite_candidates[0] = model.copy();
+    foreach (writes[i]) begin
+      rewrite_candidates[0].register_write(addresses[i], writes[i]);
+    end
+    rewrite_candidates[1] = model.copy();
+    rewrite_candidates[1].defer_publish = 1'b1;
+    rewrite_candidates[2] = model.copy();
+    shadow = '{rewrite_candidates[0], rewrite_candidates[1], rewrite_candidates[2]};
+
+    if (request - 10.0 > $realtime) begin
+      #(request - 10.0 - $realtime);
+    end
+    foreach (writes[i]) begin
+      requested[i] = $realtime;
+      reg_access(1'b1, addresses[i], writes[i], unused, done);
+      model.register_write(addresses[i], writes[i]);
+      rewrite_candidates[1].register_write(addresses[i], writes[i]);
+      rewrite_candidates[2].register_write(addresses[i], writes[i]);
+    end
+    rewrite_write_span = int'((requested[2] - requested[0]) / core_period);
+    if (reuse) begin
+      reg_write(16'h0800 + 2 * REUSE_PORT, {10'd0, 11'd120, 11'd120});
+      reg_write(16'h0800 + 2 * REUSE_PORT + 1, {1'b1, 1'b1, REUSE_VL[7:0], 8'd0, 8'd16, 6'd0});
+      send(later, message_frame(REUSE_VL, REUSE_PORT, 16, next_sn(REUSE_VL)));
+      wait_network_idle(later);
+      repeat (plan.later_cycles) @(posedge core_clk);
+    end
+    if (last_beat + plan.settle * core_period > $realtime) begin
+      #(last_beat + plan.settle * core_period - $realtime);
+    end
+    shadow = {};
+    rewrite_candidates[1].defer_publish = 1'b0;
+    rewrite_candidates[1].publish_pending();
+    if (rx_last_time[network] - last_beat > 0.001 || last_beat - rx_last_time[network] > 0.001) begin
+      fail($sformatf("bench: timed frame's last beat at %0.3f ns, planned at %0.3f ns", rx_last_time[network],
+                     last_beat));
+    end
+  endtask
+
+  // The sweep must start before the table access and end after the publish, its outcome may only move
+  // forward, and the drops must span at least the cycles in which the data words are written. With
+  // fine, it steps one cycle at a time from just before the table access, which lies at least the
+  // writes' shortest span after the first drop.
+  task automatic rewrite_sweep(int stream, int kind, int first, int last, int stride, bit fine, int settle);
+    rewrite_plan_t plan;
+    string names[3];
+    string stream_name;
+    int outcome;
+    int previous;
+    int counts[3];
+    int dropped_first;
+    int dropped_last;
+    int before_last;
+    int fine_first;
+    int trials;
+    int ring;
+    int words;
+    int minimum;
+    int reuse_cycles;
+    int reached;
+    int span;
+    int cycles;
+    int tried;
+    int step;
+    real lead;
+    bit [10:0] place;
+
+    names = '{"all writes before the table access", "dropped", "published"};
+    stream_name = stream == 0 ? "network A" : stream == 1 ? "network B" : "a reassembled datagram";
+    phase = $sformatf("%s port configured again under a message from %s",
+                      kind == KIND_SAMPLING ? "sampling" : kind == KIND_QUEUE_MOVED ? "queuing" : "emptied queuing",
+                      stream_name);
+    plan.stream = stream;
+    plan.kind = kind;
+    plan.queuing = kind != KIND_SAMPLING;
+    plan.old_state = plan.queuing ? 32'd0 : 32'd3;
+    plan.old_configuration = {1'b1, plan.queuing, REWRITE_VL[7:0], 8'd0, 8'd60, 6'd0};
+    plan.new_configuration = kind == KIND_QUEUE_IN_PLACE ? plan.old_configuration
+                             : {1'b1, plan.queuing, REWRITE_VL[7:0], 8'd120, 8'd10, 6'd0};
+    plan.settle = settle;
+
+    plan.later_cycles = 60;
+    ring = kind == KIND_QUEUE_IN_PLACE ? 480 : 80;
+    words = (REWRITE_LENGTH + 7) / 8;
+    minimum = stream == STREAM_DATAGRAM ? words : 2 * words;
+    configure_link(REWRITE_VL, 255);
+    configure_link(LATER_VL, 255);
+    configure_link(REUSE_VL, 255);
+    reg_write(16'h0800 + 2 * REWRITE_PORT + 1, 32'd0);
+    configure_port(REWRITE_PORT, plan.queuing, REWRITE_VL[7:0], 0, 60);
+
+    previous = 0;
+    counts = '{0, 0, 0};
+    dropped_first = -1;
+    dropped_last = -1;
+    before_last = first;
+    fine_first = -1;
+    trials = 0;
+    cycles = first;
+    tried = first;
+    step = stride;
+    span = 1000;
+    while (trials == 0 || tried <= last) begin
+      if (fine && step > 1 && counts[1] > 0 && cycles + step > dropped_first + span - stride - 2) begin
+        step = 1;
+        fine_first = cycles + 1;
+      end
+
+      // The previous trial's checks take up to 2.5 us and must end before this frame does, and longer
+      // where an early write left the message in a queue emptied in place.
+      lead = 2500.0 - (stream == STREAM_DATAGRAM ? 1080.0 : 2090.0);
+      if (kind == KIND_QUEUE_IN_PLACE && previous == 0) begin
+        lead += 1300.0;
+      end
+      if (cycles <= last) begin
+        place = 11'((trials * 37) % ring);
+        rewrite_trial(plan, cycles, plan.queuing ? {10'd0, place, place} : 32'd3, trials > 0, trials > 0, 1'b0,
+                      lead, outcome);
+      end else begin
+        rewrite_finish(plan, outcome);
+      end
+
+      // outcome of the trial before, at tried
+      if (trials > 0) begin
+        if (outcome < 0) begin
+          outcome = previous;
+        end
+        if (trials == 1 && outcome != 0) begin
+          fail($sformatf("a disable %0d cycles after the last beat is already past the table access", first));
+        end
+        if (outcome < previous) begin
+          fail($sformatf("%s at a disable %0d cycles after the last beat, after %s at an earlier one",
+                         names[outcome], tried, names[previous]));
+        end else begin
+          previous = outcome;
+        end
+        counts[outcome]++;
+        reached = tried;
+        if (outcome == 0) begin
+          before_last = tried;
+        end
+        if (outcome == 1) begin
+          if (counts[1] == 1) begin
+            dropped_first = tried;
+          end
+          dropped_last = tried;
+        end
+      end
+      trials++;
+      tried = cycles;
+      cycles += step;
+      if (rewrite_write_span < span) begin
+        span = rewrite_write_span;
+      end
+
+      // stop once a trial is known to come after the publish
+      if (previous == 2 && cycles <= last) begin
+        cycles = last + 1;
+      end
+    end
+    trials--;
+    if (previous != 2) begin
+      fail($sformatf("a disable %0d cycles after the last beat still comes before the publish", last));
+    end
+    if (counts[1] == 0 || dropped_last - dropped_first + stride < minimum) begin
+      fail($sformatf("the disable dropped the message across %0d cycles only, fewer than the %0d in which its data words are written",
+                     counts[1] == 0 ? 0 : dropped_last - dropped_first + stride, minimum));
+    end
+    $display("%s: %0d trials, disable %0d to %0d cycles after the last beat in steps of %0d%s: %0d %s, %0d %s (%0d to %0d), %0d %s",
+             phase, trials, first, reached, stride, fine_first < 0 ? "" : $sformatf(", of 1 from %0d", fine_first),
+             counts[0], names[0], counts[1], names[1], dropped_first, dropped_last, counts[2], names[2]);
+
+    // twenty cycles after the table access, a queue where the old message's last words would still go
+    if (kind == KIND_QUEUE_MOVED && stream != STREAM_DATAGRAM) begin
+      phase = $sformatf("queuing port's old region given to another port under a message from %s", stream_name);
+      reuse_cycles = before_last + rewrite_write_span + 20;
+      rewrite_trial(plan, reuse_cycles, {10'd0, 11'd40, 11'd40}, 1'b0, 1'b1, 1'b1, 0.0, outcome);
+      rewrite_finish(plan, outcome);
+      if (outcome != 1) begin
+        fail($sformatf("%s at a disable %0d cycles after the last beat, expected dropped", names[outcome],
+                       reuse_cycles));
+      end
+    end
+    rewrite_later_message(stream == STREAM_DATAGRAM ? 0 : 1 - stream, 1'b0, plan);
+    reg_write(16'h0800 + 2 * REWRITE_PORT + 1, 32'd0);
+    check_counters();
+  endtask
+
+  // queuing read held while its port is configured again
+  task automatic read_across_rewrite();
+    bit [10:0] places[8];
+    int latency;
+    bit aborted;
+
+    phase = "queuing read across a rewrite of its port";
+    places = '{11'd0, 11'd79, 11'd13, 11'd45, 11'd26, 11'd67, 11'd38, 11'd5};
+    configure_link(REWRITE_VL, 255);
+    for (int t = 0; t < 8; t++) begin
+      configure_port(REWRITE_PORT, 1'b1, REWRITE_VL[7:0], 0, 60);
+      send_message(t % 2, REWRITE_VL, REWRITE_PORT, 100 + 185 * t);
+      drain(100 + (100 + 185 * t) / 4);
+      read_pause = 400;
+      fork
+        host_read(REWRITE_PORT, 0, latency, aborted);
+        begin
+          while (!read_active) begin
+            @(posedge core_clk);
+          end
+          repeat (19) @(posedge core_clk);
+          reg_write(16'h0800 + 2 * REWRITE_PORT + 1, 32'd0);
+          reg_write(16'h0800 + 2 * REWRITE_PORT, {10'd0, places[t], places[t]});
+          reg_write(16'h0800 + 2 * REWRITE_PORT + 1, {1'b1, 1'b1, REWRITE_VL[7:0], 8'd120, 8'd10, 6'd0});
+        end
+      join
+      read_pause = 0;
+      check_port_entry(REWRITE_PORT);
+      read_port(REWRITE_PORT);
+      reg_write(16'h0800 + 2 * REWRITE_PORT + 1, 32'd0);
+    end
+  endtask
+
   // ports
 
   task automatic test_ports();
@@ -1730,6 +2222,14 @@ module modena_rm_tb;
       read_port('h109);
       check_counters();
     end
+
+    if (!skip_release_1_4) begin
+      free_regions('{'h101, 'h102, 'h103, 'h104, 'h106, 'h107, 'h109});
+      rewrite_sweep(0, KIND_SAMPLING, -40, 300, 29, 1'b0, 280);
+      rewrite_sweep(1, KIND_SAMPLING, -40, 300, 29, 1'b0, 280);
+      rewrite_sweep(STREAM_DATAGRAM, KIND_SAMPLING, 90, 300, 7, 1'b1, 290);
+      read_across_rewrite();
+    end
   endtask
 
   // registers and the races of table writes against frames
@@ -1807,15 +2307,19 @@ module modena_rm_tb;
     read_port('h031);
   endtask
 
-  task automatic race_port_once(real delay, bit queuing, int iteration, ref int orders[2]);
+  // A configuration write between the message's table access and its publish drops the message, a third
+  // outcome. The queue case writes the state half, which drops nothing.
+  task automatic race_port_once(real delay, bit queuing, int iteration, ref int orders[3]);
     bit [15:0] vl;
     int port;
     bit [15:0] address;
     bit [31:0] value;
     bit [31:0] unused;
     bit [31:0] read_value;
+    bit [31:0] missed;
+    bit [31:0] published;
     bit done;
-    rm_model candidates[2];
+    rm_model candidates[3];
     string why;
     int chosen;
 
@@ -1831,7 +2335,9 @@ module modena_rm_tb;
     candidates[0] = model.copy();
     candidates[0].register_write(address, value);
     candidates[1] = model.copy();
-    shadow = '{candidates[0], candidates[1]};
+    candidates[2] = model.copy();
+    candidates[2].defer_publish = 1'b1;
+    shadow = '{candidates[0], candidates[1], candidates[2]};
     fork
       begin
         send(0, message_frame(vl, port, 32, next_sn(vl)));
@@ -1843,19 +2349,26 @@ module modena_rm_tb;
       end
     join
     candidates[1].register_write(address, value);
+    candidates[2].register_write(address, value);
+    candidates[2].defer_publish = 1'b0;
+    candidates[2].publish_pending();
     drain(300);
     shadow = {};
 
     reg_read(address, read_value);
+    reg_read(16'h0c00 + PORT_MISS, missed);
+    reg_read(16'h0c00 + PUBLISHED, published);
     chosen = -1;
-    for (int c = 1; c >= 0; c--) begin
-      if (candidates[c].check_register(address, read_value, why)) begin
+    for (int c = 2; c >= 0; c--) begin
+      if (candidates[c].check_register(address, read_value, why)
+          && candidates[c].check_counter(PORT_MISS, missed, why)
+          && candidates[c].check_counter(PUBLISHED, published, why)) begin
         chosen = c;
       end
     end
     if (chosen < 0) begin
-      fail($sformatf("port table write %04h = %08h at %0.1f ns against a publish: read %08h fits neither order",
-                     address, value, delay, read_value));
+      fail($sformatf("port table write %04h = %08h at %0.1f ns against a publish: read %08h, port_miss %0d, published %0d fit no order",
+                     address, value, delay, read_value, missed, published));
       chosen = 1;
     end
     orders[chosen]++;
@@ -1950,6 +2463,7 @@ module modena_rm_tb;
     bit [31:0] value;
     bit [15:0] unmapped[$];
     int orders[2];
+    int port_orders[3];
     int flip;
 
     phase = "register reset values";
@@ -2049,16 +2563,19 @@ module modena_rm_tb;
     $display("link context race, fine: %0d ordered before the frame, %0d after", orders[0], orders[1]);
 
     phase = "port table write against a publish";
-    orders = '{0, 0};
-    for (int k = 0; k < 24; k++) begin
-      race_port_once(20.0 * k + 0.7 * (k % 5), 1'b0, k, orders);
+    if (!skip_release_1_4) begin
+      port_orders = '{0, 0, 0};
+      for (int k = 0; k < 24; k++) begin
+        race_port_once(20.0 * k + 0.7 * (k % 5), 1'b0, k, port_orders);
+      end
+      $display("port configuration race: write kept in all %0d, message dropped in %0d",
+               port_orders[0] + port_orders[1] + port_orders[2], port_orders[2]);
     end
-    $display("port configuration race: write kept in all %0d", orders[0] + orders[1]);
-    orders = '{0, 0};
+    port_orders = '{0, 0, 0};
     for (int k = 0; k < 24; k++) begin
-      race_port_once(20.0 * k + 1.3 * (k % 7), 1'b1, k, orders);
+      race_port_once(20.0 * k + 1.3 * (k % 7), 1'b1, k, port_orders);
     end
-    $display("queue state race: %0d before, %0d after", orders[0], orders[1]);
+    $display("queue state race: %0d before, %0d after", port_orders[0], port_orders[1]);
 
     check_busy_slot();
   endtask
@@ -2296,6 +2813,39 @@ module modena_rm_tb;
     check_counters();
   endtask
 
+  // Core reset across a register read. The entries read are disabled, so that no frame or sweep
+  // writes them, and no reset clears the tables.
+  task automatic read_across_core_reset();
+    bit [15:0] addresses[3];
+    bit [31:0] value;
+    bit done;
+    string why;
+
+    phase = "core reset during a register read";
+    addresses = '{16'h0c42, {5'd0, 10'h3a5, 1'b1}, 16'h0800 + 2 * 'h1f3 + 1};
+    reg_write(addresses[1], 32'h5a3c_96e1);
+    reg_write(addresses[2], 32'h3d5a_c3c0);
+    for (int step = 0; step <= 50; step++) begin
+      foreach (addresses[r]) begin
+        fork
+          reg_access(1'b0, addresses[r], 32'd0, value, done);
+          begin
+            wait (reg_req === 1'b1);
+            assert_core_reset(8.0 * step + 0.29);
+            #400.0;
+            release_core_reset();
+          end
+        join
+        if (!done) begin
+          fail($sformatf("read of %04h with a core reset %0d ns after reg_req was not acknowledged", addresses[r],
+                         8 * step));
+        end else if (!model.check_register(addresses[r], value, why)) begin
+          fail($sformatf("read of %04h with a core reset %0d ns after reg_req: %s", addresses[r], 8 * step, why));
+        end
+      end
+    end
+  endtask
+
   task automatic test_reset_core();
     bit [15:0] vls[$];
     rm_fragment pieces[$];
@@ -2306,6 +2856,9 @@ module modena_rm_tb;
     bit aborted;
 
     vls = '{16'h0051, 16'h0052, 16'h0053};
+    if (!skip_release_1_4) begin
+      read_across_core_reset();
+    end
     phase = "core reset setup";
     reset_setup(vls);
     fresh_traffic(16'h0053, 'h053);
@@ -3014,6 +3567,15 @@ module modena_rm_tb;
     end
     reg_write(16'h0c41, 32'd10000);
     check_counters();
+
+    if (!skip_release_1_4) begin
+      free_regions('{'h012, 'h032, 'h041});
+      for (int kind = KIND_QUEUE_MOVED; kind <= KIND_QUEUE_IN_PLACE; kind++) begin
+        rewrite_sweep(0, kind, -40, 300, 29, 1'b0, 280);
+        rewrite_sweep(1, kind, -40, 300, 29, 1'b0, 280);
+        rewrite_sweep(STREAM_DATAGRAM, kind, 90, 300, 13, 1'b0, 290);
+      end
+    end
   endtask
 
   // age-out run
@@ -3170,6 +3732,7 @@ module modena_rm_tb;
     next_microsecond = 0.0;
     read_active = 1'b0;
     read_hold = 1'b0;
+    read_pause = 0;
     read_latency_max = 0;
     read_count = 0;
     reg_abort = 1'b0;
@@ -3182,6 +3745,11 @@ module modena_rm_tb;
     resets_applied = 1'b0;
     net_reset_events = 0;
     odd_read = '{default: 1'b0};
+    net_reset_fall = -1.0;
+    ready_steps = 0;
+    ready_steps_off_edge = 0;
+    // phases whose outcome release 1.4 changes by design, left out for the comparison with release 1.3
+    skip_release_1_4 = $test$plusargs("skip_release_1_4");
     for (int n = 0; n < 2; n++) begin
       rx_tdata[n] = 32'd0;
       rx_tkeep[n] = 4'd0;
@@ -3195,6 +3763,7 @@ module modena_rm_tb;
       rx_bytes[n] = 0;
       rx_beats[n] = 0;
       rx_last_cycle[n] = 0;
+      rx_last_time[n] = 0.0;
       rx_pushback[n] = 1'b0;
       rx_queue[n] = {};
     end
@@ -3229,6 +3798,16 @@ module modena_rm_tb;
       end
       run_test();
     join_none
+  end
+
+  // Keep these after the processes above. The project simulator seeds each process's random stream in
+  // declaration order, and the errors run's expiry totals depend on the time base drawn at the start.
+  always @(rxa_tready) begin
+    ready_changed(0, rxa_tready);
+  end
+
+  always @(rxb_tready) begin
+    ready_changed(1, rxb_tready);
   end
 
 endmodule

@@ -134,6 +134,14 @@ package rm_reference_model;
     endfunction
   endclass
 
+  // a message past its port-table access whose publish the bench holds back
+  class rm_pending;
+    int index;
+    rm_message message;
+    bit queuing;
+    bit [10:0] tail;
+  endclass
+
   class rm_datagram;
     bit [15:0] vl;
     bit [15:0] ip_id;
@@ -173,6 +181,17 @@ package rm_reference_model;
     longint publish_margin;
     string last_note;
 
+    // With defer_publish set, a message that passes its port checks waits in pending until
+    // publish_pending, and a write to the configuration half of its entry drops it first.
+    bit defer_publish;
+    rm_pending pending[$];
+
+    // the read in progress; a configuration write to its port keeps the entry and port it read
+    int read_index;
+    bit read_rewritten;
+    bit [63:0] read_entry;
+    rm_port read_port;
+
     function new(int context_count = 96);
       contexts = context_count;
       link_table_complete = 0;
@@ -188,6 +207,10 @@ package rm_reference_model;
       publish_margin = 1500;
       last_note = "";
       odd_compared = '{default: 1'b0};
+      defer_publish = 0;
+      pending = {};
+      read_index = -1;
+      read_rewritten = 0;
       core_reset();
     endfunction
 
@@ -211,6 +234,14 @@ package rm_reference_model;
         other.open.push_back(open[i].copy());
       end
       other.publish_margin = publish_margin;
+      other.defer_publish = defer_publish;
+      other.pending = pending;
+      other.read_index = read_index;
+      other.read_rewritten = read_rewritten;
+      other.read_entry = read_entry;
+      if (read_port != null) begin
+        other.read_port = read_port.copy();
+      end
       return other;
     endfunction
 
@@ -222,6 +253,8 @@ package rm_reference_model;
       extent_log2 = 3'd4;
       age_limit = 16'd10000;
       open = {};
+      pending = {};
+      read_index = -1;
     endfunction
 
     // receive path
@@ -442,6 +475,7 @@ package rm_reference_model;
       bit [63:0] entry;
       byte_queue_t bytes;
       rm_message message;
+      rm_pending held;
       int words;
       int ring;
       int used;
@@ -457,32 +491,58 @@ package rm_reference_model;
       end
       message = new(bytes, now, cycle, publish_margin + bytes.size() / 4);
       words = (bytes.size() + 7) / 8;
+      held = new();
+      held.index = index;
+      held.message = message;
+      held.queuing = entry[62];
 
       if (!entry[62]) begin
         if (words > 8 * int'(entry[45:38]) - 1) begin
           counter[MESSAGE_TOO_LONG]++;
           return;
         end
-        ports[index].history.push_back(message);
-        if (ports[index].slot >= 0) begin
-          ports[index].slot_excluded = ports[index].slot;
-        end else begin
-          ports[index].slot_excluded = -1;
+      end else begin
+        ring = 8 * int'(entry[45:38]);
+        used = (int'(ports[index].tail) - int'(ports[index].head) + ring) % ring;
+        if (used + words + 1 > ring - 1) begin
+          counter[QUEUE_OVERFLOW]++;
+          return;
         end
-        ports[index].slot = -1;
-        counter[PUBLISHED]++;
-        return;
+        held.tail = 11'((int'(ports[index].tail) + words + 1) % ring);
       end
+      if (defer_publish) begin
+        pending.push_back(held);
+      end else begin
+        publish(held);
+      end
+    endfunction
 
-      ring = 8 * int'(entry[45:38]);
-      used = (int'(ports[index].tail) - int'(ports[index].head) + ring) % ring;
-      if (used + words + 1 > ring - 1) begin
-        counter[QUEUE_OVERFLOW]++;
-        return;
+    // the publish writes only slot or tail, as computed at the message's table access
+    function void publish(rm_pending held);
+      rm_port port;
+      port = ports[held.index];
+      if (!held.queuing) begin
+        port.history.push_back(held.message);
+        port.slot_excluded = port.slot >= 0 ? port.slot : -1;
+        port.slot = -1;
+      end else begin
+        port.queue.push_back(held.message);
+        port.tail = held.tail;
       end
-      ports[index].queue.push_back(message);
-      ports[index].tail = 11'((int'(ports[index].tail) + words + 1) % ring);
       counter[PUBLISHED]++;
+    endfunction
+
+    function void publish_pending();
+      foreach (pending[i]) begin
+        publish(pending[i]);
+      end
+      pending = {};
+    endfunction
+
+    // a read's table access has passed
+    function void read_started(int index);
+      read_index = index;
+      read_rewritten = 0;
     endfunction
 
     // host read reply as taken
@@ -497,6 +557,14 @@ package rm_reference_model;
       why = "";
       entry = port_table[index];
       port = ports[index];
+
+      // a read whose port was configured again after its table access removes nothing
+      if (index == read_index && read_rewritten) begin
+        entry = read_entry;
+        port = read_port;
+      end
+      read_index = -1;
+      read_rewritten = 0;
       if (words.size() == 0) begin
         why = "empty reply";
         return 0;
@@ -666,6 +734,7 @@ package rm_reference_model;
       end else if (address < 16'h0c00) begin
         index = address[9:1];
         if (address[0]) begin
+          configuration_written(index);
           port_table[index][63:32] = data;
         end else begin
           port_table[index][31:0] = data;
@@ -678,6 +747,22 @@ package rm_reference_model;
       end
     endfunction
 
+    // Every message to the port past its table access and not yet published is dropped and counted in
+    // port_miss, and a read in progress keeps the entry and the port as its table access found them.
+    function void configuration_written(int index);
+      for (int i = pending.size() - 1; i >= 0; i--) begin
+        if (pending[i].index == index) begin
+          pending.delete(i);
+          counter[PORT_MISS]++;
+        end
+      end
+      if (index == read_index && !read_rewritten) begin
+        read_rewritten = 1;
+        read_entry = port_table[index];
+        read_port = ports[index].copy();
+      end
+    endfunction
+
     function void port_state_written(int index, bit [31:0] data);
       rm_port port;
       port = ports[index];
@@ -687,11 +772,12 @@ package rm_reference_model;
       port.slot_excluded = -1;
       port.head = data[10:0];
       port.tail = data[21:11];
-      if (port_table[index][62]) begin
-        if (data[10:0] == data[21:11]) begin
-          port.queue = {};
-        end
-      end else if (data[1:0] == 2'd3) begin
+
+      // the state of a disabled port is read by the kind that it is configured as next
+      if ((port_table[index][62] || !port_table[index][63]) && data[10:0] == data[21:11]) begin
+        port.queue = {};
+      end
+      if ((!port_table[index][62] || !port_table[index][63]) && data[1:0] == 2'd3) begin
         port.history = {};
       end
     endfunction
