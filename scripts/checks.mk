@@ -29,11 +29,13 @@ SRAM_MODELS := $(foreach macro,$(MACRO_NAMES),$(SRAM_KIT)/verilog/$(macro).v) \
   $(wildcard $(SRAM_KIT)/verilog/*_core_behavioral_bm_bist*.v)
 RESET_BENCH := tb/rm_reference_model.sv tb/rm_frames.sv scripts/reset_x_tb.sv
 
-.PHONY: own-checks check-scan-shift check-reset-x check-clock-skew check-topmetal2 check-gray check-lockstep
-.PHONY: test-own-checks test-scan-shift test-reset-x test-clock-skew test-topmetal2 test-gray test-lockstep
+.PHONY: own-checks check-scan-shift check-reset-x check-clock-skew check-topmetal2 check-gray check-reset-edge
+.PHONY: check-lockstep
+.PHONY: test-own-checks test-scan-shift test-reset-x test-clock-skew test-topmetal2 test-gray test-reset-edge
+.PHONY: test-lockstep
 
 # every check runs, and the target fails at the end if any did
-OWN_CHECKS := scan-shift reset-x clock-skew topmetal2 gray lockstep
+OWN_CHECKS := scan-shift reset-x clock-skew topmetal2 gray reset-edge lockstep
 SUB_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 own-checks:
@@ -159,14 +161,51 @@ test-gray:
 	$(call simulate,$(CHECK_CASES_DIR)/gray.log,gray_monitor,$(call GRAY_FILES,$(addprefix $(GRAY_CASE_DIR)/,$(RTL_FILES))),+test=workload +period_ns=$(CORE_PERIOD)); \
 	$(call expect_failure,$(CHECK_CASES_DIR)/gray.log,^GRAY FAIL a read pointer,Gray check)
 
-# every bench run with release 1.1 beside the dut, each output port compared on every edge of its clock
-# The release 1.3 ECO runs it against release 1.2 (LOCKSTEP_BASE) with its identification read excepted
-# (LOCKSTEP_PLUSARGS = +except_identification).
-LOCKSTEP_BASE ?= 648b732
-LOCKSTEP_PLUSARGS ?=
+# the reset runs in the project simulator, with the reader's outputs into the staging changing only at
+# a rising core_clk edge or a fall of core_rst_n, and net resets that meet a hand-over counted
+RESET_EDGE_RUNS := +test=reset_net +test=reset_core +test=reset_min
+RESET_EDGE_FILES = $(KIT_CELL_MODELS) $(SRAM_MODELS) $(1) $(BENCH_FILES) scripts/reset_edge_monitor.sv
+RESET_EDGE_WATCHES := 6
+
+check-reset-edge:
+	mkdir -p $(CHECKS_DIR)
+	@status=0; for run in $(RESET_EDGE_RUNS); do \
+	  log=$(CHECKS_DIR)/reset_edge_$${run#+test=}.log; \
+	  $(call simulate,$$log,reset_edge_monitor,$(call RESET_EDGE_FILES,$(RTL_FILES)),$$run +period_ns=$(CORE_PERIOD)); \
+	  if [ "$$(grep '^BENCH' $$log | tail -n 1)" != "BENCH PASS" ]; then echo "FAIL $$run: no BENCH PASS"; grep -m 3 '^RESET-EDGE FAIL' $$log; status=1; \
+	  elif grep -q '^RESET-EDGE FAIL' $$log; then grep -m 3 '^RESET-EDGE FAIL' $$log; status=1; \
+	  elif [ $$(grep -c '^RESET-EDGE .* violations 0$$' $$log) -ne $(RESET_EDGE_WATCHES) ]; then echo "FAIL $$run: not every watch reported"; status=1; \
+	  else echo "PASS $$run"; fi; \
+	done; \
+	for watch in $$(grep -h '^RESET-EDGE .* changes' $(CHECKS_DIR)/reset_edge_*.log | sed 's/ changes.*//' | sort -u | tr ' ' '_'); do \
+	  name=$$(echo $$watch | tr '_' ' '); \
+	  total=$$(grep -h "^$$name changes" $(CHECKS_DIR)/reset_edge_*.log | awk '{ n += $$(NF-2) } END { print n + 0 }'); \
+	  echo "$$name: $$total changes"; [ $$total -gt 0 ] || status=1; \
+	done; \
+	for side in a b; do \
+	  count=$$(grep -h "^RESET-EDGE $$side net resets during a hand-over" $(CHECKS_DIR)/reset_edge_reset_net.log | awk '{ print $$NF }'); \
+	  echo "front end $$side: $${count:-no} net resets during a hand-over"; [ "$${count:-0}" -gt 0 ] || status=1; \
+	done; exit $$status
+
+# The RTL as it stands clears the reader from net_rst_n at once, so it is the failing case itself.
+test-reset-edge:
+	mkdir -p $(CHECK_CASES_DIR)
+	$(call simulate,$(CHECK_CASES_DIR)/reset_edge.log,reset_edge_monitor,$(call RESET_EDGE_FILES,$(RTL_FILES)),+test=reset_net +period_ns=$(CORE_PERIOD)); \
+	$(call expect_failure,$(CHECK_CASES_DIR)/reset_edge.log,^RESET-EDGE FAIL,reset edge check)
+
+# every bench run with release 1.3's behaviour beside the dut, each output port compared on every edge
+# of its clock: release 1.2's RTL (LOCKSTEP_BASE) with release 1.3's identification patch. The bench
+# leaves out the phases whose outcome release 1.4 changes by design (+skip_release_1_4), and the
+# identification read is excepted where each side reads its own release.
+LOCKSTEP_BASE ?= 47aeb23
+LOCKSTEP_PATCHES ?= eco/identification_rtl.patch
+LOCKSTEP_PLUSARGS ?= +except_identification=4d520103 +skip_release_1_4
 # scripts/lockstep_monitor.sv instantiates the base top by this prefix
 LOCKSTEP_PREFIX := base_
-LOCKSTEP_RUNS ?= $(BENCH_RUNS)
+# The reset runs are left out: release 1.4 takes each domain's reset into the other side of a front end
+# through two stages of that side's clock, so rx*_tready, aborts and counts around a reset move by
+# design.
+LOCKSTEP_RUNS ?= $(filter-out +test=reset_net +test=reset_core +test=reset_min,$(BENCH_RUNS))
 LOCKSTEP_FILES = $(KIT_CELL_MODELS) $(SRAM_MODELS) $(1) $(2)/rtl/*.v $(BENCH_FILES) scripts/lockstep_monitor.sv
 LOCKSTEP_CASE_DIR := $(CHECK_CASES_DIR)/lockstep_gate_term
 LOCKSTEP_CASE_RUN := +test=reset_net
@@ -178,6 +217,7 @@ define lockstep_base
 	rm -rf $(1)
 	mkdir -p $(1)
 	git archive $(LOCKSTEP_BASE) rtl | tar -x -C $(1)
+	for patch in $(LOCKSTEP_PATCHES); do patch -s -p1 -d $(1) < $$patch || exit 1; done
 	names=$$(sed -n -E 's/^\s*module\s+(\w+).*/\1/p' $(1)/rtl/*.v | paste -s -d '|'); \
 	  sed -i -E "s/^(\s*(module\s+)?)($$names)\b/\1$(LOCKSTEP_PREFIX)\3/" $(1)/rtl/*.v; \
 	  ! grep -n -w -E "$$names" $(1)/rtl/*.v
@@ -206,5 +246,5 @@ test-lockstep:
 	cp -r rtl $(LOCKSTEP_CASE_DIR)/
 	patch -s -p1 -d $(LOCKSTEP_CASE_DIR) < tests/cases/lockstep_gate_term.patch
 	$(call lockstep_base,$(CHECK_CASES_DIR)/lockstep_base)
-	$(call lockstep_run,$(CHECK_CASES_DIR)/lockstep.log,$(addprefix $(LOCKSTEP_CASE_DIR)/,$(RTL_FILES)),$(CHECK_CASES_DIR)/lockstep_base,$(LOCKSTEP_CASE_RUN) +period_ns=$(CORE_PERIOD)); \
+	$(call lockstep_run,$(CHECK_CASES_DIR)/lockstep.log,$(addprefix $(LOCKSTEP_CASE_DIR)/,$(RTL_FILES)),$(CHECK_CASES_DIR)/lockstep_base,$(LOCKSTEP_CASE_RUN) +period_ns=$(CORE_PERIOD) $(LOCKSTEP_PLUSARGS)); \
 	$(call expect_failure,$(CHECK_CASES_DIR)/lockstep.log,^LOCKSTEP FAIL,lockstep check)

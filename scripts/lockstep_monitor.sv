@@ -68,11 +68,11 @@ module lockstep_monitor;
     int     port_mismatches[string];
     bit     except_identification;
 
-    // With +except_identification (the release 1.3 ECO against release 1.2), a reg_rdata that holds
-    // release 1.3's identification where the base holds release 1.2's is the one expected difference:
-    // it is counted apart and is no mismatch. Any other value of either side still is.
-    localparam logic [31:0] IDENTIFICATION = 32'h4d52_0103;
-    localparam logic [31:0] BASE_IDENTIFICATION = 32'h4d52_0001;
+    // With +except_identification=HEX, a reg_rdata that holds this release's identification where the
+    // base holds its own (HEX) is the one expected difference: it is counted apart and is no mismatch.
+    // Any other value of either side still is.
+    localparam logic [31:0] IDENTIFICATION = rm_reference_model::IDENTIFICATION;
+    logic [31:0] base_identification;
 
     function automatic void compare(string port, logic [63:0] value, logic [63:0] base_value);
       if (value !== base_value) begin
@@ -90,7 +90,7 @@ module lockstep_monitor;
     endfunction
 
     initial begin
-      except_identification = $test$plusargs("except_identification");
+      except_identification = $value$plusargs("except_identification=%h", base_identification);
     end
 
     initial begin
@@ -122,7 +122,7 @@ module lockstep_monitor;
         host_edges++;
         compare("reg_ack", modena_rm_tb.dut.reg_ack, reg_ack);
         if (except_identification && modena_rm_tb.dut.reg_rdata === IDENTIFICATION
-            && reg_rdata === BASE_IDENTIFICATION) begin
+            && reg_rdata === base_identification) begin
           excepted++;
         end else begin
           compare("reg_rdata", modena_rm_tb.dut.reg_rdata, reg_rdata);
