@@ -35,7 +35,9 @@ RESET_BENCH := tb/rm_reference_model.sv tb/rm_frames.sv scripts/reset_x_tb.sv
 .PHONY: test-lockstep test-pin-caps
 
 # every check runs, and the target fails at the end if any did
-OWN_CHECKS := scan-shift reset-x clock-skew topmetal2 gray reset-edge lockstep pin-caps
+# check-lockstep is left out from release 1.4 on: every register access now takes one more core cycle
+# and the descriptor counts cross in three stages, so no bench run matches release 1.3 cycle by cycle
+OWN_CHECKS := scan-shift reset-x clock-skew topmetal2 gray reset-edge pin-caps
 SUB_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 own-checks:
@@ -187,14 +189,20 @@ check-reset-edge:
 	  echo "front end $$side: $${count:-no} net resets during a hand-over"; [ "$${count:-0}" -gt 0 ] || status=1; \
 	done; exit $$status
 
-# The RTL as it stands clears the reader from net_rst_n at once, so it is the failing case itself.
+RESET_EDGE_CASE_DIR := $(CHECK_CASES_DIR)/reset_edge_async
+
+# the core side of each front end cleared from net_rst_n at once, as before the two-stage synchronizer
 test-reset-edge:
-	mkdir -p $(CHECK_CASES_DIR)
-	$(call simulate,$(CHECK_CASES_DIR)/reset_edge.log,reset_edge_monitor,$(call RESET_EDGE_FILES,$(RTL_FILES)),+test=reset_net +period_ns=$(CORE_PERIOD)); \
+	rm -rf $(RESET_EDGE_CASE_DIR)
+	mkdir -p $(RESET_EDGE_CASE_DIR)
+	cp -r rtl $(RESET_EDGE_CASE_DIR)/
+	patch -s -p1 -d $(RESET_EDGE_CASE_DIR) < tests/cases/reset_edge_async.patch
+	$(call simulate,$(CHECK_CASES_DIR)/reset_edge.log,reset_edge_monitor,$(call RESET_EDGE_FILES,$(addprefix $(RESET_EDGE_CASE_DIR)/,$(RTL_FILES))),+test=reset_net +period_ns=$(CORE_PERIOD)); \
 	$(call expect_failure,$(CHECK_CASES_DIR)/reset_edge.log,^RESET-EDGE FAIL,reset edge check)
 
 # every bench run with release 1.3's behaviour beside the dut, each output port compared on every edge
-# of its clock: release 1.2's RTL (LOCKSTEP_BASE) with release 1.3's identification patch. The bench
+# of its clock: release 1.2's RTL (LOCKSTEP_BASE) with release 1.3's identification patch. It serves a
+# release with release 1.3's cycle timing, which release 1.4 does not keep (see OWN_CHECKS). The bench
 # leaves out the phases whose outcome release 1.4 changes by design (+skip_release_1_4), and the
 # identification read is excepted where each side reads its own release.
 LOCKSTEP_BASE ?= 47aeb23
