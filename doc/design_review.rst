@@ -18,7 +18,12 @@ E1 was found in release 1.0 after hand-off and is fixed by the ECO of release
 plan alone, before the RTL was changed, and P9 was found in release 1.2's
 RTL by the lockstep check against release 1.1. Cases F1 to F3 were found
 in the review of release 1.2 after its sign-off and are fixed by the ECO of
-release 1.3. The
+release 1.3. Cases G1 to G5 were found in release 1.3 at its ports and are
+fixed in the RTL of release 1.4, which has a layout of its own. The lockstep
+check that several rows name compares every output port with an earlier
+release cycle by cycle; it ran on releases 1.2 and 1.3 and is not among the
+own checks from release 1.4 on, whose register port and descriptor counts
+take a cycle more by design. The
 severity is one of blocks sign-off, breaks function, area risk, schedule
 risk, power risk and test escape risk.
 
@@ -417,12 +422,12 @@ risk, power risk and test escape risk.
      - breaks function
      - From release 1.3 on the register names the release: ``4D52`` in the
        high half, the major and minor release numbers a byte each in the
-       low half, so release 1.3 reads ``4D52_0103``. The interface gives
-       the value of every release and the rule for software.
+       low half, so release 1.3 reads ``4D52_0103`` and release 1.4
+       ``4D52_0104``. The interface gives the value of every release and
+       the rule for software.
      - the bench phase "identification names the release" of run
-       ``registers`` in the patched bench, which fails on release 1.2's RTL
-       (``make test-eco-bench``); ``make eco-equiv-release``; release run of
-       release 1.3
+       ``registers``; at commit 14d3d66, ``make test-eco-bench`` (the phase
+       fails on release 1.2's RTL) and ``make eco-equiv-release``
    * - F2
      - ``scan_en`` presents 0.34 pF at its pin in release 1.2's slow view
        (27 fF in release 1.1), because the repair after the clock tree put
@@ -434,10 +439,13 @@ risk, power risk and test escape risk.
        with its input over the pin, and a diode beside it; the buffer takes
        every load of the port's net. A first placement beside the pin ran
        the port's wire along the input wires of the pins next to it, and
-       raised eight of them by up to 0.2 fF.
-     - ``make eco-check-pin-caps`` (``scan_en`` at most 27 fF and no other
-       input above release 1.2 at every corner of the hand-off Liberty),
-       with its failing cases in ``make test-eco-check-pin-caps``
+       raised eight of them by up to 0.2 fF. From release 1.4 the flow's
+       clock stage gives ``scan_en`` the same buffer, placed at its pin as
+       every port buffer is.
+     - ``make check-pin-caps`` (``scan_en`` at most 27 fF, and every other
+       input within 3.88 fF of release 1.3's figure, at every corner of the
+       hand-off Liberty), with its failing cases in ``make test-pin-caps``;
+       at commit 14d3d66, ``make eco-check-pin-caps``
    * - F3
      - The proof of release 1.2's RTL against release 1.1's ends
        NOT-EQUIVALENT at ``reg_rdata`` in strict and reset modes, with no
@@ -454,9 +462,64 @@ risk, power risk and test escape risk.
        then, but the proof ends without an answer, so it stays a listed
        miss (tools README, Equivalence). The ECO's own proof against
        release 1.2 settles.
-     - ``make equiv-release`` (miss, outside CI); ``make
+     - ``make equiv-release`` (miss, outside CI); at commit 14d3d66, ``make
        eco-equiv-release`` (EQUIVALENT in replace and reset modes) with
-       ``make test-eco-equiv-release``; ``make check-lockstep`` against
-       release 1.1 on release 1.2 and against release 1.2 on the ECO, with
-       only the identification read excepted
-
+       ``make test-eco-equiv-release``, and ``make check-lockstep`` against
+       release 1.2 on the ECO, with only the identification read excepted
+   * - G1
+     - A port disabled and set up again while a message to it is being
+       written shows words that no message wrote. The message's publish is
+       a masked write of ``slot`` or ``tail``, computed from the entry read
+       at its lookup, into whatever entry the index holds by then, and its
+       remaining data words go on into the old region.
+     - breaks function
+     - Each message stream holds the index of the entry it looked up. A
+       register write to that entry's configuration half sets a drop flag:
+       the queued words are cancelled, no further word is written, the
+       publish is masked and the message counts in ``port_miss``.
+     - bench phases "port configured again under a message" from networks
+       A and B and the reassembly stream, for a sampling port in run
+       ``ports`` and for a queue moved or emptied in place in run
+       ``review``, and "queuing port's old region given to another port
+       under a message"
+   * - G2
+     - A queuing read that ends after its port was disabled and set up
+       again moves the new queue's ``head`` by the old message's length.
+     - breaks function
+     - The port manager keeps a flag for the host read, set by a write to
+       the configuration half of the entry that the read holds; the
+       ``head`` write that ends the read is cancelled while it is set.
+     - bench phase "queuing read across a rewrite of its port" of run
+       ``ports``
+   * - G3
+     - A register read met by a core reset is acknowledged with 0, because
+       the core reset clears the read data while the done level that was
+       set with it is already in the host's synchronizer.
+     - breaks function
+     - No reset clears the read data, and the done level rises a core cycle
+       after the data is stored, so that a done level cut short by a reset
+       only ever acknowledges a finished read.
+     - bench phase "core reset during a register read" of run
+       ``reset_core``
+   * - G4
+     - A network reset clears the core side of a front end at any instant,
+       while the staging, on the core reset alone, takes the reader's
+       outputs, so a count or a slot pointer of the staging can store a mix
+       of old and new values.
+     - breaks function
+     - The core side of each front end takes ``net_rst_n`` through two
+       ``core_clk`` stages, and the descriptor counts cross in three, so
+       that the reset reaches the reader before a cleared count does.
+     - ``make check-reset-edge`` (the reader's outputs into the staging
+       change only at a rising ``core_clk`` edge or a fall of
+       ``core_rst_n``), with its failing case
+   * - G5
+     - A core reset clears ``rx*_tready`` at an instant unrelated to
+       ``net_clk``, so the MAC and the block can disagree on whether the
+       last beat was taken.
+     - breaks function
+     - The network side of each front end takes ``core_rst_n`` through two
+       ``net_clk`` stages.
+     - the bench's check in every run that ``rx*_tready`` changes only at a
+       rising ``net_clk`` edge or a fall of ``net_rst_n``, with each reset
+       asserted at a random time within the clock period
