@@ -614,8 +614,8 @@ of run K, which the release run L built again from a clean checkout.
        0.008 ns of the block at every corner
 
 The largest input pin capacitances of the hand-off Liberty at each corner,
-before and after the ECO, as ``make eco-check-pin-caps`` writes them on the
-run K layout:
+before and after the ECO, as ``make eco-check-pin-caps`` wrote them at
+commit 14d3d66 on the run K layout:
 
 .. include:: pin_caps.inc
 
@@ -623,10 +623,69 @@ A chip that budgeted its scan-enable driver from release 1.2's view now
 drives 13 fF. The Liberty views and the SPEF must be taken again, for the
 new ``scan_en`` load and the port slacks above.
 
+Release 1.4 against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 mends the port-table, register-port and reset faults of
+release 1.3 (design review G1 to G5), and its layout is new: the full flow
+builds it from the RTL, on the same outline and with every signal pin at
+its released place and layer. The figures compare run L (release 1.3) with
+run M, whose layout the release run N built again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 1.3, run L
+     - Release 1.4, run M
+   * - identification register (``0C42``)
+     - ``4D52_0103``
+     - ``4D52_0104``
+   * - register access, request to acknowledge
+     - as in release 1.2
+     - one core cycle longer
+   * - ``rx*_tready`` after ``core_rst_n`` falls
+     - falls at once, at any point of the ``net_clk`` period
+     - falls at the second or third rising ``net_clk`` edge
+   * - core side of a front end after ``net_rst_n`` falls
+     - cleared at once
+     - cleared at the second or third rising ``core_clk`` edge
+   * - ``scan_en`` pin capacitance, hand-off Liberty (slow, typical,
+       fast)
+     - 12.6, 12.9 and 13.4 fF
+     - 10.5, 11.0 and 11.5 fF
+   * - any other input's pin capacitance
+     - as in the table below
+     - 101 of 244 inputs higher at some corner, by at most 2.29 fF
+   * - cells
+     - 92,345 routed
+     - 92,906 routed
+   * - setup and hold, sign-off
+     - +0.191 ns and +0.077 ns
+     - +0.287 ns and +0.091 ns
+   * - power, sustained workload, typical corner
+     - 41.05 mW
+     - 41.27 mW
+   * - Liberty views, SPEF, LEF abstract
+     - run K layout
+     - rebuilt from the run M layout; ``make check-views`` passes at every
+       corner
+
+The largest input pin capacitances of the hand-off Liberty at each corner,
+against release 1.3, as ``make pin-caps-table`` writes them:
+
+.. include:: pin_caps_1_4.inc
+
+The Liberty views, the SPEF and the LEF abstract must be taken again. The
+chip's register driver must allow for the longer access, and its scan and
+reset timing for the synchronized crossing of each reset into the other
+side of a front end.
+
 Known limits
 ------------
 
-.. list-table:: Known limits of releases 1.0 (run G layout, commit e01b2bf), 1.1 (run H layout), 1.2 (run I layout) and 1.3 (run K layout); each row names the run of its figure
+.. list-table:: Known limits of releases 1.0 (run G layout, commit e01b2bf), 1.1 (run H layout), 1.2 (run I layout), 1.3 (run K layout) and 1.4 (run M layout); each row names the run of its figure
    :header-rows: 1
    :widths: 34 40 26
 
@@ -669,14 +728,14 @@ Known limits
    * - In release 1.2, ``scan_en`` drives two roots of its buffer tree and
        a slew buffer that the repair after the clock tree put 1.1 mm from
        the pin, so the pin presents a large load. Release 1.3 buffers it at
-       the pin
+       the pin by its ECO, and release 1.4's flow does so as well
      - 0.34 pF at the pin in the slow view, against 27 fF in release 1.1;
-       12.6 fF in release 1.3
+       12.6 fF in release 1.3 and 10.5 fF in release 1.4
      - hand-off views, run I layout; ``make eco-check-pin-caps``, run K
-       layout
-   * - ``core_rst_n`` reaches its first buffer over a wire of 368 um,
-       since its net had more than one load when the clock stage moved the
-       port buffers to their pins
-     - 42 fF at the pin in the slow view, against 43 fF on ``core_clk``
-       and a median input of 3.9 fF
-     - hand-off views, run G layout
+       layout; ``make check-pin-caps``, run M layout
+   * - ``core_rst_n`` and ``core_clk`` reach their first cells over about
+       365 um, since no row lies nearer their pins, which sit between two
+       south macros
+     - 41.6 and 41.3 fF at the pins in the slow view, against a median
+       input of 4.0 fF
+     - ``make check-pin-caps``, run M layout

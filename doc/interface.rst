@@ -449,7 +449,7 @@ to an unlisted address is acknowledged; it reads 0 and writes nothing.
    * - ``0C42``
      - identification
      - read
-     - ``4D52_0103`` in release 1.3: ``4D52`` in bits 31:16 and the release
+     - ``4D52_0104`` in release 1.4: ``4D52`` in bits 31:16 and the release
        in bits 15:0 (see `Identification`_)
 
 The two tables are in SRAM and are not cleared by any reset. An entry that
@@ -463,9 +463,9 @@ Identification
 
 From release 1.3 on, the identification register names the release. Bits
 31:16 hold ``4D52``. Bits 15:8 hold the major release number and bits 7:0
-the minor one, so release 1.3 reads ``4D52_0103`` and a release 1.4 would
-read ``4D52_0104``. Releases 1.0 to 1.2 were built before this encoding and
-all read ``4D52_0001``.
+the minor one, so release 1.3 reads ``4D52_0103`` and release 1.4
+``4D52_0104``. Releases 1.0 to 1.2 were built before this encoding and all
+read ``4D52_0001``.
 
 .. list-table:: Identification by release
    :header-rows: 1
@@ -485,6 +485,9 @@ all read ``4D52_0001``.
      - as release 1.1
    * - 1.3
      - ``4D52_0103``
+     - as release 1.1
+   * - 1.4
+     - ``4D52_0104``
      - as release 1.1
 
 Software compares bits 15:0 as a number. ``0001`` means release 1.0, 1.1

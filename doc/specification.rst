@@ -8,8 +8,9 @@ sampling or queuing port that the host reads. The block is one flat level,
 ``modena_rm``, in IHP SG13G2, with ten SRAM macros from the release memory
 list. Run G, the release run of release 1.0, closed it at 112 MHz at the
 slow corner, run H closed release 1.1, an ECO of release 1.0's layout
-that changes the age-out rule, and run J closed release 1.2, which takes
-out power with the function of release 1.1 (see `Releases`_). The plan sized it at
+that changes the age-out rule, run J closed release 1.2, which takes
+out power with the function of release 1.1, and run N closed release 1.4,
+a new layout of the mended RTL (see `Releases`_). The plan sized it at
 about 105,000 synthesized cells with 96 reassembly contexts. ``RM_CONTEXTS``
 is set to 128, the accepted value nearest that count (see `Size`_).
 
@@ -693,7 +694,7 @@ stage of a synchronizer, since that stage can be metastable and would drive
 the reset port through, and while ``scan_en`` is 1 the clock gates are open.
 The SRAMs are not scanned, and their read data is observed through the
 capture registers. ``scan_en`` has its own buffer tree; from release 1.3 a
-buffer beside the pin drives its roots, so that the pin's load stays small.
+buffer at the pin drives its roots, so that the pin's load stays small.
 
 Sizes and margins
 -----------------
@@ -1245,8 +1246,19 @@ Releases
        1.0's routed layout, with the ports, pins, outline, clock tree and the
        place of every unchanged cell kept.
    * - 1.2
-     - ``make signoff``
+     - ``make signoff`` at commit 47aeb23
      - Release 1.1's function with clock gates on the register groups that
        hold their value in most cycles (see `Power`_), built by the full
        flow on release 1.1's floorplan, macros, pins, power grid and
        constraints.
+   * - 1.3
+     - ``make signoff-eco`` at commit 14d3d66
+     - The identification register names the release and ``scan_en`` gets a
+       buffer at its pin, as an ECO on release 1.2's routed layout.
+   * - 1.4
+     - ``make signoff`` at commit 19d59fa
+     - A port-table entry rewritten under a message or a host read stays as
+       the host wrote it, a register read that a core reset meets keeps its
+       data, and each front end takes the other domain's reset through a
+       synchronizer on its own clock; a new layout by the full flow on the
+       same floorplan, macros, pins, power grid and constraints.

@@ -8,73 +8,65 @@ that the host reads. It is one flat level, `modena_rm`, in IHP SG13G2 at
 112 MHz, with ten SRAM macros from the release memory list, which leaves out
 the withdrawn 2048x64 single-port shape.
 
-![release 1.3 layout, the ECO's cells ringed](doc/images/modena_rm_release_1_3.png)
+![release 1.4 layout](doc/images/modena_rm_release_1_4.png)
 
-The picture (`make eco-picture` on run K's build, whose layout run L built
-again) shows release 1.3 on its 5290 x 1322 um outline: the frame FIFOs at
+The picture (`make picture-final` on run M's build, whose layout run N built
+again) shows release 1.4 on its 5290 x 1322 um outline: the frame FIFOs at
 the west end, the link-context table and the fragment and message banks
 along the north and south edges with their pins facing the logic band, and
-the port table at the east. Rings mark the cells that the ECO added: three
-gates in the logic band and, on the south edge, the buffer and diode at the
-`scan_en` pin.
+the port table at the east.
 
 ## Status
 
-Release 1.3 is commit 14d3d66: release 1.2's layout with an ECO that
-makes the identification register name the release (`4D52_0103`) and puts a
-buffer at the `scan_en` pin (design review F1 and F2). Its release run, run
-L, is `make signoff-eco SIGNOFF_FLAGS="-j 8 --release"` from a clean clone
-with an empty build folder. It gave **SIGNOFF PASS** with 31 checks
-passed and nothing open, in both modes at the slow, typical and fast
-corners, and the own checks and their failing cases passed on the same
-layout. The same run rebuilt release 1.2 first, and its final DEF is
-identical to run J's. Every figure below comes from run L unless its row
-names another run. The record is [runs/release_1_3.rst](runs/release_1_3.rst).
-The commits after 14d3d66 add the SRAM proof wrappers of `scripts/proof`,
-change the proof against release 1.1 in `tools/tools.mk`, which neither
-`make signoff` nor `make signoff-eco` runs, and change documents.
-`tools/tools.mk` is an input of every stage's stamp, so a checkout of main
-runs the stages again; the CI dry run on 05b1d82 rebuilt release 1.2's final
-DEF identical to run J's.
+Release 1.4 is commit 19d59fa. It mends five faults of release 1.3 at its
+ports (design review G1 to G5): a message or a queuing read no longer writes
+a port-table entry that the host rewrote after their table access, a
+register read that a core reset meets is acknowledged with its value, and
+each front end takes the other domain's reset through a synchronizer on its
+own clock. The identification register reads `4D52_0104`. Release 1.4 has a
+layout of its own, built by the full flow from `rtl/`, which buffers
+`scan_en` at its pin as release 1.3's ECO did. Its release run, run N, is
+`make signoff SIGNOFF_FLAGS="-j 8 --release"` from a clean clone with an
+empty build folder. It gave **SIGNOFF PASS** with 30 checks passed and
+nothing open, in both modes at the slow, typical and fast corners, and the
+own checks passed on the same layout. Every figure below comes from run N,
+or for `make check-views` from run M, the record run on the working build,
+whose layout and figures are the same. The record is
+[runs/release_1_4.rst](runs/release_1_4.rst). The commits after 19d59fa
+change only documents.
 
-Release 1.3's identification patches are folded into `rtl/` and `tb/`,
-which now read `4D52_0104` for release 1.4. The ECO is out of the build:
-`make signoff` builds a new layout from `rtl/` by the full flow, which
-buffers `scan_en` at its pin as the ECO did.
-
-**Signed off:** every sign-off check of the ECO configuration
-(`signoff/modena_rm_eco.toml`) with the release bars, the power goal of at
-most 60 mW and the ECO's goals on cells and nets. The release bars leave out
-the kit's extra DRC rules at this size: the `drc` check ran them alone on
-run K's build, whose layout is run L's, and found no violation in 862 rules
-(146 minutes).
+**Signed off:** every sign-off check of `signoff/modena_rm.toml` with the
+release bars and the power goal of at most 60 mW. The release bars leave out
+the kit's extra DRC rules at this size; their run by the `drc` check alone
+on run M's build had not ended at this commit, so they are open for release
+1.4.
 
 **Not signed off:** nothing that sign-off judges. The project's own open
 items are listed below.
 
-| Target | Limit | Release 1.3 | Run |
+| Target | Limit | Release 1.4 | Run |
 |---|---|---|---|
-| Identification register | names the release | `4D52_0103` (releases 1.0 to 1.2: `4D52_0001`) | bench `registers` of the patched bench, which fails on release 1.2's RTL |
-| `scan_en` pin capacitance, hand-off Liberty | at most 27 fF at every corner (release 1.1) | 12.6, 12.9 and 13.4 fF (slow, typical, fast; release 1.2: 338.3 fF slow) | `make eco-check-pin-caps` |
-| Other inputs' pin capacitance | none above release 1.2 | none above, at every corner | `make eco-check-pin-caps` |
-| ECO size | goals set from the netlist update's count (3 cells, 6 nets) and the buffer | 4 cells added as sign-off counts them (5 in the layout's list, the diode included), none removed, moved or resized; 8 nets rerouted | sign-off `frozen`, `goals` |
-| Ports, pins, outline, clock tree, placement | as release 1.2 | unchanged; all 366 LEF pins equal release 1.2's, only `scan_en`'s antenna figures changed | sign-off `frozen`; `make eco-compare-lef-pins`, `make check-pin-order` |
-| Power, sustained workload, typical corner | at most 60 mW | 41.05 mW (as release 1.2) | sign-off `power`, `goals` |
-| Setup, every clock and mode, slow corner | 0 ns slack | +0.191 ns (`core_clk`, func) | sign-off `slack` |
-| Hold, every clock and mode, every corner | 0 ns slack | +0.077 ns (fast corner) | sign-off `slack` |
-| Port register skew | 0.5 ns (0.6 ns on `host_clk`) | 0.103 ns | sign-off `clocks` |
-| Clock slew | 150 ps | 76.6 ps | sign-off `clocks` |
-| Clock spread over all sinks (own check) | 0.5 ns | 0.472 ns | `make check-clock-skew` on the ECO layout |
-| Static IR drop | 3% a rail | 0.057% (0.68 mV), fed at every TopMetal1 pin (estimate of the block's own share) | sign-off `ir` |
-| Utilization before the clock tree | 62% | 61.82% (release 1.2's placement, kept) | `make place` |
-| Receive rate, port read, link-context access | 7.9 bytes a cycle, 8 cycles, 4 cycles | 7.994, 6, 4 | bench `workload` |
-| Equivalence | proved | the ECO layout's netlist equal to the patched RTL (sign-off `equiv`, `rtl`, `make equiv-final`) and to release 1.2's RTL with only the identification changed, in replace and reset modes (`make eco-equiv-release`) | |
-| Ports against release 1.2, every bench run | only the identification read differs | 0 mismatches in all 12 runs, the identification excepted on 4 or 5 host edges a run | `make check-lockstep` on the ECO |
+| Identification register | names the release | `4D52_0104` (release 1.3: `4D52_0103`; 1.0 to 1.2: `4D52_0001`) | bench `registers` |
+| Port-table entry rewritten under a message or a queuing read | the entry stays as written (interface, Requests that meet) | passes; fails on release 1.3's RTL | bench `ports`, `review` |
+| Register read met by a core reset | acknowledged with the register's value | 153 reads pass; 15 return 0 on release 1.3's RTL | bench `reset_core` |
+| Reset crossings in the front ends | each side changes only at its own clock's edge or its own reset | passes; fails on release 1.3's RTL | bench (every run), `make check-reset-edge` |
+| `scan_en` pin capacitance, hand-off Liberty | at most 27 fF at every corner (release 1.1) | 10.5, 11.0 and 11.5 fF (slow, typical, fast) | `make check-pin-caps` |
+| Other inputs' pin capacitance | within 3.88 fF of release 1.3 | at most 2.29 fF above (`time_us[14]`, slow); 101 of 244 inputs above release 1.3 at some corner | `make check-pin-caps` |
+| Power, sustained workload, typical corner | at most 60 mW | 41.27 mW (release 1.3: 41.05 mW) | sign-off `power`, `goals` |
+| Setup, every clock and mode, slow corner | 0 ns slack | +0.287 ns (`core_clk`, func) | sign-off `slack` |
+| Hold, every clock and mode, every corner | 0 ns slack | +0.091 ns (fast corner) | sign-off `slack` |
+| Port register skew | 0.5 ns (0.6 ns on `host_clk`) | 0.154 ns | sign-off `clocks` |
+| Clock slew | 150 ps | 76.5 ps | sign-off `clocks` |
+| Clock spread over all sinks (own check) | 0.5 ns | 0.390 ns | `make check-clock-skew` |
+| Static IR drop | 3% a rail | 0.080% (0.96 mV), fed at every TopMetal1 pin (estimate of the block's own share) | sign-off `ir` |
+| Utilization before the clock tree | 62% | 61.89% | `make place` |
+| Receive rate, port read, link-context access | 7.9 bytes a cycle, 8 cycles, 4 cycles | 8.012, 6, 4 | bench `workload` |
+| Equivalence | proved | the final netlist equal to the synthesized one and to the RTL | sign-off `equiv`, `rtl`; `make equiv-final` |
 | Router violations, antennas, DRC (kit deck), LVS | none | none | sign-off `routing`, `antenna`, `drc`, `lvs` |
-| Line and branch coverage | 90% | 99.5% lines, 94.5% branches | sign-off `coverage` |
+| Line and branch coverage | 90% | 99.5% lines, 94.7% branches | sign-off `coverage` |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30, 18 of 20 | sign-off `mutants` |
-| Hand-off views against the block | within 0.020 ns optimistic, 0.050 ns pessimistic | within 0.008 ns at every corner | `make check-views` on the ECO |
-| Scan shift, unknowns after reset, no TopMetal2, Gray steps, withdrawn shape | pass | pass | own checks on the ECO layout |
+| Hand-off views against the block | within 0.020 ns optimistic, 0.050 ns pessimistic | within 0.007 ns at every corner (views 0.003 ns optimistic at most) | `make check-views` |
+| Scan shift, unknowns after reset, no TopMetal2, Gray steps, withdrawn shape | pass | pass | own checks |
 
 ## Releases
 
@@ -84,11 +76,12 @@ items are listed below.
 | 1.1 | 7f4bcef | age-out never before `age_limit` (design review E1), as an ECO on release 1.0's layout | run H, `make signoff-eco` | [runs/release_1_1.rst](runs/release_1_1.rst) |
 | 1.2 | 47aeb23 | clock gates, 76.99 to 41.05 mW on the sustained workload | run J, `make signoff` | [runs/release_1_2.rst](runs/release_1_2.rst) |
 | 1.3 | 14d3d66 | identification `4D52_0103` and a buffer at the `scan_en` pin (design review F1, F2), as an ECO on release 1.2's layout | run L, `make signoff-eco` | [runs/release_1_3.rst](runs/release_1_3.rst) |
+| 1.4 | 19d59fa | port-table entries kept as the host writes them, register reads across a core reset, reset crossings in the front ends (design review G1 to G5); identification `4D52_0104`; a new layout | run N, `make signoff` | [runs/release_1_4.rst](runs/release_1_4.rst) |
 
 `make signoff` builds the layout from `rtl/` and signs it off with
-`signoff/modena_rm.toml`, then runs the own checks. The release 1.3 ECO
+`signoff/modena_rm.toml`, then runs the own checks. Release 1.3's ECO
 (`eco/`, `tools/eco.mk` and `signoff/modena_rm_eco.toml`) stays in the tree
-for the record but is no longer part of the build. Its files run at commit
+but is no longer part of the build or of CI. Its files run at commit
 14d3d66, where `make signoff-eco` builds release 1.2, applies the patches of
 `eco/` to a copy, runs the ECO stage on release 1.2's routed database and
 signs the ECO layout off.
@@ -113,6 +106,9 @@ documents. None of them is a sign-off failure.
   | `mutant.15` | a constant inverted in the extent search | it changes only the choice among extents 320 to 351, which no legal traffic reaches |
   | `mutant.93` | the link-context write enable without its reset | the one write it allows after a core reset has its byte masks cleared |
   | `mutant.107` | the register port's request synchronizer without its reset on the first stage | it moves the first sight of a request raised during a core reset by one cycle, which the interface leaves free |
+- The kit's extra DRC rules, which the release bars leave out at this size,
+  have not yet been seen to pass on release 1.4's GDS: their run by the
+  `drc` check alone on run M's build had not ended at this commit.
 - The proof of release 1.2's RTL against release 1.1's (`make
   equiv-release`) does not settle. Its two counterexamples came from the
   checker's model: a clock edge at the end of a clear that counted, and an
@@ -120,69 +116,62 @@ documents. None of them is a sign-off failure.
   link-context word only after a read (design review F3; the cause is in
   [tools/README.rst](tools/README.rst)). With both constrained it finds no
   difference but ends without an answer within its budget. It runs in
-  neither CI nor `make signoff`; `make check-lockstep` compares the two
-  releases on the 12 bench runs. The ECO's proof against release 1.2
-  settles.
+  neither CI nor `make signoff`.
+- No check compares release 1.4 with release 1.3 outside the mended cases.
+  Every register access of release 1.4 takes one core cycle more and the
+  descriptor counts cross in three stages, so the lockstep comparison
+  (`make check-lockstep`) differs from the first register access of every
+  bench run, and it is no longer among the own checks. The bench and its
+  reference model are the comparison.
+- 101 of the 244 inputs present more capacitance than in release 1.3 at
+  some corner, by at most 2.29 fF (`time_us[14]`, slow corner), because the
+  new layout puts every port buffer afresh. A chip must take release 1.4's
+  views. `core_clk` and `core_rst_n` still reach their first cells over
+  about 365 um, since no row lies nearer their pins between two south
+  macros, and present 41.3 and 41.6 fF in the slow view.
 - The power figure comes from the bench's workload at the typical corner,
   without cell delays, so glitch power is left out. Other traffic, such as
   fragments, opens more of the gates and was not measured.
-- Branch coverage fell from 98.9% to 94.5% in release 1.2, because each
-  gated register keeps its load condition inside its always block and the
-  gate never lets the other branch through. It stays above the bar of 90%.
-- The bench's runs took 47 s in all in sign-off's simulator in run L, over
+- Branch coverage is 94.7%, because each gated register keeps its load
+  condition inside its always block and the gate never lets the other
+  branch through. It stays above the bar of 90%.
+- The bench's runs took 44 s in all in sign-off's simulator in run M, over
   the 40 s that sign-off notes as slow for gate-level simulation and
-  mutants.
-- At the slow corner the flow reads setup 0.085 ns worse than sign-off on
-  its worst path (+0.106 against +0.191 ns), because the layout tool's
+  mutants. The new phases added about 1.7 ms of simulated time.
+- The D1 sweeps try every core cycle of the window only for the reassembled
+  stream's sampling case; the other sweeps take every 29th or 13th cycle.
+  The bench sees no table access, so the start of each window is inferred
+  from the first drop, and it reads `port_miss` only as a total after the
+  publish point. The `port_busy` and network-reset parts of the dropped
+  message's rule and the region hand-over for the reassembled stream have
+  no directed test.
+- At the slow corner the flow reads setup 0.129 ns worse than sign-off on
+  its worst path (+0.158 against +0.287 ns), because the layout tool's
   extractor gives long wires more capacitance
   ([runs/parasitics_correlation.rst](runs/parasitics_correlation.rst)).
 - A frame's port-table lookup that waits behind a host read, a publish, a
   register access or a reassembled datagram's lookup can hold the receive
-  read for a few cycles (review case A1). The receive rate, 7.994 bytes a
+  read for a few cycles (review case A1). The receive rate, 8.012 bytes a
   cycle with host reads running, stays above its 7.9.
-- Under fragment-only traffic front end B drains less than A (0.560 words a
-  cycle on B), because the reassembly match port serves A first when both
+- Under fragment-only traffic front end B drains less than A (0.494 words a
+  cycle on B in run M, 0.560 in release 1.3; over 16 seeds the mean is about
+  0.52 in both), because the reassembly match port serves A first when both
   wait. The interface leaves that order free.
 - The odd-total read of `integrity_error_b` rests on one fragment of the
   run `errors` failing B's integrity check, and case 3 of the run `review`
   covers a tag rewrite right after a fragment's acceptance, the nearest that
-  the ports allow to a rewrite before the fragment reaches the engine.
+  the ports allow to a rewrite before the fragment reaches the engine. The
+  odd-total read of `context_expired` in run `errors` depends on the time
+  base drawn at the start of the run.
 - The static IR figure feeds the block at every TopMetal1 pin, as a chip's
   TopMetal2 grid would, so it leaves out the chip's own drop.
 - Releases 1.0 to 1.2 all read `4D52_0001`, so software tells release 1.3
   and later from them but not them from one another; the interface gives
   the rule.
-- `core_rst_n` reaches its first buffer over a wire of 368 um and presents
-  41.5 fF in the slow view, the largest input after `scan_en`'s former
-  load; the ECO leaves it as release 1.2 has it.
 - The run `ageout` holds the age-out rule strictly only at the boundary
   less 1 us, and of its limits only 63, 10000 and 65410 tell release 1.1's
   rule from release 1.0's. The bench has no run `held_request`: its steps
   open the run `reset_core`, because sign-off takes at most 12 runs.
-- On the first release 1.4 layout (the flow of commit 499e07c on the RTL
-  of 1e705a3), `make check-pin-caps` failed on `host_clk` and `core_clk` at
-  every corner and on `rxa_tdata[30]` and `time_us[19]` at the slow
-  corner. The tree builder had put `host_clk`'s root buffer far from its
-  pin, `core_clk`'s net took an antenna diode, and the two inputs' buffers
-  were legalized away from their crowded pins. The clock stage now places
-  every port buffer and clock root on the free site nearest its pin once
-  the tree stands, and global routing leaves port nets to the router's
-  antenna bridges. On the same RTL the check passes at every corner, with
-  the largest rise over release 1.3 at +2.10 fF (`time_us[14]`, slow
-  corner), and `scan_en` presents 10.3 to 11.4 fF. `core_clk` and
-  `core_rst_n` still reach their first cells over about 365 um, since no
-  row lies nearer their pins, which sit between two south macros.
-- `make check-route` fails its gate on unconstrained endpoints on the RTL
-  of ffb9ca7. The gate counts the data inputs of the four synchronizers
-  that take the other domain's reset (`u_rx_a.u_core_fifo_reset_sync.stage1`
-  and its like), because `core_rst_n` and `net_rst_n` have no input delay.
-  The constraints bound these paths with the `set_max_delay` from the reset
-  ports, and they keep at least 5.2 ns of slack at the slow corner. Sign-off's
-  constraint check finds no unconstrained endpoint.
-- `make check-lockstep` fails in all 12 bench runs on `reg_rdata` alone,
-  where the identification reads `4D52_0104` against release 1.1's
-  `4D52_0001`. The monitor's `+except_identification` knows only release
-  1.3's value.
 
 ## Building
 
@@ -197,8 +186,9 @@ the project's sign-off. `make` rebuilds every result from this checkout.
 | `make synth`, `make place`, `make gds` | synthesis into `build/synth`; floorplan, pins held at their released places, power grid, scan and placement into `build/place`; clock trees, routing, the hold ECO, fill, extraction and the GDS into `build/final` |
 | `make handoff` | the hand-off views (GDS, LEF abstract in the written pin order, Liberty and SPEF at each corner, netlist, SDC of each mode) into `build/handoff` |
 | `make check-views`, `make check-pin-order` | each corner's Liberty view timed against the routed block; the LEF held to `constraints/pin_order.txt` and every signal pin to its released place in `constraints/pin_positions.txt` |
-| `make own-checks` | scan shift through every chain, unknown outputs after reset, clock spread, no TopMetal2 shape, every bench run with the Gray-step monitor, every bench run with release 1.1's RTL in lockstep (`check-lockstep`), and the input pin capacitance of the hand-off Liberty (`check-pin-caps`) |
-| `make equiv-release` | a proof of the RTL against release 1.1's, with the SRAM proof wrappers of `scripts/proof`, which does not settle (see Open) |
+| `make own-checks` | scan shift through every chain, unknown outputs after reset, clock spread, no TopMetal2 shape, every bench run with the Gray-step monitor, the reset runs with the reset-edge monitor (`check-reset-edge`), and the input pin capacitance of the hand-off Liberty (`check-pin-caps`) |
+| `make check-lockstep` | every bench run beside release 1.3's RTL, each output port compared on every edge; it serves releases with release 1.3's cycle timing and is outside the own checks (see Open) |
+| `make equiv-release` | at commit 14d3d66, a proof of release 1.2's RTL against release 1.1's, with the SRAM proof wrappers of `scripts/proof`, which does not settle (see Open); release 1.4's RTL differs from release 1.1's by design |
 | `make corner-timing`, `make hold-classes`, `make check-route` | slack of every endpoint at each corner; hold buffers by the endpoint they serve; the routed-design gate |
 | `make model` | the two Murphi models of the redundancy protocol (needs `rumur`; outside CI) |
 | `make signoff` | every sign-off check on a layout rebuilt from this checkout, then the own checks; `SIGNOFF_FLAGS` passes `--record` or `--release` |
