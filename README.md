@@ -138,13 +138,13 @@ documents. None of them is a sign-off failure.
 - The bench's runs took 44 s in all in sign-off's simulator in run M, over
   the 40 s that sign-off notes as slow for gate-level simulation and
   mutants. The new phases added about 1.7 ms of simulated time.
-- The D1 sweeps try every core cycle of the window only for the reassembled
-  stream's sampling case; the other sweeps take every 29th or 13th cycle.
-  The bench sees no table access, so the start of each window is inferred
-  from the first drop, and it reads `port_miss` only as a total after the
-  publish point. The `port_busy` and network-reset parts of the dropped
-  message's rule and the region hand-over for the reassembled stream have
-  no directed test.
+- The sweeps of design review case G1 try every core cycle of the window
+  only for the reassembled stream's sampling case; the other sweeps take
+  every 29th or 13th cycle. The bench sees no table access, so the start of
+  each window is inferred from the first drop, and it reads `port_miss` only
+  as a total after the publish point. The `port_busy` and network-reset
+  parts of the dropped message's rule and the region hand-over for the
+  reassembled stream have no directed test.
 - At the slow corner the flow reads setup 0.129 ns worse than sign-off on
   its worst path (+0.158 against +0.287 ns), because the layout tool's
   extractor gives long wires more capacitance
