@@ -13,8 +13,8 @@ The record run, run M, renewed the figures of ``runs/signoff.csv`` on the
 working build in two parts, ``signoff run signoff/modena_rm.toml --record
 --only ...``: the layout, timing and decks checks but ``drc``, and then the
 bench, coverage, mutants, gate-level simulation, power, IR drop and goals on
-the same layout. The ``drc`` check with the kit's extra rules was started
-alone on that build. The release run, run N, is ``make signoff SIGNOFF_FLAGS="-j 8
+the same layout. The ``drc`` check with the kit's extra rules ran alone on
+that build. The release run, run N, is ``make signoff SIGNOFF_FLAGS="-j 8
 --release"`` from a clean clone with an empty build folder.
 
 The faults and their mends
@@ -222,9 +222,15 @@ Extra DRC rules
 
 The release bars leave out the kit's extra DRC rules at this size. The
 ``drc`` check with them, ``signoff run signoff/modena_rm.toml --only drc -j
-4``, started on run M's build, whose GDS is run N's, and had not ended when
-this record was written, so the extra rules are not yet known to pass on
-release 1.4.
+4``, ran on run M's build, whose final GDS is identical, byte for byte, to
+run N's (SHA-256 ``e6bc1b1493615f6c...``). It ran the 862 KLayout rules
+beside runs M and N and the CI dry run, and found no violation:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6018 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
 
 CI
 --
@@ -243,4 +249,3 @@ the README's Open section. Release 1.4 changes these:
   so the chip must take the new views.
 - Release 1.3 and 1.4 are no longer compared in lockstep.
 - The bench's runs took 44 s in sign-off's simulator in runs M and N.
-- The kit's extra DRC rules have not yet been seen to pass on release 1.4.

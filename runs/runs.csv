@@ -40,5 +40,5 @@ record_run_i,release 1.2 RTL (70505 cells),sign-off with --record on every check
 release_run_j,release 1.2 RTL (70505 cells),sign-off with release bars (SIGNOFF PASS),92340,2096028,63.46,0.106,0.000,0.077,87,0 in the kit deck,release_1_2.rst
 record_run_k,release 1.3 ECO (3 cells on release 1.2 and the scan_en buffer),ECO to GDS and sign-off with --record on every check but drc (41.05 mW),92345,2096080,63.46,0.106,0.000,0.077,not read,0 in 862 rules with the extra ones (drc alone),release_1_3.rst
 release_run_l,release 1.3 ECO (3 cells on release 1.2 and the scan_en buffer),sign-off of the ECO configuration with release bars (SIGNOFF PASS),92345,2096080,63.46,0.106,0.000,0.077,not read,0 in the kit deck,release_1_3.rst
-record_run_m,release 1.4 RTL (70297 cells),sign-off with --record on every check but drc (41.27 mW),92906,2106934,63.62,0.158,0.000,0.093,50,not run (extra rules still running),release_1_4.rst
+record_run_m,release 1.4 RTL (70297 cells),sign-off with --record on every check but drc (41.27 mW),92906,2106934,63.62,0.158,0.000,0.093,50,0 in 862 rules with the extra ones (drc alone),release_1_4.rst
 release_run_n,release 1.4 RTL (70297 cells),sign-off with release bars (SIGNOFF PASS),92906,2106934,63.62,0.158,0.000,0.093,50,0 in the kit deck,release_1_4.rst

@@ -37,9 +37,9 @@ change only documents.
 
 **Signed off:** every sign-off check of `signoff/modena_rm.toml` with the
 release bars and the power goal of at most 60 mW. The release bars leave out
-the kit's extra DRC rules at this size; their run by the `drc` check alone
-on run M's build had not ended at this commit, so they are open for release
-1.4.
+the kit's extra DRC rules at this size: the `drc` check ran them alone on
+run M's build, whose GDS is byte for byte run N's, and found no violation in
+862 rules (100 minutes).
 
 **Not signed off:** nothing that sign-off judges. The project's own open
 items are listed below.
@@ -106,9 +106,6 @@ documents. None of them is a sign-off failure.
   | `mutant.15` | a constant inverted in the extent search | it changes only the choice among extents 320 to 351, which no legal traffic reaches |
   | `mutant.93` | the link-context write enable without its reset | the one write it allows after a core reset has its byte masks cleared |
   | `mutant.107` | the register port's request synchronizer without its reset on the first stage | it moves the first sight of a request raised during a core reset by one cycle, which the interface leaves free |
-- The kit's extra DRC rules, which the release bars leave out at this size,
-  have not yet been seen to pass on release 1.4's GDS: their run by the
-  `drc` check alone on run M's build had not ended at this commit.
 - The proof of release 1.2's RTL against release 1.1's (`make
   equiv-release`) does not settle. Its two counterexamples came from the
   checker's model: a clock edge at the end of a clear that counted, and an
